@@ -1,0 +1,642 @@
+Saddleback-SFG interface
+========================
+
+Saddleback-SFG (level ``sfg``) takes 3840 x 2160 frames from the frame buffer,
+filters every pixel with a 13-tap diamond kernel whose coefficients depend on
+the pixel's subframe phase, writes the four 1920 x 1080 subframes back to the
+frame buffer, fetches them again in display order and sends them to the mirror
+formatter, two pixels per mirror clock, at start tokens that a phase-locked NCO
+derives from the actuator's position samples.
+
+This document gives everything that can be seen at the ports and registers.
+A testbench or a reference model can be written from it alone.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Clocks and ports
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Relation
+   * - ``clk_core``
+     - 1062.5 MHz
+     - 941.18 ps
+     - system PLL
+   * - ``clk_mir``
+     - 600 MHz
+     - 1666.67 ps
+     - asynchronous to all others
+   * - ``clk_apb``
+     - 100 MHz
+     - 10 ns
+     - asynchronous to all others
+   * - ``clk_act``
+     - 25 MHz
+     - 40 ns
+     - asynchronous to all others
+
+Every port is sampled or driven on the rising edge of its clock.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``rst_core_n``, ``rst_mir_n``, ``rst_apb_n``, ``rst_act_n``
+     - in
+     - 1
+     - none
+     - Active-low reset of each domain, asynchronous at the pin
+   * - ``fbi_valid``, ``fbi_ready``
+     - in, out
+     - 1
+     - core
+     - Frame input stream handshake
+   * - ``fbi_data``
+     - in
+     - 128
+     - core
+     - Four input pixels
+   * - ``fbi_sof``
+     - in
+     - 1
+     - core
+     - First beat of a frame
+   * - ``fbi_eol``
+     - in
+     - 1
+     - core
+     - Last beat of a row
+   * - ``fbo_valid``, ``fbo_ready``
+     - out, in
+     - 1
+     - core
+     - Subframe output stream handshake
+   * - ``fbo_data``
+     - out
+     - 128
+     - core
+     - Four filtered pixels of one subframe, and the end-of-subframe mark
+   * - ``fbo_sub``
+     - out
+     - 2
+     - core
+     - Subframe index of the beat
+   * - ``fbo_sof``, ``fbo_eol``
+     - out
+     - 1
+     - core
+     - First beat of a subframe, last beat of a subframe line
+   * - ``fbr_valid``, ``fbr_ready``
+     - in, out
+     - 1
+     - core
+     - Readout fetch stream handshake
+   * - ``fbr_data``
+     - in
+     - 128
+     - core
+     - Four subframe pixels, as the output stream wrote them
+   * - ``fbr_sub``, ``fbr_sof``, ``fbr_eol``
+     - in
+     - 2, 1, 1
+     - core
+     - Subframe index, first beat of a subframe, last beat of a line
+   * - ``mir_valid``
+     - out
+     - 1
+     - mir
+     - A pixel pair is on ``mir_data``
+   * - ``mir_data``
+     - out
+     - 60
+     - mir
+     - Two pixels, the left one in bits 29 to 0
+   * - ``mir_sol``, ``mir_sof``
+     - out
+     - 1
+     - mir
+     - First pair of a line, first pair of a subframe
+   * - ``mir_sub``
+     - out
+     - 2
+     - mir
+     - Index of the subframe being shown
+   * - ``act_valid``, ``act_pos``
+     - in
+     - 1, 16
+     - act
+     - Actuator position sample
+   * - ``apb_*``
+     - 
+     - 
+     - apb
+     - AMBA APB3 completer: ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``,
+       ``pwdata[31:0]`` in; ``prdata[31:0]``, ``pready``, ``pslverr`` out
+   * - ``apb_irq``
+     - out
+     - 1
+     - apb
+     - Interrupt, active high, level
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - none
+     - Scan shift enable and scan mode; both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - shift
+     - Scan chain ends (chains 0 to 12 on ``clk_core``, 13 ``clk_mir``,
+       14 ``clk_apb``, 15 ``clk_act``)
+
+
+Pixels and beats
+----------------
+
+A pixel is 30 bits: blue in bits 9 to 0, green in bits 19 to 10 and red in bits
+29 to 20, each an unsigned 10-bit value.
+A beat on any of the three streams carries four pixels, pixel k in bits
+30k+29 to 30k, and pixel 0 is the leftmost.
+On ``fbi_data`` bits 127 to 120 are ignored.
+On ``fbo_data`` bit 120 is the end-of-subframe mark (1 on the last beat of a
+subframe) and bits 127 to 121 are 0.
+The frame buffer must return each beat on the fetch stream with all 128 bits as
+they were written, because the readout uses bit 120 to find the end of a
+subframe.
+
+A transfer takes place on a rising edge at which both valid and ready are 1.
+A source must hold valid and its data until the transfer, and ready may rise and
+fall freely.
+Every stream port is registered inside the block, and no input reaches an
+output without a register in between.
+
+
+Geometry
+--------
+
+The input frame is ``WIDTH`` pixels by ``HEIGHT`` rows (3840 x 2160 after
+reset).
+``WIDTH`` is a multiple of 8 from 16 to 4096 and ``HEIGHT`` is even, from 4 to
+4094.
+A row is ``WIDTH/4`` beats.
+Position (x, y) is column x of row y, counted from the top left corner at
+(0, 0).
+
+The subframe phase of pixel (x, y) is ``p = 2*(y mod 2) + (x mod 2)``.
+Subframe p holds the filtered pixels of phase p, so each subframe is
+``WIDTH/2`` by ``HEIGHT/2``, and its pixel (i, j) is the filtered input pixel
+(2i + (p mod 2), 2j + p/2).
+
+
+Frame input stream
+------------------
+
+After reset, and after each frame, the line-store writer waits for a beat with
+``fbi_sof`` = 1.
+Beats that arrive before it are accepted and discarded, and each discarded beat
+counts as an input framing error.
+The beat with ``fbi_sof`` starts a frame of ``HEIGHT`` rows of ``WIDTH/4`` beats,
+counted by the geometry in force for that frame.
+``fbi_eol`` must be 1 on the last beat of each row and only there, and
+``fbi_sof`` only on the first beat.
+A beat that breaks either rule is used as data and counts as an input framing
+error.
+
+After the last row of a frame, ``fbi_ready`` stays 0 for two row times while the
+writer runs two flush rows, in which the bottom row is replicated.
+It then stays 0 until the filter has emitted the last pixel of the frame, and
+applies a pending commit (see Configuration commit) before it accepts the next
+``fbi_sof``.
+Within a frame the writer takes one beat every four core cycles on average,
+because the filter consumes one pixel per core cycle.
+
+Throughput
+~~~~~~~~~~
+
+With ``fbi_valid`` and ``fbo_ready`` held at 1, the filter takes exactly one
+pixel per core cycle inside a frame, line ends included.
+The testbench measures this over four consecutive whole lines as the figure
+``filter_mpix_per_s``, which must be at least 1062.4.
+
+
+Filter
+------
+
+Taps
+~~~~
+
+Every output pixel (x, y) is a weighted sum of the 13 input pixels at
+``|dx| + |dy| <= 2`` around (x, y).
+The taps are numbered as follows.
+
+.. list-table:: Tap numbers and offsets (dx, dy), dy positive downward
+   :header-rows: 1
+
+   * - Tap
+     - (dx, dy)
+     - Tap
+     - (dx, dy)
+   * - 0
+     - (0, -2)
+     - 7
+     - (1, 0)
+   * - 1
+     - (-1, -1)
+     - 8
+     - (2, 0)
+   * - 2
+     - (0, -1)
+     - 9
+     - (-1, 1)
+   * - 3
+     - (1, -1)
+     - 10
+     - (0, 1)
+   * - 4
+     - (-2, 0)
+     - 11
+     - (1, 1)
+   * - 5
+     - (-1, 0)
+     - 12
+     - (0, 2)
+   * - 6
+     - (0, 0)
+     -
+     -
+
+Taps k and 12 - k mirror each other through the centre.
+At the frame edges the pixel of the nearest row and column inside the frame is
+used: a tap reads input pixel (clamp(x + dx, 0, WIDTH-1), clamp(y + dy, 0,
+HEIGHT-1)).
+
+Arithmetic
+~~~~~~~~~~
+
+Each colour is filtered on its own.
+A coefficient is a 12-bit two's complement number with 10 fraction bits
+(-2.0 to +1.9990).
+For colour c of pixel (x, y) with phase p:
+
+::
+
+   sum    = SUM over k of pixel_k[c] * coef[p][c][index(k)]    (exact)
+   result = floor((sum + 512) / 1024), limited to 0 .. 1023
+
+``index(k)`` is k when k < ``NCOEF`` and 12 - k otherwise.
+``NCOEF`` is a parameter of the design from 7 to 13.
+With 13 every tap has its own coefficient, and below 13 the mirrored taps from
+the outside in share one, so the register map holds ``NCOEF`` coefficients for
+each colour and phase.
+
+
+Subframe output stream
+----------------------
+
+Output row y of the frame gives beats to subframes ``2*(y mod 2)`` and
+``2*(y mod 2) + 1``.
+The filtered pixels of a row are taken in groups of eight, x = 8g to 8g + 7,
+and each group gives two beats in this order:
+
+1. subframe ``2*(y mod 2)``: pixels x = 8g, 8g+2, 8g+4, 8g+6 as pixels 0 to 3;
+2. subframe ``2*(y mod 2) + 1``: pixels x = 8g+1, 8g+3, 8g+5, 8g+7.
+
+Rows leave in order from 0 to ``HEIGHT - 1``, so the stream interleaves the
+subframes beat by beat within a row and alternates between the pairs (0, 1)
+and (2, 3) from row to row.
+
+.. list-table:: Sideband of a beat
+   :header-rows: 1
+
+   * - Signal
+     - Value
+   * - ``fbo_sub``
+     - the subframe index
+   * - ``fbo_sof``
+     - 1 on group 0 of rows 0 and 1 (the first beat of each subframe)
+   * - ``fbo_eol``
+     - 1 on the last group of each row (the last beat of each subframe line)
+   * - ``fbo_data[120]``
+     - 1 on the last group of rows ``HEIGHT - 2`` and ``HEIGHT - 1`` (the last
+       beat of each subframe)
+
+``fbo_valid`` may stay 0 for any number of cycles between beats.
+When ``fbo_ready`` is held at 0, the filter stops and ``fbi_ready`` falls until
+the output stream moves again, and no pixel is lost.
+
+
+Readout
+-------
+
+Fetch side
+~~~~~~~~~~
+
+The readout fetches subframes on the fetch stream into a ping-pong buffer of
+two halves of 128 beats (512 pixels) each.
+A subframe is accepted at its ``fbr_sof`` beat when ``fbr_sub`` equals the index
+of the next start token (the NCO's current quarter plus one, modulo 4).
+Any other ``fbr_sof`` beat starts a subframe that is dropped: its beats are
+accepted with ``fbr_ready`` = 1 and discarded up to the next ``fbr_sof``, and
+the fetch drop count rises by one.
+Beats without ``fbr_sof`` while no subframe is being accepted are discarded in
+the same way, without a count.
+
+An accepted subframe fills the halves in turn.
+A half is handed to the mirror side when it is full, or at the beat with
+``fbr_data[120]`` = 1, which ends the subframe.
+The next subframe always starts in a new half.
+``fbr_ready`` is 0 only while the writer has a beat to store and both halves
+are held by the mirror side.
+``fbr_eol`` marks the last beat of each line; only it decides where the mirror
+lines end.
+
+Start token
+~~~~~~~~~~~
+
+The start token is the core-clock cycle at which the top two bits of the NCO
+phase change; the new value of those bits is the token's index (see Timing
+generator).
+
+Mirror side
+~~~~~~~~~~~
+
+At each token the mirror side checks the oldest half that it holds.
+
+* If it is the first half of a subframe whose index equals the token's, the
+  subframe is shown: the first pixel pair leaves on ``mir_data`` with
+  ``mir_valid`` = 1, ``mir_sof`` = 1 and ``mir_sol`` = 1 within 7 ``clk_mir``
+  cycles of the token (counted from the first ``clk_mir`` edge after the
+  core-clock edge of the token).
+* If it holds a half that does not match, that half is dropped, and the check
+  is repeated on the next one in the following cycle.
+* If it holds none, the token is missed: the token miss count rises by one,
+  and the fetch side abandons the subframe of the token's index if it is
+  accepting one (its remaining beats up to the next ``fbr_sof`` are discarded
+  and counted as one fetch drop).
+
+A token that arrives while a subframe is still being shown cuts it: the rest of
+that subframe is dropped, the cut count rises by one, and the token is then
+handled as above.
+Between tokens, a held half that does not start a subframe is dropped at once.
+
+A subframe is shown in fetch order, two pixels a pair: pixels 0 and 1 of a
+beat, then pixels 2 and 3.
+``mir_sol`` is 1 on the first pair of each line (the first pair of the
+subframe and the first pair after a beat with ``fbr_eol``).
+``mir_sub`` holds the index of the subframe being shown, and changes only with
+``mir_sof``.
+The subframe ends after the pair that holds pixel 3 of the beat with
+``fbr_data[120]`` = 1.
+If the next half is not yet there, ``mir_valid`` stays 0 until it arrives;
+the order of pairs is never broken.
+``mir_valid`` is 0 between subframes.
+
+
+Timing generator
+----------------
+
+The NCO is a 48-bit phase accumulator in the core domain.
+In every core cycle the phase advances by the increment ``inc``, and the phase
+never moves backward.
+
+Actuator samples arrive on ``act_pos`` in each ``clk_act`` cycle with
+``act_valid`` = 1.
+Each sample is compared with the phase at the core cycle at which it is taken
+into the core domain (two to four core cycles after its ``clk_act`` edge), and
+the loop runs once per sample:
+
+::
+
+   err   = signed16(act_pos - phase[47:32])                  (modulo 2^16)
+   integ = sat32(integ + (err << KI))                         (signed)
+   corr  = sat32((err << KP) + integ)                         (signed)
+   inc   = clamp(INC_NOM + corr, INC_MIN, INC_MAX)            (unsigned 32-bit)
+
+``sat32`` limits to the signed 32-bit range.
+The new increment takes effect within 8 core cycles of the sample's arrival.
+With ``LOOP_EN`` = 0 the integrator is held at 0 and ``inc`` = ``INC_NOM``.
+Because ``INC_MIN`` is at least 1, every forward crossing of a quarter-turn
+boundary is exactly one token, and a correction can never make the phase step
+back across one.
+
+After a core reset the phase and the integrator are 0, so the first token has
+index 1.
+
+
+Registers
+---------
+
+The register file sits on ``clk_apb``.
+``apb_pready`` is 1 outside reset, so every access completes in two cycles.
+While ``clk_apb``'s domain is in reset ``apb_pready`` is 0.
+``paddr[1:0]`` are ignored.
+An access to an address that is not listed below gets ``apb_pslverr`` = 1;
+a read then returns 0, and a write changes nothing.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x534647nn, where nn is ``NCOEF``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - bit 0 ``COMMIT``: write 1 to commit the shadow registers; reads 1
+       while a commit is pending
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - bit 0: commit pending
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - W1C
+     - bit 0 input framing error, bit 1 fetch drop, bit 2 token miss, bit 3
+       subframe cut, bit 4 commit done
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - the same bits; ``apb_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``
+   * - 0x014
+     - ``COUNTS``
+     - RO
+     - bits 7:0 input framing errors, 15:8 fetch drops, 23:16 token misses,
+       31:24 subframe cuts; each wraps at 256
+   * - 0x020
+     - ``WIDTH``
+     - shadow
+     - bits 12:0, reset 3840
+   * - 0x024
+     - ``HEIGHT``
+     - shadow
+     - bits 12:0, reset 2160
+   * - 0x028
+     - ``LOOP``
+     - shadow
+     - bit 0 ``LOOP_EN``, bits 11:8 ``KP``, bits 19:16 ``KI``; reset 0
+   * - 0x02C
+     - ``INC_NOM``
+     - shadow
+     - bits 31:0, reset 0x01E51423 (one turn per 120 Hz frame)
+   * - 0x030
+     - ``INC_MIN``
+     - shadow
+     - bits 31:0, reset 1
+   * - 0x034
+     - ``INC_MAX``
+     - shadow
+     - bits 31:0, reset 0xFFFFFFFF
+   * - 0x100 + 4n
+     - ``COEF``
+     - shadow
+     - bits 11:0, read sign-extended to 32 bits; n = 16*(3p + c) + j for
+       phase p, colour c (0 blue, 1 green, 2 red) and coefficient j < ``NCOEF``;
+       reset 1024 (1.0) for j = 6 and 0 otherwise
+
+Unused bits read 0 and ignore writes.
+A shadow register read returns the value last written to it, not the one in
+force.
+
+A write is refused with ``apb_pslverr`` = 1, and changes nothing, when:
+
+* it goes to a shadow register while a commit is pending;
+* it writes 1 to ``COMMIT`` while a commit is pending;
+* it goes to a read-only register;
+* it writes ``WIDTH`` outside 16 to 4096 or not a multiple of 8, ``HEIGHT``
+  outside 4 to 4094 or odd, or ``INC_MIN`` = 0.
+
+``INC_MIN`` greater than ``INC_MAX`` is allowed; ``inc`` is then ``INC_MIN``.
+
+Status events
+~~~~~~~~~~~~~
+
+The four counts live in the domains that see the events: input framing errors
+and fetch drops in the core domain, token misses and cuts in the mirror domain.
+Each is an 8-bit Gray counter that ``COUNTS`` shows through a synchronizer, so
+a read shows a value that the count really held within the last four cycles of
+the slower clock.
+An ``IRQ_STATUS`` bit is set when its count changes.
+A count returns to 0 when its own domain is reset, and that change sets no
+status bit.
+``COMMIT_DONE`` is set when a pending commit completes.
+When a status bit is set and cleared by a write in the same cycle, it stays set.
+
+
+Configuration commit
+--------------------
+
+You write geometry, loop settings and coefficients into the shadow registers,
+then write 1 to ``COMMIT``.
+The commit is then pending until the core domain has taken the values, and
+every write to a shadow register in that time is refused.
+
+The core domain takes the loop settings and the new increment limits as soon
+as the request arrives, and the geometry and coefficients at the next output
+frame boundary, that is, between the last output pixel of one frame and the
+first of the next.
+While the writer waits for the first ``fbi_sof`` after reset or between frames,
+the boundary is immediate.
+A frame is therefore filtered with one set of coefficients and one geometry
+throughout, including its flush rows.
+When both parts are in force the commit completes and ``COMMIT_DONE`` is set.
+
+If ``rst_core_n`` is asserted while a commit is pending, the commit stays
+pending and is taken again after the core reset ends.
+If ``rst_apb_n`` is asserted while a commit is pending, the core domain either
+takes the whole commit or none of it; which one happens is free.
+
+
+Resets
+------
+
+Each domain has its own reset.
+Each reset pin passes through a two-stage synchronizer in its own domain, for
+assertion as well as release.
+A domain therefore enters reset on the second or third rising edge of its clock
+after its reset pin falls, and leaves reset on the second or third rising edge
+after the pin rises.
+The clock must run throughout.
+Port transfers at the edges before a domain enters reset complete normally, and
+their data is then lost with the rest of the domain's state.
+From the edge at which the domain enters reset until it leaves, its ready and
+valid outputs are 0, so no port transfers anything.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_core_n``
+     - 48 ``clk_core`` cycles and 4 ``clk_apb`` cycles
+     - the mirror and APB domains must each see the core reset
+   * - ``rst_mir_n``
+     - 24 ``clk_mir`` cycles and 4 ``clk_apb`` cycles
+     - the core and APB domains must each see the mirror reset
+   * - ``rst_apb_n``
+     - 4 ``clk_apb`` cycles
+     - the core domain must see the commit request withdrawn
+   * - ``rst_act_n``
+     - 4 ``clk_act`` cycles
+     - the core domain must see the sample crossing quiet
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - core
+     - Everything on the core clock returns to its reset state: the writer
+       waits for ``fbi_sof`` (discarding beats before it), the filter and the
+       output FIFO are emptied, the NCO phase and integrator return to 0, the
+       core's committed values return to their reset values, and its counts
+       return to 0. The ping-pong buffer is emptied on both sides: the mirror
+       side stops showing at once (``mir_valid`` falls) and drops what it
+       holds, and the fetch side discards beats up to the next accepted
+       ``fbr_sof``. No token, sample, count change or interrupt appears
+       because of the reset. A pending commit is taken again afterwards.
+   * - mir
+     - The mirror outputs fall to 0 and its counts return to 0. The ping-pong
+       buffer is emptied on both sides as for a core reset. The NCO, the
+       filter and both other streams go on.
+   * - apb
+     - Registers return to their reset values and ``apb_irq`` falls. The core
+       keeps the values in force. A pending commit is taken whole or not at
+       all.
+   * - act
+     - Samples stop. The loop keeps its increment and integrator until the
+       next sample, and the reset itself gives no sample.
+
+Several resets may overlap in any order; each then has the effect above, and
+the domains start together once the last one has ended.
+
+
+Scan
+----
+
+With ``scan_mode`` = 1 every reset synchronizer holds its domain out of reset,
+and with ``scan_en`` = 1 the 16 chains shift on the rising edge of their
+clocks.
+The chains are built from scan flops with an inverted output, so a chain may
+invert the data, and its length and inversion are given in the layout records.
+In functional operation both inputs must be 0.
