@@ -212,8 +212,8 @@ The beat with ``fbi_sof`` starts a frame of ``HEIGHT`` rows of ``WIDTH/4`` beats
 counted by the geometry in force for that frame.
 ``fbi_eol`` must be 1 on the last beat of each row and only there, and
 ``fbi_sof`` only on the first beat.
-A beat that breaks either rule is used as data and counts as an input framing
-error.
+A beat that breaks either rule, or both, is used as data and counts as one
+input framing error.
 
 After the last row of a frame, ``fbi_ready`` stays 0 for two row times while the
 writer runs two flush rows, in which the bottom row is replicated.
@@ -346,8 +346,13 @@ Fetch side
 
 The readout fetches subframes on the fetch stream into a ping-pong buffer of
 two halves of 128 beats (512 pixels) each.
+The fetch side keeps the number of accepted subframes whose start tokens have
+not yet come (0 to 2).
 A subframe is accepted at its ``fbr_sof`` beat when ``fbr_sub`` equals the index
-of the next start token (the NCO's current quarter plus one, modulo 4).
+of the next start token plus that number, modulo 4.
+The number rises by one at each accepted ``fbr_sof`` and falls by one at each
+token while it is above 0, because the oldest accepted subframe has that token's
+index and is then either shown or lost.
 Any other ``fbr_sof`` beat starts a subframe that is dropped: its beats are
 accepted with ``fbr_ready`` = 1 and discarded up to the next ``fbr_sof``, and
 the fetch drop count rises by one.
@@ -358,6 +363,9 @@ An accepted subframe fills the halves in turn.
 A half is handed to the mirror side when it is full, or at the beat with
 ``fbr_data[120]`` = 1, which ends the subframe.
 The next subframe always starts in a new half.
+A beat with ``fbr_sof`` that arrives while a subframe is still being accepted
+ends that subframe: its partly filled half is discarded, the fetch drop count
+rises by one, and the beat is then judged as a new ``fbr_sof``.
 ``fbr_ready`` is 0 only while the writer has a beat to store and both halves
 are held by the mirror side.
 ``fbr_eol`` marks the last beat of each line; only it decides where the mirror
@@ -380,8 +388,10 @@ At each token the mirror side checks the oldest half that it holds.
   ``mir_valid`` = 1, ``mir_sof`` = 1 and ``mir_sol`` = 1 within 7 ``clk_mir``
   cycles of the token (counted from the first ``clk_mir`` edge after the
   core-clock edge of the token).
-* If it holds a half that does not match, that half is dropped, and the check
-  is repeated on the next one in the following cycle.
+* If its oldest half does not match (a half that continues a subframe, or the
+  first half of a subframe with another index), that half is dropped, and the
+  check is repeated on the next one in the following cycle. When no half is
+  left, the token is missed as below.
 * If it holds none, the token is missed: the token miss count rises by one,
   and the fetch side abandons the subframe of the token's index if it is
   accepting one (its remaining beats up to the next ``fbr_sof`` are discarded
@@ -390,7 +400,13 @@ At each token the mirror side checks the oldest half that it holds.
 A token that arrives while a subframe is still being shown cuts it: the rest of
 that subframe is dropped, the cut count rises by one, and the token is then
 handled as above.
-Between tokens, a held half that does not start a subframe is dropped at once.
+The fetch side is not told of a cut, and the remaining halves of the cut
+subframe are dropped as they arrive.
+Between tokens, when the oldest held half does not start a subframe, it is
+dropped at once.
+When the mirror side, showing a subframe, finds the first half of another
+subframe where the next half should be (the frame buffer ended the subframe
+early), it ends the subframe there and the cut count rises by one.
 
 A subframe is shown in fetch order, two pixels a pair: pixels 0 and 1 of a
 beat, then pixels 2 and 3.
@@ -423,11 +439,14 @@ the loop runs once per sample:
    err   = signed16(act_pos - phase[47:32])                  (modulo 2^16)
    integ = sat32(integ + (err << KI))                         (signed)
    corr  = sat32((err << KP) + integ)                         (signed)
-   inc   = clamp(INC_NOM + corr, INC_MIN, INC_MAX)            (unsigned 32-bit)
+   inc   = max(min(INC_NOM + corr, INC_MAX), INC_MIN)          (unsigned 32-bit)
 
 ``sat32`` limits to the signed 32-bit range.
 The new increment takes effect within 8 core cycles of the sample's arrival.
-With ``LOOP_EN`` = 0 the integrator is held at 0 and ``inc`` = ``INC_NOM``.
+``INC_NOM + corr`` is computed without wrapping, so a negative sum gives
+``INC_MIN``.
+Until the first sample after a core reset, and while ``LOOP_EN`` = 0, ``corr``
+and the integrator are 0.
 Because ``INC_MIN`` is at least 1, every forward crossing of a quarter-turn
 boundary is exactly one token, and a correction can never make the phase step
 back across one.
@@ -457,7 +476,7 @@ a read then returns 0, and a write changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x534647nn, where nn is ``NCOEF``
+     - 0x53464700 + ``NCOEF`` (0x5346470D for 13)
    * - 0x004
      - ``CTRL``
      - RW
@@ -522,7 +541,8 @@ A write is refused with ``apb_pslverr`` = 1, and changes nothing, when:
 * it writes 1 to ``COMMIT`` while a commit is pending;
 * it goes to a read-only register;
 * it writes ``WIDTH`` outside 16 to 4096 or not a multiple of 8, ``HEIGHT``
-  outside 4 to 4094 or odd, or ``INC_MIN`` = 0.
+  outside 4 to 4094 or odd, or ``INC_MIN`` = 0 (each check applies to the whole
+  32-bit value written).
 
 ``INC_MIN`` greater than ``INC_MAX`` is allowed; ``inc`` is then ``INC_MIN``.
 

@@ -1,0 +1,207 @@
+Saddleback-SFG design review
+============================
+
+The plan went through two reviews. The first gave findings R1 to R15, and the
+second gave S1 to S5, which changed the readout and the reset scheme. Every
+finding is a concrete case that fails. The table gives its severity, the fix that is now in the plan and the
+specification, and the bench run or layout run that covers it. Bench runs are
+named by their ``+test`` plusarg, and layout runs by their record in
+``runs/``.
+
+Where a later fix replaced an earlier one, both rows say so. The decisions
+from the second review are in force: reset assertion is synchronized as well
+as release, the readout finds line and subframe ends from marks stored with
+the data, the commit is a four-phase level handshake, the mirror side alone
+decides at each token, and the writer discards input until ``fbi_sof`` after a
+core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 34 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_core_n`` falls between two edges with ``fbi_valid`` and
+       ``fbi_ready`` at 1. The ready flop still shows 1 at the next edge, so
+       the frame buffer counts the beat as delivered while the slice drops it.
+       ``fbr_ready``, ``fbo_valid`` and ``mir_valid`` fail the same way.
+     - high
+     - Every boundary ready and valid output is gated by its domain's reset.
+       The asynchronous gating first chosen was replaced by the registered
+       reset of S4, so the ports now drop at the edge where the domain enters
+       reset.
+     - ``+test=resets``: each domain reset alone in mid-traffic with valid
+       and ready high, no transfer at or after that edge, no beat lost or
+       repeated
+   * - R2
+     - Loading the mirror geometry at the token through a request and
+       acknowledge on the 100 MHz APB clock takes 13 to 24 mirror clocks,
+       against the 7 allowed.
+     - high
+     - Since S1 the mirror side needs no geometry, so nothing at the token
+       waits for the APB clock.
+     - ``+test=readout``: first pair within 7 mirror clocks of every token;
+       ``+test=frames``: the same after a geometry commit
+   * - R3
+     - After an odd number of tokens the core's token toggle is 1. A core
+       reset alone returns it to 0 and the mirror side sees a false token of
+       index 0. An APB reset alone raises status bits and ``apb_irq``, and an
+       actuator reset alone makes the core take a sample of 0.
+     - medium
+     - One reset rule for every crossing. Each side's reset is synchronized
+       into the other side, and the receiving reference flop follows the
+       synchronized toggle while either side is in reset or has just left it.
+     - ``+test=resets``: every toggle at 0 and at 1, status read in the first
+       APB cycle after the reset
+   * - R4
+     - After reset the first token has index 1 while the frame buffer sends
+       subframe 0. After a core reset in mid-subframe the NCO restarts at
+       phase 0 while the fetch stream carries on. Every later subframe is
+       shown at the wrong offset. Found twice.
+     - medium
+     - The fetch stream carries ``fbr_sub``. A subframe is shown only at the
+       token with its index, and mismatched data is dropped up to the next
+       ``fbr_sof`` and counted. A core reset returns the NCO phase to 0.
+     - ``+test=readout``: start-up, skipped and repeated subframes;
+       ``+test=resets``: core reset in mid-subframe; model tests
+   * - R5
+     - The installed 256x128 model ORs new data into the old word, so a
+       rewritten word holds the OR of two rows, and X from the start stays X.
+     - medium
+     - The project has its own models of both macros, with plain writes and
+       read data that is unknown except in the cycle after a read.
+     - ``+test=rewrite``: every word rewritten with complementary data
+   * - R6
+     - Output row r needs live row r+2, so rows 2158 and 2159 wait for the
+       next frame. A single frame never finishes, and back-to-back frames
+       filter line 1079 of each subframe with the next frame's coefficients.
+     - high
+     - Two flush rows with ``fbi_ready`` low after each frame, the bottom
+       row replicated. Geometry and coefficients switch at the output frame
+       boundary. A 4K frame takes 2162 row times (996.2 Mpix/s at 120 Hz).
+     - ``+test=frames``: a single frame with every line checked, two
+       back-to-back frames with different coefficients; vectors in
+       ``tests/cases/``
+   * - R7
+     - With ``fbo_ready`` registered before it reaches the output register, a
+       beat is sent twice when ready was low in the cycle before, or lost when
+       the register advances on a guess.
+     - high
+     - A two-entry register slice at each stream boundary, whose load enable
+       may be the port's own valid or ready.
+     - ``+test=stalls``: random ready and valid on all streams under
+       scoreboards; sign-off timing, func mode: the 424 ps budgets
+   * - R8
+     - In shift mode a 16 ns input delay on clk_act fails setup on the scan
+       flop's D arc by 6.4 ns.
+     - medium
+     - Port budgets bind in ``func``. In ``shift`` the functional ports are
+       constrained at half the shift period.
+     - Sign-off timing, shift mode
+   * - R9
+     - An advance of 60 to 80 ps at the slow corner, made by fewer buffers,
+       is 34 to 47 ps at the fast corner, up to 34 ps off a single-number
+       schedule, and no longer covers the macros' 58 ps input hold.
+     - medium
+     - The schedule gives every offset at the slow and the fast corner. The
+       macro-input hold repair (about 2,800 pins, at most 4.3% of the cell
+       area) is budgeted inside the 10% hold-buffer limit.
+     - Skew schedule check after routing, slow and fast corners; hold-buffer
+       area check
+   * - R10
+     - A clock entering on the west edge left no margin against 350 ps of
+       insertion.
+     - low
+     - clk_core enters at the middle of the south edge through a macro
+       channel.
+     - Insertion check at the first clock tree
+   * - R11
+     - Port registers must stay within 30 ps of the mean arrival, tighter
+       than the 80 ps skew, and the plan did not say so.
+     - low
+     - The plan and the constraints state it.
+     - Sign-off clock checks: skew at port registers
+   * - R12
+     - Utilization taken from the area before scan read 53% once placed.
+     - low
+     - The outline counts every flop at its scan flop's area.
+     - Floorplan check in CI
+   * - R13
+     - A goal of 1062 let seven bubbles pass in four lines.
+     - low
+     - The locked goal is 1062.4 over exactly four lines, which allows one
+       bubble.
+     - ``+test=workload``
+   * - R14
+     - A phase step larger than the increment could cross a quarter-turn
+       boundary backwards and fire a second token.
+     - low
+     - The PI correction changes the increment, which is clamped to a
+       positive range, and only forward crossings are tokens.
+     - ``+test=loop``: the largest negative correction; model tests
+   * - R15
+     - A coefficient update could straddle a frame start.
+     - low
+     - Updates take effect by a commit, and shadow writes during a pending
+       commit are refused with ``apb_pslverr``.
+     - ``+test=frames``: a commit that lands on a frame boundary, a write
+       during a pending commit
+   * - S1
+     - Software commits 1280 x 720 at row 100 of frame N. The core keeps the
+       old size until the frame's output boundary, but the mirror side
+       applies the new size at the next token while the buffer still holds a
+       1920-wide subframe, and cuts its lines wrongly.
+     - high
+     - The readout finds line and subframe ends from marks stored with the
+       data (``fbr_eol``, and bit 120, which the packer sets on the last beat
+       of each subframe). Each subframe is shown at the size at which it was
+       written, the mirror side needs no geometry, and no APB crossing takes
+       place at the token. This also removes the cause of R2.
+     - ``+test=frames``: a geometry commit in mid-frame;
+       ``+test=smallest``
+   * - S2
+     - A commit pending through a core reset stays pending forever. After a
+       mirror reset alone the reader has forgotten a half that the writer
+       still counts as full, so ``fbr_ready`` stays low.
+     - high
+     - The commit is a four-phase level handshake whose request stays up
+       through a core reset, so the commit is taken after the reset ends. A
+       reset of either readout domain empties the ping-pong buffer on both
+       sides.
+     - ``+test=recovery``: commit through a core reset, mirror reset with a
+       full half
+   * - S3
+     - ``fbr_sof`` of subframe 1 arrives 50 core cycles before token 1. No
+       half is ready at the token, both halves then fill with subframe 1, and
+       the next three tokens do not match, so readout stops for a whole
+       actuator turn.
+     - medium
+     - The mirror side alone decides at each token. A token that finds no
+       half is counted as a miss, and the fetch side abandons the subframe
+       of that index up to the next ``fbr_sof``, so the next subframe is
+       accepted for the next token.
+     - ``+test=recovery``: a late subframe and the one after it; model
+       tests
+   * - S4
+     - ``rst_core_n`` falls 20 ps before a clock edge and the AND gate drops
+       ``fbi_ready`` at once, against the neighbour's 424 ps input budget.
+       The frame-buffer fabric can go metastable.
+     - high
+     - Reset assertion is synchronized as well as release, and the ports are
+       gated by the registered reset. This replaces the asynchronous gating
+       of R1, and the ports now drop at the edge where the domain enters
+       reset.
+     - ``+test=resets``; sign-off timing, func mode: no path from a reset pin
+       to a port
+   * - S5
+     - After a core reset in mid-frame the writer's counters restart at 0
+       while the frame buffer continues with row 701.
+     - high
+     - After a core reset the writer discards input beats until ``fbi_sof``,
+       and each discarded beat counts as an input framing error.
+     - ``+test=resets``: core reset in mid-frame, then the next frame
+       checked; model tests

@@ -1,0 +1,495 @@
+Saddleback-SFG design plan
+==========================
+
+Saddleback-SFG is a single flat level, ``sfg``, built in ASAP7 with the kit's
+SRAM macros. It reads 3840 x 2160 frames from the frame buffer, filters every
+pixel with a 13-tap diamond kernel whose coefficients follow the pixel's
+subframe phase, writes the four 1920 x 1080 subframes back, fetches them again
+in display order and drives the mirror formatter at start tokens from an NCO
+that is locked to the actuator. The planned size is about 50,000 standard
+cells and 20 macros.
+
+You find the ports, registers and every rule that a testbench checks in the
+specification (*Saddleback-SFG interface*). This plan explains how the block
+meets them and derives the sizes and margins of its layout. Figures that rest
+on the macros' typical-only timing models are marked as estimates.
+
+
+Data flow
+---------
+
+The line-store writer (``lsw``) accepts 128-bit beats of four pixels on the
+frame input stream. Four line stores hold the four rows above the live row.
+The live row goes straight to the window and into line store 0, and each line
+store rewrites the word that the store before it has just read, so line store
+k always holds row y-1-k and no row rotation is needed.
+
+The window takes one word from each line store through the registered 4:1
+macro select, shifts one pixel a cycle and replicates the border pixels. The
+filter computes the 13 taps of all three colours at once, one pixel per core
+cycle, and rounds each sum to 10 bits. The packer gathers four pixels of one
+subframe into a beat and sends it on the subframe output stream.
+
+The readout fetches subframes back on the fetch stream into a ping-pong buffer
+and sends two pixels per mirror clock. The timing generator runs the phase
+detector and PI loop on the actuator samples and steers a 48-bit NCO whose
+quarter-turn crossings are the start tokens.
+
+The output rows trail the live row by two, so the writer runs two flush rows
+after the last input row of each frame. A 4K frame therefore takes 2162 row
+times, and 120 frames a second need 3840 x 2162 x 120 = 996.2 Mpix/s. The
+filter runs at 1062.5 Mpix/s, a margin of 6.7%. This holds only if the window
+crosses from one line to the next without a bubble.
+
+
+Units
+-----
+
+============== ================== ==================================================
+Unit           Clock              Contents
+============== ================== ==================================================
+``lsw``        clk_core           Input slice, live-row word, line-store addresses
+                                  and write schedule, frame position counters
+``line_store`` clk_core           Four instances, each of four 256x128 macros in
+                                  depth order and the registered 4:1 select
+``window``     clk_core           Window words of five rows, pixel shift, border
+                                  replication, tap registers
+``filter``     clk_core           Three colour filters of 13 taps, coefficient banks
+                                  per phase, rounding and saturation
+``packer``     clk_core           Subframe beats, output FIFO with room reserved for
+                                  every pixel in flight, output slice
+``readout``    clk_core, clk_mir  Fetch slice, ping-pong write side, half handover,
+                                  mirror-side reader and output registers
+``timing_gen`` clk_act, clk_core  Sample capture, phase detector, PI loop, NCO,
+                                  start token
+``apb_regs``   clk_apb            Register file, configuration and status crossings
+wrappers       all                ``sram_sp_256x128``, ``sram_2c_128x64``,
+                                  ``clock_gate``, ``sync_2ff``, ``sync_pulse``,
+                                  ``reset_sync``
+============== ================== ==================================================
+
+The filter's multiplier and adder stages carry a valid bit and never stall.
+The window advances only while the packer's FIFO has room for every pixel in
+flight, so the stall reaches the window registers and the line-store controls
+alone. It is computed one cycle ahead from registered state and drives the
+window's clock gates.
+
+``NCOEF`` sets the number of independent coefficients per colour and phase,
+from 7 to 13. Below 13, mirrored taps share a coefficient and their pixels are
+added before the multiply, so the throughput does not change. The first
+synthesis is run at 13 (39 multipliers), and ``NCOEF`` is then set to the
+value whose cell count is nearest 50,000.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Wrapper
+     - Use
+   * - Line stores 0 to 3
+     - fakeram_256x128 (16.72 x 84.0 um)
+     - 16
+     - ``sram_sp_256x128``
+     - 1024 words of four pixels, a line of up to 4096 pixels
+   * - Ping-pong buffer
+     - fakeregfile_128x64 (8.36 x 33.6 um)
+     - 4
+     - ``sram_2c_128x64``
+     - Two halves of 128 beats, each half two macros side by side
+
+A line store's macros hold words 256m to 256m+255 in macro m, and the store
+is used as a single-port memory with one read and one write in every word
+slot. At one pixel per cycle a word of four pixels lasts four cycles, which
+is the slot. The read comes first and the write of the same word two cycles
+later. A stall stretches the slot, and a read whose capture cycle is stalled
+is issued again.
+
+A ping-pong half holds 128 beats (512 pixels). The mirror side empties a half
+in 256 mirror clocks (427 ns), and the fetch side can refill it in 128 core
+cycles (120 ns). The frame buffer can therefore take about 300 ns to answer
+before the mirror output has to wait. Each beat is stored with its
+``fbr_eol`` mark and bit 120, so the mirror side finds line and subframe ends
+without knowing the geometry.
+
+The macros come with a typical view only. The sign-off derates them by 10%,
+and every figure below that depends on them is an estimate. The installed
+256x128 model ORs new data into the old word, and the 128x64 model has other
+ports than its LEF, so the project has its own models of both (under
+``models/``) with plain writes and read data that is unknown except in the
+cycle after a read.
+
+
+Clocks, resets and modes
+------------------------
+
+========== ============ =========== ============ ============ ==============================
+Clock      Frequency    Period      Setup        Hold         Source
+                                    uncertainty  uncertainty
+========== ============ =========== ============ ============ ==============================
+clk_core   1062.5 MHz   941.18 ps   30 ps        8 ps         system PLL
+clk_mir    600 MHz      1666.67 ps  50 ps        8 ps         PHY PLL, asynchronous
+clk_apb    100 MHz      10 ns       300 ps       8 ps         asynchronous
+clk_act    25 MHz       40 ns       1 ns         8 ps         sense converter, asynchronous
+========== ============ =========== ============ ============ ==============================
+
+The SDC clock names equal the port names. Each domain has an active-low reset
+that passes through a ``reset_sync`` in its own domain for assertion as well as
+release. The ready and valid outputs of every port are gated by that
+registered reset, so a port stops at a clock edge and never in the middle of a
+neighbour's cycle. No asynchronous path reaches a port, and the port budgets
+below hold in reset as well. Every other flop has a synchronous reset or
+none, so every other flop can become a scan flop.
+
+All crossings follow one reset rule. Each side's reset is synchronized into
+the other side, and while either side is in reset or has just left it, the
+receiving side's reference flop follows the synchronized toggle. A reset
+therefore never creates a token, a status event, an interrupt or a sample.
+The configuration commit is a four-phase level handshake whose request stays
+up through a core reset, so a commit is never lost or left half done. A reset
+of either readout domain empties the ping-pong buffer on both sides. Each
+reset's minimum length is given in the specification (section Resets).
+
+The start token crosses into clk_mir with its subframe index held in a core
+register. The mirror side alone decides what to show at the token. Its
+synchronizer takes two or three of the seven mirror clocks that the actuator's
+settle window allows, which leaves four for the decision, the macro read and
+the output register.
+
+There are two timing modes. In ``func`` the clocks run as above and
+``scan_en`` and ``scan_mode`` are 0. In ``shift`` every clock port carries the
+100 MHz shift clock with 300 ps setup and 8 ps hold uncertainty. The
+functional ports are then constrained at half the shift period, because the
+scan flops keep their setup arc on D, and the scan ports have their own budget
+in the shift constraints.
+
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The outline is set at RTL freeze from the synthesized area at 52%
+utilization, counting cells and macros over the core and every flop at its
+scan flop's area. The ASAP7 scan flop (SDFHx1, 0.3645 um2) is 0.0729 um2
+larger than the plain flop (DFFHQNx1), so every 1,000 flops add 73 um2 of
+cells and 140 um2 of core. The block has about 11,000 flops, most of them in
+a few groups:
+
+=============================================== ===========
+Group                                           Flops
+=============================================== ===========
+Coefficient banks in force (core)               1,872
+Shadow coefficients (APB)                       1,872
+Filter products, adder pipeline, phase select   2,200
+Window rows                                     1,400
+Packer FIFO and beat assembly                   1,300
+Stream slices (three streams, two entries)      790
+Line-store select registers                     512
+Readout, timing generator, writer, the rest     about 1,000
+=============================================== ===========
+
+With the first estimate of 7,500 um2 of cells (scan flops included) and
+23,595 um2 of macros (16 x 1,404.5 plus 4 x 280.9), the core is 59,800 um2.
+At 1.3:1 this gives a core of 279 x 215 um, which is rounded to 280 x 215 um.
+Had the flops been counted at their plain area, the core would have been
+1,500 um2 smaller, and the placed design would have read 53%.
+
+Macro rows
+~~~~~~~~~~
+
+The line-store macros stand in two rows of eight, one along the north edge and
+one along the south edge. Every macro has its pins on one long edge, so each
+row is made of four facing pairs, one macro of each pair mirrored, with both
+pin edges facing a channel of about 12 um. A pair is 2 x 16.72 + 12 = 45.4 um
+wide and a row of four pairs is 181.8 um plus the gaps between pairs.
+
+The rows start east of the 40 um west zone and the north row must stop west
+of the keep-out, which leaves 210 um. The three gaps between pairs can
+therefore be up to 9 um. The middle gap of the south row carries the clk_core
+trunk from its pin to the band.
+
+Each pair exchanges about 2 x 267 signals with the band through its channel.
+The channel's vertical layers give 12 um / 0.036 um = 333 tracks on M3,
+250 on M5 and 187 on M7, about 770 in all, of which the M5 supply straps take
+a part. The channel is then about 70% full, so do not make it narrower when
+you move the macros.
+
+The north row holds line stores 0 and 1 from west to east. The south row holds
+line store 2 under line store 1 and line store 3 under line store 0, so the
+chain of rewrites runs round the band. South-row macros are flipped so that
+their read-data pins, which lie in the lower 37 um of the pin edge, face the
+band. The band between the rows is 215 - 2 x 84 = 47 um high.
+
+Zones, keep-out and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west zone, about 40 um wide, holds the stream slices, the writer, the
+packer's FIFO and the fetch slice. The window registers sit at the channel
+mouths and the filter fills the band. The east zone holds the ping-pong
+macros with their pins facing east, the mirror-side reader and output
+registers along the east edge, and the timing generator and register file in
+the southeast corner beside their pins. The fetch data crosses the die on
+clk_core with a pipeline register at each end.
+
+The 30 x 30 um keep-out in the northeast corner holds the mirror interface PLL.
+It has no cells and a routing blockage from M1 to M5. Signals route on M1 to
+M7, and M8 and M9 carry power alone.
+
+Pins
+~~~~
+
+======================================= ======= ================================
+Interface                               Pins    Edge
+======================================= ======= ================================
+``fbi_``, ``fbo_``, ``fbr_``            400     west
+``mir_``, ``clk_mir``, ``rst_mir_n``    67      east, below the keep-out
+``apb_``                                83      south, east end
+``act_``                                17      south, east end
+``scan_``                               34      south
+``clk_core``                            1       middle of the south edge
+``clk_apb``, ``clk_act``, resets        5       south
+======================================= ======= ================================
+
+The 400 stream pins use one pin every 0.54 um of the 215 um west edge, which
+is 11 M4 tracks or 8 M6 tracks per pin. The east edge has 185 um below the
+keep-out for 67 pins.
+
+
+Clocking and timing
+-------------------
+
+Core cycle
+~~~~~~~~~~
+
+The sign-off derates cells and wires by 5% (OCV). On the clock, the derate
+acts on the branches below the point where launch and capture part. With the
+trunk shared and about 160 ps in each branch, it costs about 16 ps.
+
+============================================================ ==========
+clk_core period                                              941.2 ps
+Setup uncertainty                                            -30.0 ps
+OCV on the clock branches                                    -16 ps
+Left for clock-to-output, logic and setup                    895 ps
+============================================================ ==========
+
+The data path is derated as well, so 895 ps of derated delay are about 852 ps
+at the slow library's own figures.
+
+Line-store read path
+~~~~~~~~~~~~~~~~~~~~
+
+The window registers must take a word from four line stores through the 4:1
+select in one cycle. This latency is fixed, because the live row reaches the
+window unstored and stalls with the stream.
+
+============================================================ ==========
+Core cycle after uncertainty and OCV                         895 ps
+Macro clock to ``rd_out`` (218 ps typical, +10%)             -240 ps
+4:1 select and wire from the far pair                        -50 ps
+Window register setup (scan flop, slow corner)               -30 ps
+Skew outside the schedule, capture early                     -80 ps
+Left (estimate)                                              495 ps
+============================================================ ==========
+
+The path closes with room before any advance from the skew schedule. The
+margin rests on the typical-only macro model, so it is kept rather than
+spent. A macro twice as slow as its model at the slow corner would still fit.
+
+The NCO's 48-bit accumulate is the other one-cycle loop. The specification
+allows eight core cycles for a new increment to take effect, so the PI
+arithmetic is pipelined and only the 48-bit add stays in the loop.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers, and every
+register on a port path must stay within 30 ps of that mean.
+
+=============================== ========== ========== ============ ==========
+Interface                       Period     External   Setup        Left
+                                           delay      uncertainty
+=============================== ========== ========== ============ ==========
+``fbi_``, ``fbo_``, ``fbr_``    941.2 ps   424 ps     30 ps        487 ps
+``mir_`` outputs                1666.7 ps  583 ps     50 ps        1034 ps
+``act_`` inputs                 40 ns      16 ns      1 ns         23 ns
+``apb_``                        10 ns      5 ns       0.3 ns       4.7 ns
+Functional ports in ``shift``   10 ns      5 ns       0.3 ns       4.7 ns
+=============================== ========== ========== ============ ==========
+
+On a stream input the 487 ps pay for the wire from the west edge (under
+40 um), the fan-out of valid or ready as the load enable of the two-entry
+slice (about 264 flops through three buffer stages, about 100 ps), the slice's
+input mux, the setup and the 30 ps register offset. About 300 ps are left.
+On a stream output, clock-to-output and the short wire leave about 380 ps.
+The mirror outputs leave about 900 ps, since their registers stand at the
+east edge.
+
+Clock tree
+~~~~~~~~~~
+
+clk_core has about 8,700 flops and 20 macro clock pins of 25 fF each
+(16 line-store clocks and 4 ping-pong write clocks). It enters at the middle
+of the south edge, reaches the centre of the band in about 110 um, and its
+farthest sink is about 360 um from the pin. The trunk runs on M6 and M7,
+whose resistance is a quarter of the default clock wire's.
+
+With leaf buffers driving about 12 flops, the tree needs four levels of
+fan-out below a two-stage trunk. A large buffer (BUFx12f) driving 40 fF takes
+about 44 ps at the slow corner, so six or seven stages and about 30 ps of wire
+give an estimated insertion of 290 to 340 ps against the limit of 350 ps. The
+insertion is measured at the first clock tree, and skew outside the schedule
+must stay within 80 ps.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The schedule advances the clock pins of the line-store macros and the
+ping-pong write and read clocks by taking buffer stages out of their branches.
+Port registers stay on the balanced tree, and further offsets come only from
+path reports.
+
+An advance made of missing stages scales with the cell delay. The kit's
+buffers are 0.56 to 0.57 times as fast at the fast corner as at the slow one,
+so an advance of 60 to 80 ps at the slow corner is 34 to 46 ps at the fast
+corner. The schedule gives every offset at both corners, and routed arrivals
+must land within 20 ps of it at each. It lists every sink that is offset by
+more than 30 ps from the balanced tree, with its offsets and the path it
+serves.
+
+The advance adds to the read path's margin and is paid for by the short
+address and write-data paths into the macros. Its main use is the hold check
+at the macro inputs at the fast corner:
+
+============================================================ ==============
+Macro input hold and hold uncertainty                        58 ps
+Skew outside the schedule (80 ps x 0.57)                     +46 ps
+OCV on the clock branches                                    +10 ps
+Advance of the macro clock                                   -34 to -46 ps
+Launching scan flop clock-to-output                          -36 ps
+Shortfall on the worst pin                                   32 to 44 ps
+============================================================ ==============
+
+A small delay cell (HB1xp67) adds about 14 ps at the fast corner when it
+drives another, and about 30 ps when it drives a 5 fF macro pin, so two cells
+cover the worst pin. The macros have 2,784 input pins with a hold check
+(16 x 138 and 4 x 144). Even with two cells on every pin, the repair is
+325 um2, 4.3% of the cell area, within the 10% hold-buffer limit. SLVT cells
+are kept under 35% of the cells, with LVT as the first flavour.
+
+
+Power grid
+----------
+
+The grid has M1 rails, M5 and M6 straps, M7 only as via landings, and M8 and
+M9 straps. The block's supply pins are its M9 straps. The supply pins of the
+256x128 macro are M4 stripes across its width every 0.77 um, so an M5 strap
+over the macro lands on every stripe.
+
+==================== ====== ========== ================
+Load                 Count  Power      Current at 0.7 V
+==================== ====== ========== ================
+fakeram_256x128      16     4.0 mW     5.7 mA each
+fakeregfile_128x64   4      1.5 mW     2.1 mA each
+All macros                  70 mW      100 mA
+==================== ====== ========== ================
+
+Static IR drop must stay within 2.5% of the supply on each rail, which is
+17.5 mV at 0.7 V. Each macro row draws 46 mA, so the M5 and M6 straps run over
+every macro and not only over the band. The cells' power is taken from the
+activity of the workload run and added to the macro load when it is measured.
+
+
+Test
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after global placement into 16 chains that never mix clocks.
+
+=========== ========== ==================== =======================
+Chains      Clock      Flops (estimate)     Length each (estimate)
+=========== ========== ==================== =======================
+0 to 12     clk_core   8,700                670
+13          clk_mir    150                  150
+14          clk_apb    2,100                2,100
+15          clk_act    40                   40
+=========== ========== ==================== =======================
+
+Chain 14 is the longest because the shadow coefficients sit on clk_apb, so a
+scan load takes about 2,100 shift cycles (21 us at 100 MHz). Reset
+synchronizers are left out of the chains, and no chain ends on a
+synchronizer's first stage. The ASAP7 scan flop has only QN, so a chain may
+invert, and its length and inversion are given in the layout records. Clock
+gates take ``scan_en`` on their test enable.
+
+
+Verification
+------------
+
+The reference model (``model/sfg_model.py``) follows the specification. It
+covers the filter bit for bit, the packer's beat order and sideband, the
+readout's acceptance and token rules with their counts, the timing loop and
+the register file. You can check it with ``python3 -m pytest tests/test_model.py``.
+``model/gen_cases.py`` writes the vectors in ``tests/cases/`` (a 16 x 8 frame
+for each ``NCOEF`` from 7 to 13, with APB writes, input beats, output beats and
+mirror pairs). Its ``--help`` gives the word layout of each file, and every
+file names the command that made it.
+
+The self-checking testbench runs the RTL in the runs below, each selected by
+``+test=NAME``.
+
+============== ==========================================================
+Run            What it checks
+============== ==========================================================
+workload       Both streams ready on 3840-pixel lines, the throughput
+               figure and the activity for power
+stalls         Random valid and ready on all three streams against
+               scoreboards for lost or repeated beats
+resets         Each reset alone and together, in mid-traffic, at its
+               minimum length, with an access in the first cycle after it
+readout        Token matching, dropped and repeated subframes, missed
+               tokens, cuts and the seven-clock start
+rewrite        Line-store rewrites with complementary data
+frames         Single frames checked line by line, back-to-back frames
+               with new coefficients and geometry, commits
+loop           The PI loop, the largest negative correction, token count
+smallest       The smallest geometry, 16 x 4
+recovery       Commit through a core reset, a mirror reset with a full
+               half, a late subframe and the one after it
+============== ==========================================================
+
+The workload run prints ``FIGURE filter_mpix_per_s N``, the pixels accepted by
+the filter over four whole consecutive lines inside a frame (15,360 pixels)
+divided by the elapsed core time. Without a bubble it reads 1062.50. One
+bubble gives 1062.43 and two give 1062.36, so the limit of 1062.4 allows
+exactly one bubble in the four lines.
+
+
+Measured figures
+----------------
+
+This table is filled from the run records in ``runs/`` as the runs complete.
+Nothing in it has been measured yet.
+
+============================== ================= ============ ===============
+Figure                         Limit             Measured     Run
+============================== ================= ============ ===============
+Cells                          100,000           not yet
+Cell area                                        not yet
+Utilization                    52% at freeze     not yet
+clk_core setup WNS, SS         0                 not yet
+Hold WNS, SS and FF            0                 not yet
+Insertion delay, clk_core      350 ps            not yet
+Skew outside the schedule      80 ps             not yet
+Schedule error, SS and FF      20 ps             not yet
+Hold-buffer area               10% of cells      not yet
+SLVT share                     35% of cells      not yet
+Static IR drop                 2.5% per rail     not yet
+filter_mpix_per_s              1062.4 minimum    not yet
+============================== ================= ============ ===============
