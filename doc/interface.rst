@@ -218,8 +218,10 @@ input framing error.
 After the last row of a frame, ``fbi_ready`` stays 0 for two row times while the
 writer runs two flush rows, in which the bottom row is replicated.
 It then stays 0 until the filter has emitted the last pixel of the frame, and
-applies a pending commit (see Configuration commit) before it accepts the next
-``fbi_sof``.
+applies a pending commit (see Configuration commit) before it starts the next
+frame.
+The ``fbi_sof`` beat of the next frame may already be held in the input
+register slice by then.
 Within a frame the writer takes one beat every four core cycles on average,
 because the filter consumes one pixel per core cycle.
 
@@ -364,8 +366,8 @@ A half is handed to the mirror side when it is full, or at the beat with
 ``fbr_data[120]`` = 1, which ends the subframe.
 The next subframe always starts in a new half.
 A beat with ``fbr_sof`` that arrives while a subframe is still being accepted
-ends that subframe: its partly filled half is discarded, the fetch drop count
-rises by one, and the beat is then judged as a new ``fbr_sof``.
+ends that subframe: its partly filled half is discarded without a count, and
+the beat is then judged as a new ``fbr_sof``.
 ``fbr_ready`` is 0 only while the writer has a beat to store and both halves
 are held by the mirror side.
 ``fbr_eol`` marks the last beat of each line; only it decides where the mirror
@@ -406,7 +408,8 @@ Between tokens, when the oldest held half does not start a subframe, it is
 dropped at once.
 When the mirror side, showing a subframe, finds the first half of another
 subframe where the next half should be (the frame buffer ended the subframe
-early), it ends the subframe there and the cut count rises by one.
+early), it stops there with ``mir_valid`` = 0, and the next token counts the
+subframe as cut.
 
 A subframe is shown in fetch order, two pixels a pair: pixels 0 and 1 of a
 beat, then pixels 2 and 3.
@@ -418,7 +421,10 @@ The subframe ends after the pair that holds pixel 3 of the beat with
 ``fbr_data[120]`` = 1.
 If the next half is not yet there, ``mir_valid`` stays 0 until it arrives;
 the order of pairs is never broken.
-``mir_valid`` is 0 between subframes.
+``mir_valid`` is 0 between subframes, and there is at least one cycle with
+``mir_valid`` = 0 before every ``mir_sof``.
+``mir_sol`` and ``mir_sof`` are 0 whenever ``mir_valid`` is 0, and ``mir_data``
+then holds its last value (0 after a mirror reset).
 
 
 Timing generator
@@ -445,8 +451,11 @@ the loop runs once per sample:
 The new increment takes effect within 8 core cycles of the sample's arrival.
 ``INC_NOM + corr`` is computed without wrapping, so a negative sum gives
 ``INC_MIN``.
-Until the first sample after a core reset, and while ``LOOP_EN`` = 0, ``corr``
-and the integrator are 0.
+Until the first sample after a core reset ``corr`` is 0.
+With ``LOOP_EN`` = 0 the integrator and ``corr`` are held at 0 and ``inc`` is
+``INC_NOM`` itself, without the limits, so ``INC_NOM`` = 0 stops the NCO.
+The increment is recomputed in every cycle from the last correction and the
+settings in force, so new limits act without waiting for a sample.
 Because ``INC_MIN`` is at least 1, every forward crossing of a quarter-turn
 boundary is exactly one token, and a correction can never make the phase step
 back across one.
@@ -541,8 +550,8 @@ A write is refused with ``apb_pslverr`` = 1, and changes nothing, when:
 * it writes 1 to ``COMMIT`` while a commit is pending;
 * it goes to a read-only register;
 * it writes ``WIDTH`` outside 16 to 4096 or not a multiple of 8, ``HEIGHT``
-  outside 4 to 4094 or odd, or ``INC_MIN`` = 0 (each check applies to the whole
-  32-bit value written).
+  outside 4 to 4094 or odd, or ``INC_MIN`` = 0 (the geometry checks apply to
+  bits 12:0, and the ``INC_MIN`` check to all 32 bits).
 
 ``INC_MIN`` greater than ``INC_MAX`` is allowed; ``inc`` is then ``INC_MIN``.
 
@@ -577,12 +586,18 @@ While the writer waits for the first ``fbi_sof`` after reset or between frames,
 the boundary is immediate.
 A frame is therefore filtered with one set of coefficients and one geometry
 throughout, including its flush rows.
+A commit applies to every frame whose ``fbi_sof`` beat is transferred after
+``COMMIT_DONE`` is set, and never to a frame that gave an output pixel before
+the ``COMMIT`` write; a frame in between may use either set.
 When both parts are in force the commit completes and ``COMMIT_DONE`` is set.
 
 If ``rst_core_n`` is asserted while a commit is pending, the commit stays
 pending and is taken again after the core reset ends.
-If ``rst_apb_n`` is asserted while a commit is pending, the core domain either
-takes the whole commit or none of it; which one happens is free.
+If ``rst_apb_n`` is asserted while a commit is pending, the loop settings of
+that commit may already be in force, and the geometry and coefficients are
+either taken whole or not at all; which one happens is free.
+``COMMIT_DONE`` is not set for that commit, and ``COMMIT`` and shadow writes are
+refused until the core domain has lowered its acknowledge.
 
 
 Resets
@@ -635,6 +650,9 @@ valid outputs are 0, so no port transfers anything.
        holds, and the fetch side discards beats up to the next accepted
        ``fbr_sof``. No token, sample, count change or interrupt appears
        because of the reset. A pending commit is taken again afterwards.
+       Until a few cycles after both readout domains have left reset, fetched
+       beats are discarded without a count and tokens are ignored without a
+       miss.
    * - mir
      - The mirror outputs fall to 0 and its counts return to 0. The ping-pong
        buffer is emptied on both sides as for a core reset. The NCO, the

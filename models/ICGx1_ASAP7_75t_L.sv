@@ -1,0 +1,21 @@
+// Clock gate cell model
+
+// Simulator and lint view of the kit cell. The sign-off builds its own cell
+// models, so this file is not listed among the design sources.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

@@ -1,0 +1,707 @@
+// Register file unit testbench
+
+`timescale 1ns/1ps
+
+module apb_regs_tb;
+
+  localparam int  NCOEF       = 13;
+  localparam int  COEF_BITS   = 4 * 3 * NCOEF * 12;
+  localparam real APB_PERIOD  = 10.0;
+  localparam real CORE_PERIOD = 0.94118;
+  localparam real MIR_PERIOD  = 1.66667;
+
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CTRL       = 12'h004;
+  localparam logic [11:0] ADDR_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ADDR_COUNTS     = 12'h014;
+  localparam logic [11:0] ADDR_WIDTH      = 12'h020;
+  localparam logic [11:0] ADDR_HEIGHT     = 12'h024;
+  localparam logic [11:0] ADDR_LOOP       = 12'h028;
+  localparam logic [11:0] ADDR_INC_NOM    = 12'h02C;
+  localparam logic [11:0] ADDR_INC_MIN    = 12'h030;
+  localparam logic [11:0] ADDR_INC_MAX    = 12'h034;
+  localparam logic [11:0] ADDR_COEF       = 12'h100;
+
+  localparam int BUNDLE_BITS = 13 + 13 + 1 + 4 + 4 + 32 + 32 + 32 + COEF_BITS;
+
+  logic        clk_apb = 1'b0;
+  logic        clk_core = 1'b0;
+  logic        clk_mir = 1'b0;
+  logic        rst_apb_n = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_mir_n = 1'b0;
+  logic        rst_apb;
+  logic        rst_core;
+  logic        rst_mir;
+
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        irq;
+
+  logic                 cfg_req;
+  logic                 cfg_ack;
+  logic [12:0]          cfg_width;
+  logic [12:0]          cfg_height;
+  logic                 cfg_loop_en;
+  logic [3:0]           cfg_kp;
+  logic [3:0]           cfg_ki;
+  logic [31:0]          cfg_inc_nom;
+  logic [31:0]          cfg_inc_min;
+  logic [31:0]          cfg_inc_max;
+  logic [COEF_BITS-1:0] cfg_coef;
+
+  logic [7:0] fbi_err_count = '0;
+  logic [7:0] drop_count = '0;
+  logic [7:0] miss_count = '0;
+  logic [7:0] cut_count = '0;
+  logic [7:0] cnt_fbi_err_gray;
+  logic [7:0] cnt_drop_gray;
+  logic [7:0] cnt_miss_gray;
+  logic [7:0] cnt_cut_gray;
+  int         fbi_err_bumps = 0;
+  int         drop_bumps = 0;
+  int         miss_bumps = 0;
+  int         cut_bumps = 0;
+  realtime    last_change [4] = '{-1000.0, -1000.0, -1000.0, -1000.0};
+
+  // expected register contents
+  logic [12:0] shadow_width;
+  logic [12:0] shadow_height;
+  logic [31:0] shadow_loop;
+  logic [31:0] shadow_inc_nom;
+  logic [31:0] shadow_inc_min;
+  logic [31:0] shadow_inc_max;
+  logic [11:0] shadow_coef [12][NCOEF];
+  logic [4:0]  model_status = '0;
+  logic [4:0]  model_enable = '0;
+  logic        model_irq = 1'b0;
+  logic        model_ready = 1'b0;
+  logic        done_last = 1'b0;
+
+  // core-side stand-in
+  logic                   req_core;
+  logic [1:0]             stand_state = 2'd0;
+  int                     frame_wait = 0;
+  logic [BUNDLE_BITS-1:0] snapshot;
+  logic [BUNDLE_BITS-1:0] taken;
+  logic [BUNDLE_BITS-1:0] bundle;
+  int                     loads_seen = 0;
+  int                     commits_taken = 0;
+  int                     withdrawn = 0;
+  int                     min_frame_wait = 0;
+  int                     release_delay = 0;
+  int                     release_count = 0;
+  int                     max_frame_wait = 40;
+
+  int passed = 0;
+  int failed = 0;
+  int coincidences = 0;
+
+  always #(APB_PERIOD / 2.0) clk_apb = ~clk_apb;
+  always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+  always #(MIR_PERIOD / 2.0) clk_mir = ~clk_mir;
+
+  reset_sync u_rst_apb (.clk(clk_apb), .rst_n_pin(rst_apb_n), .scan_mode(1'b0), .rst(rst_apb));
+  reset_sync u_rst_core (.clk(clk_core), .rst_n_pin(rst_core_n), .scan_mode(1'b0), .rst(rst_core));
+  reset_sync u_rst_mir (.clk(clk_mir), .rst_n_pin(rst_mir_n), .scan_mode(1'b0), .rst(rst_mir));
+
+  apb_regs #(
+    .NCOEF (NCOEF)
+  ) dut (
+    .clk_apb          (clk_apb),
+    .rst_apb          (rst_apb),
+    .scan_en          (1'b0),
+    .apb_psel         (psel),
+    .apb_penable      (penable),
+    .apb_pwrite       (pwrite),
+    .apb_paddr        (paddr),
+    .apb_pwdata       (pwdata),
+    .apb_prdata       (prdata),
+    .apb_pready       (pready),
+    .apb_pslverr      (pslverr),
+    .apb_irq          (irq),
+    .cfg_req          (cfg_req),
+    .cfg_ack          (cfg_ack),
+    .cfg_width        (cfg_width),
+    .cfg_height       (cfg_height),
+    .cfg_loop_en      (cfg_loop_en),
+    .cfg_kp           (cfg_kp),
+    .cfg_ki           (cfg_ki),
+    .cfg_inc_nom      (cfg_inc_nom),
+    .cfg_inc_min      (cfg_inc_min),
+    .cfg_inc_max      (cfg_inc_max),
+    .cfg_coef         (cfg_coef),
+    .cnt_fbi_err_gray (cnt_fbi_err_gray),
+    .cnt_drop_gray    (cnt_drop_gray),
+    .cnt_miss_gray    (cnt_miss_gray),
+    .cnt_cut_gray     (cnt_cut_gray),
+    .rst_core         (rst_core),
+    .rst_mir          (rst_mir)
+  );
+
+  task automatic check(input string name, input logic condition);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 30)
+        $display("  error at %0t ps: %s", $time, name);
+    end
+  endtask
+
+  function automatic logic [7:0] to_gray(input logic [7:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // Gray counts in their own domains, reset with them
+  always @(posedge clk_core) begin
+    if (rst_core === 1'b1) begin
+      fbi_err_count <= '0;
+      drop_count    <= '0;
+    end
+  end
+
+  always @(posedge clk_mir) begin
+    if (rst_mir === 1'b1) begin
+      miss_count <= '0;
+      cut_count  <= '0;
+    end
+  end
+
+  assign cnt_fbi_err_gray = to_gray(fbi_err_count);
+  assign cnt_drop_gray    = to_gray(drop_count);
+  assign cnt_miss_gray    = to_gray(miss_count);
+  assign cnt_cut_gray     = to_gray(cut_count);
+
+  task automatic bump_core_counts(input int fbi_errors, input int drops);
+    repeat (fbi_errors > drops ? fbi_errors : drops) begin
+      @(posedge clk_core);
+      if (fbi_errors > 0) begin
+        fbi_err_count <= fbi_err_count + 8'd1;
+        fbi_err_bumps++;
+        last_change[0] = $realtime;
+        fbi_errors--;
+      end
+      if (drops > 0) begin
+        drop_count <= drop_count + 8'd1;
+        drop_bumps++;
+        last_change[1] = $realtime;
+        drops--;
+      end
+    end
+  endtask
+
+  task automatic bump_mir_counts(input int misses, input int cuts);
+    repeat (misses > cuts ? misses : cuts) begin
+      @(posedge clk_mir);
+      if (misses > 0) begin
+        miss_count <= miss_count + 8'd1;
+        miss_bumps++;
+        last_change[2] = $realtime;
+        misses--;
+      end
+      if (cuts > 0) begin
+        cut_count <= cut_count + 8'd1;
+        cut_bumps++;
+        last_change[3] = $realtime;
+        cuts--;
+      end
+    end
+  endtask
+
+  // Stand in for the core side of the commit
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_req_sync (
+    .clk (clk_core),
+    .d   (cfg_req),
+    .q   (req_core)
+  );
+
+  assign bundle = {cfg_width, cfg_height, cfg_loop_en, cfg_kp, cfg_ki,
+                   cfg_inc_nom, cfg_inc_min, cfg_inc_max, cfg_coef};
+
+  always @(posedge clk_core) begin
+    if (rst_core === 1'b1) begin
+      cfg_ack     <= 1'b0;
+      stand_state <= 2'd0;
+    end else begin
+      case (stand_state)
+        2'd0: begin
+          if (req_core === 1'b1) begin
+            snapshot    <= bundle;
+            frame_wait  <= $urandom_range(max_frame_wait, min_frame_wait);
+            stand_state <= 2'd1;
+            loads_seen++;
+          end
+        end
+        2'd1: begin
+          if (req_core !== 1'b1) begin
+            stand_state <= 2'd0;
+            withdrawn++;
+          end else begin
+            check("configuration stable while requested", bundle === snapshot);
+            if (frame_wait == 0) begin
+              taken       <= bundle;
+              cfg_ack     <= 1'b1;
+              stand_state <= 2'd2;
+              commits_taken++;
+            end else begin
+              frame_wait <= frame_wait - 1;
+            end
+          end
+        end
+        default: begin
+          if (req_core !== 1'b1) begin
+            if (release_count >= release_delay) begin
+              cfg_ack       <= 1'b0;
+              stand_state   <= 2'd0;
+              release_count <= 0;
+            end else begin
+              release_count <= release_count + 1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Follow the interrupt status and the ready output in every APB cycle
+  always @(posedge clk_apb) begin
+    logic [4:0] clear;
+    logic       write_access;
+
+    if (model_ready) begin
+      check("pready is the inverse of the reset", pready === ~rst_apb);
+      check("IRQ_STATUS follows its sets and clears", dut.irq_status === model_status);
+      check("apb_irq", irq === model_irq);
+      check("commit stays finished after COMMIT_DONE", !done_last || cfg_req === 1'b0);
+      done_last = (dut.irq_set[4] === 1'b1);
+      for (int bit_index = 0; bit_index < 4; bit_index++)
+        check("status set only after a count change",
+              dut.irq_set[bit_index] !== 1'b1 || $realtime - last_change[bit_index] < 5.0 * APB_PERIOD);
+    end
+
+    if (rst_apb === 1'b1) begin
+      model_status = '0;
+      model_enable = '0;
+      model_irq    = 1'b0;
+      model_ready  = 1'b1;
+    end else if (model_ready) begin
+      write_access = psel && penable && pwrite && !pslverr;
+      clear = (write_access && paddr[11:2] == ADDR_IRQ_STATUS[11:2]) ? pwdata[4:0] : 5'd0;
+      if ((clear & dut.irq_set) != 5'd0)
+        coincidences++;
+      model_irq    = |(model_status & model_enable);
+      model_status = (model_status & ~clear) | dut.irq_set;
+      if (write_access && paddr[11:2] == ADDR_IRQ_ENABLE[11:2])
+        model_enable = pwdata[4:0];
+    end
+  end
+
+  // APB transfers
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    @(negedge clk_apb);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = write ? data : $urandom;
+    @(negedge clk_apb);
+    penable = 1'b1;
+    @(posedge clk_apb);
+    check("pready in the access phase", pready === 1'b1);
+    read_data = prdata;
+    error     = pslverr;
+    #1;
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input logic expect_error, input string name);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(1'b1, address, data, read_data, error);
+    check({name, ": pslverr on write"}, error === expect_error);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, input logic [31:0] expected,
+                               input logic expect_error, input string name);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(1'b0, address, 32'd0, read_data, error);
+    check({name, ": pslverr on read"}, error === expect_error);
+    check({name, ": read data"}, read_data === expected);
+    if (read_data !== expected)
+      $display("    %s read %h, expected %h", name, read_data, expected);
+  endtask
+
+  task automatic read_value(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    apb_transfer(1'b0, address, 32'd0, value, error);
+  endtask
+
+  function automatic logic [11:0] coef_address(input int phase, input int colour, input int slot);
+    return ADDR_COEF + 12'(4 * (16 * (3 * phase + colour) + slot));
+  endfunction
+
+  task automatic reset_shadow_model();
+    shadow_width   = 13'd3840;
+    shadow_height  = 13'd2160;
+    shadow_loop    = 32'd0;
+    shadow_inc_nom = 32'h01E5_1423;
+    shadow_inc_min = 32'd1;
+    shadow_inc_max = 32'hFFFF_FFFF;
+    for (int group = 0; group < 12; group++)
+      for (int slot = 0; slot < NCOEF; slot++)
+        shadow_coef[group][slot] = (slot == 6) ? 12'd1024 : 12'd0;
+  endtask
+
+  function automatic logic [BUNDLE_BITS-1:0] shadow_bundle();
+    logic [COEF_BITS-1:0] coef_bits;
+    for (int group = 0; group < 12; group++)
+      for (int slot = 0; slot < NCOEF; slot++)
+        coef_bits[(group * NCOEF + slot) * 12 +: 12] = shadow_coef[group][slot];
+    return {shadow_width, shadow_height, shadow_loop[0], shadow_loop[11:8], shadow_loop[19:16],
+            shadow_inc_nom, shadow_inc_min, shadow_inc_max, coef_bits};
+  endfunction
+
+  // Read back every shadow register
+  task automatic check_shadows(input string name);
+    read_register(ADDR_WIDTH, {19'd0, shadow_width}, 1'b0, {name, " WIDTH"});
+    read_register(ADDR_HEIGHT, {19'd0, shadow_height}, 1'b0, {name, " HEIGHT"});
+    read_register(ADDR_LOOP, shadow_loop, 1'b0, {name, " LOOP"});
+    read_register(ADDR_INC_NOM, shadow_inc_nom, 1'b0, {name, " INC_NOM"});
+    read_register(ADDR_INC_MIN, shadow_inc_min, 1'b0, {name, " INC_MIN"});
+    read_register(ADDR_INC_MAX, shadow_inc_max, 1'b0, {name, " INC_MAX"});
+    for (int group = 0; group < 12; group++)
+      for (int slot = 0; slot < NCOEF; slot++)
+        read_register(coef_address(group / 3, group % 3, slot),
+                      {{20{shadow_coef[group][slot][11]}}, shadow_coef[group][slot]}, 1'b0, {name, " COEF"});
+    check({name, ": shadows drive the configuration"}, bundle === shadow_bundle());
+  endtask
+
+  // Write new random shadow values
+  task automatic write_random_shadows();
+    shadow_width   = 13'(8 * $urandom_range(512, 2));
+    shadow_height  = 13'(2 * $urandom_range(2047, 2));
+    shadow_loop    = {12'd0, 4'($urandom), 4'd0, 4'($urandom), 7'd0, 1'($urandom)};
+    shadow_inc_nom = $urandom;
+    shadow_inc_min = $urandom_range(32'h7FFF_FFFF, 1);
+    shadow_inc_max = $urandom;
+    write_register(ADDR_WIDTH, {19'($urandom), shadow_width}, 1'b0, "WIDTH");
+    write_register(ADDR_HEIGHT, {19'($urandom), shadow_height}, 1'b0, "HEIGHT");
+    write_register(ADDR_LOOP, shadow_loop | 32'hFFF0_F0FE, 1'b0, "LOOP");
+    write_register(ADDR_INC_NOM, shadow_inc_nom, 1'b0, "INC_NOM");
+    write_register(ADDR_INC_MIN, shadow_inc_min, 1'b0, "INC_MIN");
+    write_register(ADDR_INC_MAX, shadow_inc_max, 1'b0, "INC_MAX");
+    for (int group = 0; group < 12; group++)
+      for (int slot = 0; slot < NCOEF; slot++) begin
+        shadow_coef[group][slot] = 12'($urandom);
+        write_register(coef_address(group / 3, group % 3, slot),
+                       {20'($urandom), shadow_coef[group][slot]}, 1'b0, "COEF");
+      end
+  endtask
+
+  task automatic wait_commit_done(input int limit, output logic done);
+    logic [31:0] value;
+    done = 1'b0;
+    repeat (limit) begin
+      read_value(ADDR_STATUS, value);
+      if (value[0] == 1'b0) begin
+        done = 1'b1;
+        break;
+      end
+    end
+  endtask
+
+  task automatic apb_cycles(input int count);
+    repeat (count) @(posedge clk_apb);
+  endtask
+
+  task automatic pulse_reset(ref logic pin, input realtime length);
+    #($urandom_range(9000) / 1000.0);
+    pin = 1'b0;
+    #(length);
+    pin = 1'b1;
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    logic        done;
+    int          commits_before;
+    logic [BUNDLE_BITS-1:0] old_bundle;
+    logic [BUNDLE_BITS-1:0] new_bundle;
+
+    reset_shadow_model();
+
+    // Start every domain from reset
+    $display("reset: all domains");
+    #(6 * APB_PERIOD);
+    rst_core_n = 1'b1;
+    rst_mir_n  = 1'b1;
+    #(2 * APB_PERIOD);
+    check("pready low in reset", pready === 1'b0);
+    rst_apb_n = 1'b1;
+    apb_cycles(4);
+
+    // Reset values and read-only registers
+    $display("registers: reset values");
+    read_register(ADDR_ID, 32'h5346_470D, 1'b0, "ID");
+    read_register(ADDR_ID | 12'h003, 32'h5346_470D, 1'b0, "ID with low address bits");
+    read_register(ADDR_CTRL, 32'd0, 1'b0, "CTRL");
+    read_register(ADDR_STATUS, 32'd0, 1'b0, "STATUS");
+    read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "IRQ_STATUS");
+    read_register(ADDR_IRQ_ENABLE, 32'd0, 1'b0, "IRQ_ENABLE");
+    read_register(ADDR_COUNTS, 32'd0, 1'b0, "COUNTS");
+    check_shadows("reset");
+
+    $display("registers: writes to read-only registers are refused");
+    write_register(ADDR_ID, 32'hFFFF_FFFF, 1'b1, "ID");
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1, "STATUS");
+    write_register(ADDR_COUNTS, 32'hFFFF_FFFF, 1'b1, "COUNTS");
+    read_register(ADDR_ID, 32'h5346_470D, 1'b0, "ID after write");
+    read_register(ADDR_STATUS, 32'd0, 1'b0, "STATUS after write");
+
+    $display("registers: unlisted addresses");
+    for (int round = 0; round < 32; round++) begin
+      logic [11:0] address;
+      case (round % 8)
+        0: address = 12'h018;
+        1: address = 12'h01C;
+        2: address = 12'(12'h038 + 4 * $urandom_range(50));
+        3: address = coef_address($urandom_range(3), $urandom_range(2), $urandom_range(15, NCOEF));
+        4: address = 12'(12'h100 + 4 * (16 * 12 + $urandom_range(63)));
+        5: address = 12'(12'h400 + 4 * $urandom_range(767));
+        6: address = 12'hFFC;
+        default: address = 12'(12'h0C0 + 4 * $urandom_range(15));
+      endcase
+      read_register(address, 32'd0, 1'b1, "unlisted read");
+      write_register(address, $urandom, 1'b1, "unlisted write");
+    end
+    check_shadows("after unlisted writes");
+
+    $display("registers: shadow values and their checks");
+    write_register(ADDR_WIDTH, 32'd8, 1'b1, "WIDTH 8");
+    write_register(ADDR_WIDTH, 32'd20, 1'b1, "WIDTH 20");
+    write_register(ADDR_WIDTH, 32'd4104, 1'b1, "WIDTH 4104");
+    write_register(ADDR_WIDTH, 32'd4095, 1'b1, "WIDTH 4095");
+    write_register(ADDR_WIDTH, 32'd0, 1'b1, "WIDTH 0");
+    write_register(ADDR_HEIGHT, 32'd2, 1'b1, "HEIGHT 2");
+    write_register(ADDR_HEIGHT, 32'd5, 1'b1, "HEIGHT 5");
+    write_register(ADDR_HEIGHT, 32'd4096, 1'b1, "HEIGHT 4096");
+    write_register(ADDR_HEIGHT, 32'd8191, 1'b1, "HEIGHT 8191");
+    write_register(ADDR_INC_MIN, 32'd0, 1'b1, "INC_MIN 0");
+    check_shadows("after refused values");
+    write_register(ADDR_WIDTH, 32'd16, 1'b0, "WIDTH 16");
+    write_register(ADDR_HEIGHT, 32'd4, 1'b0, "HEIGHT 4");
+    shadow_width = 13'd16;
+    shadow_height = 13'd4;
+    check_shadows("at the low limits");
+    write_register(ADDR_WIDTH, 32'd4096, 1'b0, "WIDTH 4096");
+    write_register(ADDR_HEIGHT, 32'd4094, 1'b0, "HEIGHT 4094");
+    write_register(ADDR_INC_MIN, 32'd1, 1'b0, "INC_MIN 1");
+    write_register(ADDR_INC_MAX, 32'd0, 1'b0, "INC_MAX 0");
+    shadow_width = 13'd4096;
+    shadow_height = 13'd4094;
+    shadow_inc_max = 32'd0;
+    check_shadows("at the high limits");
+    write_random_shadows();
+    check_shadows("random values");
+
+    // Commit handshake
+    $display("commit: normal handshakes");
+    min_frame_wait = 300;
+    max_frame_wait = 400;
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_001F, 1'b0, "IRQ_ENABLE");
+    read_register(ADDR_IRQ_ENABLE, 32'h0000_001F, 1'b0, "IRQ_ENABLE");
+    for (int round = 0; round < 4; round++) begin
+      commits_before = commits_taken;
+      write_register(ADDR_CTRL, 32'd0, 1'b0, "CTRL zero");
+      check("CTRL zero starts nothing", cfg_req === 1'b0);
+      write_register(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0, "COMMIT");
+      read_register(ADDR_CTRL, 32'd1, 1'b0, "CTRL while pending");
+      read_register(ADDR_STATUS, 32'd1, 1'b0, "STATUS while pending");
+      write_register(ADDR_WIDTH, 32'd64, 1'b1, "WIDTH while pending");
+      write_register(coef_address(1, 2, 3), 32'd5, 1'b1, "COEF while pending");
+      write_register(ADDR_CTRL, 32'd1, 1'b1, "COMMIT while pending");
+      write_register(ADDR_CTRL, 32'd0, 1'b0, "CTRL zero while pending");
+      wait_commit_done(40, done);
+      check("commit completes", done);
+      check("core took one commit", commits_taken == commits_before + 1);
+      check("core took the shadows", taken === shadow_bundle());
+      read_register(ADDR_IRQ_STATUS, 32'h0000_0010, 1'b0, "COMMIT_DONE");
+      check("interrupt raised", irq === 1'b1);
+      write_register(ADDR_IRQ_STATUS, 32'h0000_0010, 1'b0, "clear COMMIT_DONE");
+      read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "IRQ_STATUS cleared");
+      check("interrupt cleared", irq === 1'b0);
+      write_random_shadows();
+    end
+
+    $display("commit: core reset at every point of the handshake");
+    min_frame_wait = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      max_frame_wait = 20;
+      commits_before = commits_taken;
+      write_register(ADDR_CTRL, 32'd1, 1'b0, "COMMIT");
+      fork
+        begin
+          #(offset * 3.0);
+          pulse_reset(rst_core_n, 60 * CORE_PERIOD + 4 * APB_PERIOD);
+        end
+      join
+      wait_commit_done(60, done);
+      check("commit completes after a core reset", done);
+      check("core holds the commit after its reset", taken === shadow_bundle() && stand_state == 2'd0);
+      read_value(ADDR_IRQ_STATUS, value);
+      check("COMMIT_DONE after a core reset", value[4] === 1'b1);
+      write_register(ADDR_IRQ_STATUS, 32'h1F, 1'b0, "clear");
+      write_random_shadows();
+    end
+
+    $display("commit: APB reset at every point of the handshake");
+    for (int offset = 0; offset < 24; offset++) begin
+      min_frame_wait = 20 + 6 * offset;
+      max_frame_wait = 20 + 6 * offset;
+      old_bundle = taken;
+      new_bundle = shadow_bundle();
+      commits_before = commits_taken;
+      write_register(ADDR_CTRL, 32'd1, 1'b0, "COMMIT");
+      #(offset * 3.0);
+      pulse_reset(rst_apb_n, (4 + offset % 3) * APB_PERIOD);
+      apb_cycles(3);
+      reset_shadow_model();
+      check("shadows return to reset values", bundle === shadow_bundle());
+      wait_commit_done(60, done);
+      check("pending ends after an APB reset", done);
+      check("commit taken whole or not at all",
+            (commits_taken == commits_before && taken === old_bundle) ||
+            (commits_taken == commits_before + 1 && taken === new_bundle));
+      read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "no COMMIT_DONE after an APB reset");
+      write_register(ADDR_IRQ_ENABLE, 32'h1F, 1'b0, "IRQ_ENABLE");
+      check_shadows("after an APB reset");
+      write_random_shadows();
+    end
+
+    check("some commits withdrawn by an APB reset", withdrawn > 0);
+    min_frame_wait = 0;
+    max_frame_wait = 40;
+
+    $display("commit: acknowledge still high after an APB reset");
+    release_delay = 400;
+    commits_before = commits_taken;
+    write_register(ADDR_CTRL, 32'd1, 1'b0, "COMMIT");
+    @(posedge clk_core iff cfg_ack === 1'b1);
+    pulse_reset(rst_apb_n, 4 * APB_PERIOD);
+    reset_shadow_model();
+    @(posedge clk_apb iff rst_apb === 1'b0);
+    read_register(ADDR_STATUS, 32'd1, 1'b0, "pending while the acknowledge is high");
+    write_register(ADDR_CTRL, 32'd1, 1'b1, "COMMIT while the acknowledge is high");
+    write_register(ADDR_WIDTH, 32'd64, 1'b1, "WIDTH while the acknowledge is high");
+    wait_commit_done(60, done);
+    check("pending ends with the acknowledge", done && commits_taken == commits_before + 1);
+    read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "no COMMIT_DONE for a commit of before the reset");
+    check_shadows("after the acknowledge falls");
+    release_delay = 0;
+
+    $display("commit: first access after each reset");
+    pulse_reset(rst_apb_n, 4 * APB_PERIOD);
+    reset_shadow_model();
+    @(posedge clk_apb iff rst_apb === 1'b0);
+    read_register(ADDR_ID, 32'h5346_470D, 1'b0, "first access after an APB reset");
+    write_register(ADDR_IRQ_ENABLE, 32'h1F, 1'b0, "IRQ_ENABLE");
+    write_random_shadows();
+    commits_before = commits_taken;
+    pulse_reset(rst_core_n, 60 * CORE_PERIOD + 4 * APB_PERIOD);
+    write_register(ADDR_CTRL, 32'd1, 1'b0, "COMMIT right after a core reset");
+    wait_commit_done(40, done);
+    check("commit right after a core reset", done && commits_taken == commits_before + 1 && taken === shadow_bundle());
+
+    // Counts and status events
+    $display("counts: changes set status bits");
+    write_register(ADDR_IRQ_STATUS, 32'h1F, 1'b0, "clear");
+    bump_core_counts(3, 0);
+    apb_cycles(6);
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0001, 1'b0, "framing error event");
+    read_register(ADDR_COUNTS, 32'h0000_0003, 1'b0, "COUNTS framing errors");
+    bump_core_counts(0, 300);
+    apb_cycles(6);
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0003, 1'b0, "drop event");
+    read_register(ADDR_COUNTS, 32'h0000_2C03, 1'b0, "COUNTS drops wrap");
+    bump_mir_counts(7, 0);
+    apb_cycles(6);
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0007, 1'b0, "miss event");
+    bump_mir_counts(0, 200);
+    apb_cycles(6);
+    read_register(ADDR_IRQ_STATUS, 32'h0000_000F, 1'b0, "cut event");
+    read_register(ADDR_COUNTS, 32'hC807_2C03, 1'b0, "COUNTS all four");
+    write_register(ADDR_IRQ_ENABLE, 32'h4, 1'b0, "enable miss only");
+    apb_cycles(2);
+    check("interrupt from an enabled bit", irq === 1'b1);
+    write_register(ADDR_IRQ_STATUS, 32'h4, 1'b0, "clear miss");
+    apb_cycles(2);
+    check("interrupt falls when its bit clears", irq === 1'b0);
+    read_register(ADDR_IRQ_STATUS, 32'h0000_000B, 1'b0, "only miss cleared");
+    write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 1'b0, "clear all");
+    read_register(ADDR_IRQ_STATUS, 32'h0, 1'b0, "all cleared");
+
+    $display("counts: resets of the source domains set nothing");
+    pulse_reset(rst_core_n, 48 * CORE_PERIOD + 4 * APB_PERIOD);
+    apb_cycles(12);
+    read_register(ADDR_IRQ_STATUS, 32'h0, 1'b0, "no event from a core reset");
+    read_register(ADDR_COUNTS, 32'hC807_0000, 1'b0, "core counts back at 0");
+    pulse_reset(rst_mir_n, 24 * MIR_PERIOD + 4 * APB_PERIOD);
+    apb_cycles(12);
+    read_register(ADDR_IRQ_STATUS, 32'h0, 1'b0, "no event from a mirror reset");
+    read_register(ADDR_COUNTS, 32'h0, 1'b0, "mirror counts back at 0");
+    bump_core_counts(5, 5);
+    bump_mir_counts(5, 5);
+    apb_cycles(6);
+    pulse_reset(rst_apb_n, 4 * APB_PERIOD);
+    apb_cycles(8);
+    read_register(ADDR_IRQ_STATUS, 32'h0, 1'b0, "no event from an APB reset");
+    read_register(ADDR_COUNTS, 32'h0505_0505, 1'b0, "counts kept through an APB reset");
+
+    $display("counts: set and clear in the same cycle");
+    write_register(ADDR_IRQ_ENABLE, 32'h1F, 1'b0, "IRQ_ENABLE");
+    for (int round = 0; round < 200 && coincidences < 3; round++) begin
+      fork
+        begin
+          #($urandom_range(30000) / 1000.0);
+          bump_core_counts(1 + round % 7, 0);
+        end
+        write_register(ADDR_IRQ_STATUS, 32'h1, 1'b0, "clear framing error");
+      join
+    end
+    check("a set met a clear", coincidences > 0);
+
+    $display("apb_regs: %0d commits taken, %0d withdrawn, %0d set-clear meetings",
+             commits_taken, withdrawn, coincidences);
+    $display("apb_regs: %0d passed, %0d failed", passed, failed);
+    if (failed == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+      $fatal(1, "register file checks failed");
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #20ms;
+    $display("FAIL");
+    $fatal(1, "register file testbench timed out");
+  end
+
+endmodule

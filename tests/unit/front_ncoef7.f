@@ -1,0 +1,2 @@
+-f tests/unit/front.f
+tests/unit/front_ncoef7_tb.sv

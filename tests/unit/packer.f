@@ -1,0 +1,3 @@
+rtl/packer.sv
+tests/unit/packer_harness.sv
+tests/unit/packer_tb.sv

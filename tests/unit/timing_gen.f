@@ -1,0 +1,5 @@
+rtl/reset_sync.sv
+rtl/sync_2ff.sv
+rtl/sync_pulse.sv
+rtl/timing_gen.sv
+tests/unit/timing_gen_tb.sv

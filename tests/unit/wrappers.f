@@ -1,0 +1,6 @@
+models/ICGx1_ASAP7_75t_L.sv
+rtl/reset_sync.sv
+rtl/sync_2ff.sv
+rtl/sync_pulse.sv
+rtl/clock_gate.sv
+tests/unit/wrappers_tb.sv
