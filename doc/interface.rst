@@ -349,12 +349,16 @@ Fetch side
 The readout fetches subframes on the fetch stream into a ping-pong buffer of
 two halves of 128 beats (512 pixels) each.
 The fetch side keeps the number of accepted subframes whose start tokens have
-not yet come (0 to 2).
+not yet come.
 A subframe is accepted at its ``fbr_sof`` beat when ``fbr_sub`` equals the index
-of the next start token plus that number, modulo 4.
-The number rises by one at each accepted ``fbr_sof`` and falls by one at each
-token while it is above 0, because the oldest accepted subframe has that token's
-index and is then either shown or lost.
+of the next start token plus that number, modulo 4, judged in the cycle of the
+beat's transfer.
+The number rises by one at each accepted ``fbr_sof`` transfer and falls by one
+at each token while it is above 0, because the oldest accepted subframe has that
+token's index and is then either shown or lost.
+In a token's own cycle the fall is applied before the judgement.
+The number stays at 4 or below unless the frame buffer ends subframes early, and
+it is kept modulo 8.
 Any other ``fbr_sof`` beat starts a subframe that is dropped: its beats are
 accepted with ``fbr_ready`` = 1 and discarded up to the next ``fbr_sof``, and
 the fetch drop count rises by one.

@@ -62,8 +62,8 @@ module readout_fetch (
   logic          head_end;
   logic [119:0]  head_pixels;
 
-  logic [1:0]    pending;
-  logic [1:0]    waiting;
+  logic [2:0]    pending;
+  logic [2:0]    waiting;
   logic [1:0]    expected_index;
 
   logic          miss_pulse;
@@ -132,21 +132,27 @@ module readout_fetch (
 
   // Count accepted subframes still waiting for their tokens. The token's own
   // cycle already shows the new next_index, so its decrement is applied at once.
-  assign waiting        = pending - 2'(tok_pulse & (pending != 2'd0));
-  assign expected_index = next_index + waiting;
+  // The count rises at the transfer, where the index is compared, so that an
+  // fbr_sof right behind another one sees it. Two fbr_sof beats can wait in the
+  // slice beyond the two held halves, so the count reaches 4, and more only
+  // when subframes are ended early by the next fbr_sof.
+  assign waiting        = pending - 3'(tok_pulse & (pending != 3'd0));
+  assign expected_index = next_index + waiting[1:0];
 
   always_ff @(posedge clk_core) begin
     if (pp_reset)
-      pending <= 2'd0;
+      pending <= 3'd0;
     else
-      pending <= waiting + 2'(take & starts);
+      pending <= waiting + 3'(accept & fbr_sof & (fbr_sub == expected_index));
   end
 
   // Compare the index in the cycle of the transfer, which decides the subframe
-  // even when the beat then waits in the slice for a free half
+  // even when the beat then waits in the slice for a free half. A beat that
+  // arrives while the state is held loses its fbr_sof, so that it is discarded
+  // without a count and is never accepted uncounted after the hold.
   always_ff @(posedge clk_core) begin
     if (ready_flop)
-      slot_beat[write_slot] <= {fbr_sof, fbr_sub == expected_index, fbr_eol, fbr_sub, fbr_data};
+      slot_beat[write_slot] <= {fbr_sof & ~pp_reset, fbr_sub == expected_index, fbr_eol, fbr_sub, fbr_data};
   end
 
   assign slice_count_next = slice_count + 2'(accept) - 2'(take);

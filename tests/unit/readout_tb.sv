@@ -31,6 +31,7 @@ module readout_tb;
     int        drops;
     int        misses;
     int        cuts;
+    int        waiting;
     beat_t     pending [$];
     bit        pending_match [$];
     model_half held [$];
@@ -48,6 +49,7 @@ module readout_tb;
       drops = 0;
       misses = 0;
       cuts = 0;
+      waiting = 0;
       empty();
     endfunction
 
@@ -77,6 +79,21 @@ module readout_tb;
           break;
         void'(held.pop_front());
       end
+    endfunction
+
+    // Judge a beat at its transfer: an fbr_sof is accepted when its index is the
+    // next token's plus the number of accepted subframes still waiting for tokens
+    function bit judge(beat_t beat, bit [1:0] next_index);
+      bit match;
+      match = beat.sub == 2'(next_index + waiting);
+      if (beat.sof && match)
+        waiting++;
+      return match;
+    endfunction
+
+    function void token_seen();
+      if (waiting > 0)
+        waiting--;
     endfunction
 
     function void transfer(beat_t beat, bit match, bit discard);
@@ -246,6 +263,8 @@ module readout_tb;
   logic         fbr_ready;
   beat_t        fbr_beat = '0;
   logic         tok_toggle = 1'b0;
+  logic         tok_pulse = 1'b0;
+  realtime      tok_delay = 0;
   logic [1:0]   quarter = 2'd0;
   logic         override_on = 1'b0;
   logic [1:0]   override_index = 2'd0;
@@ -269,6 +288,7 @@ module readout_tb;
   bit           arrived = 0;
   beat_t        arrived_beat;
   bit           arrived_match;
+  bit           arrived_discard;
   bit           inject_armed = 0;
   int           inject_countdown = -1;
   beat_t        inject_beat;
@@ -318,6 +338,7 @@ module readout_tb;
     .fbr_eol       (fbr_beat.eol),
     .tok_toggle    (tok_toggle),
     .tok_index     (tok_index),
+    .tok_pulse     (tok_pulse),
     .next_index    (next_index),
     .mir_valid     (mir_valid),
     .mir_data      (mir_data),
@@ -351,18 +372,33 @@ module readout_tb;
     end
   end
 
-  // Fetch source: hold each beat until it is taken. The model takes a beat
-  // in the cycle after its transfer, when the fetch side decides on it, and
-  // drops it as the fetch side does while its ping-pong state is held.
+  // End the token pulse after the one core edge that sees it, with the same delay
+  always @(posedge clk_core) begin
+    if (tok_pulse)
+      tok_pulse <= #(tok_delay) 1'b0;
+  end
+
+  // Fetch source: hold each beat until it is taken. The model judges a beat
+  // at its transfer and stores it in the next cycle, when the fetch side
+  // decides on it. A beat that is transferred or taken while the ping-pong
+  // state is held is dropped, as the fetch side does.
   always @(posedge clk_core) begin
     core_cycles++;
     if (arrived)
-      model.transfer(arrived_beat, arrived_match, dut.u_fetch.pp_reset);
+      model.transfer(arrived_beat, arrived_match, arrived_discard || dut.u_fetch.pp_reset);
     arrived = 0;
+
+    // Count the token in its own cycle, before the beat of that cycle is judged
+    if (dut.u_fetch.pp_reset === 1'b1)
+      model.waiting = 0;
+    else if (tok_pulse)
+      model.token_seen();
+
     if (fbr_valid === 1'b1 && fbr_ready === 1'b1) begin
       arrived = 1;
       arrived_beat = current;
-      arrived_match = current.sub == next_index;
+      arrived_discard = dut.u_fetch.pp_reset === 1'b1;
+      arrived_match = arrived_discard ? 1'b0 : model.judge(current, next_index);
       last_transfer = core_cycles;
       transfers++;
       presented = 0;
@@ -550,6 +586,8 @@ module readout_tb;
     end
     quarter <= #(arrival) 2'(index);
     tok_toggle <= #(arrival) ~tok_toggle;
+    tok_pulse <= #(arrival) 1'b1;
+    tok_delay = arrival;
     token_time = $realtime;
     token_first_edge = -1;
     token_watch = 1;
@@ -560,6 +598,8 @@ module readout_tb;
 
   task automatic show_next(int line_beats, int lines);
     int index;
+    if (model.waiting != 0)
+      fail($sformatf("bench error: %0d accepted subframes still wait for tokens", model.waiting));
     index = int'(next_index);
     queue_subframe(index, line_beats, lines);
     wait_until_held(20000);
@@ -569,7 +609,8 @@ module readout_tb;
   endtask
 
   // Resume the fetch stream at once: loose beats, then a small subframe whose
-  // fbr_sof may still fall in the hold that follows the reset
+  // fbr_sof may still fall in the hold that follows the reset. Show it when it
+  // was accepted, since it counts as waiting for its token.
   task automatic resume_after_reset();
     source_queue.delete();
     queue_loose_beats($urandom_range(0, 6));
@@ -578,6 +619,10 @@ module readout_tb;
     while (source_queue.size() > 0 || presented)
       @(posedge clk_core);
     wait_quiet(60);
+    if (model.waiting > 0) begin
+      fire_token(int'(next_index));
+      wait_show_done(20000);
+    end
   endtask
 
   task automatic reset_core(int cycles);
@@ -634,6 +679,90 @@ module readout_tb;
     show_next(24, 10);
     wait_show_done(40000);
     source_rate = 100;
+  endtask
+
+  // Fetch small subframes of one half each back to back, ahead of their
+  // tokens, until both halves are held and the fetch stream stalls
+  task automatic fetch_ahead(int count, int line_beats_low, int line_beats_high, int lines_high);
+    int     index;
+    int     drops;
+    int     misses;
+    int     starts;
+    longint stalled_at;
+    index = int'(next_index);
+    drops = model.drops;
+    misses = model.misses;
+    starts = starts_seen;
+
+    // Queue the subframes with no gap
+    for (int number = 0; number < count; number++)
+      queue_subframe(index + number, $urandom_range(line_beats_low, line_beats_high), $urandom_range(1, lines_high));
+
+    // Wait for the stall
+    while (!(model.held.size() == 2 && core_cycles - last_transfer >= 40) && core_cycles - last_transfer < 2000)
+      @(posedge clk_core);
+    $display("  %0d subframes accepted ahead of their tokens, %0d halves held, %0d beats wait in the fetch slice",
+             model.waiting, model.held.size(), model.pending.size());
+    if (fbr_ready !== 1'b0)
+      fail("fbr_ready is not 0 with both halves held and beats waiting");
+    if (model.waiting != count)
+      fail($sformatf("%0d subframes accepted ahead of their tokens, expected %0d", model.waiting, count));
+    stalled_at = transfers;
+
+    // Show each at its own token
+    for (int number = 0; number < count; number++) begin
+      wait_until_held(20000);
+      wait_quiet(40);
+      check_counts($sformatf("before token %0d of the subframes fetched ahead", number));
+      fire_token(index + number);
+      if (number == 0 && transfers != stalled_at)
+        fail("the fetch stream moved before the first token");
+      wait_show_done(20000);
+    end
+
+    if (model.drops != drops || model.misses != misses)
+      fail("a subframe fetched ahead of its token was dropped or missed");
+    if (starts_seen - starts != count)
+      fail($sformatf("%0d of %0d subframes fetched ahead were shown", starts_seen - starts, count));
+  endtask
+
+  task automatic phase_ahead();
+    int index;
+    $display("phase: three subframes of one half each fetched back to back ahead of their tokens");
+    repeat (3)
+      fetch_ahead(3, 3, 32, 4);
+    fetch_ahead(3, 32, 32, 4);
+
+    $display("phase: one-beat subframes back to back, two held and two in the fetch slice");
+    fetch_ahead(4, 1, 1, 1);
+
+    // The one-beat subframe is accepted at its transfer and its token cuts the
+    // show before a half is free, so it is stored late as a stale first half.
+    // Its token must still end its count, or the next subframe is dropped.
+    $display("phase: an fbr_sof that waits in the fetch slice past its own token");
+    index = int'(next_index);
+    queue_subframe(index, 32, 8);
+    queue_subframe(index + 1, 1, 1);
+    wait_until_held(20000);
+    wait_quiet(40);
+    fire_token(index);
+    while (!(model.showing && model.in_half && model.cursor >= 20 && model.pairs_left_in_half() >= 40
+             && core_cycles - last_transfer >= 40))
+      @(posedge clk_core);
+    if (fbr_ready !== 1'b1 || model.pending.size() != 1)
+      fail("the one-beat subframe is not waiting in the fetch slice");
+    check_counts("before the token that passes the waiting fbr_sof");
+    fire_token(index + 1);
+    repeat (100) @(posedge clk_core);
+    check_counts("after the token that passes the waiting fbr_sof");
+    queue_subframe(index + 2, 8, 4);
+    while (!(model.held.size() == 2 && core_cycles - last_transfer >= 40) && core_cycles - last_transfer < 2000)
+      @(posedge clk_core);
+    if (model.held.size() != 2)
+      fail("the subframe after the stale half was not fetched");
+    check_counts("before the token after the stale half");
+    fire_token(index + 2);
+    wait_show_done(20000);
   endtask
 
   task automatic phase_cut_and_miss();
@@ -700,7 +829,8 @@ module readout_tb;
     queue_subframe(int'(quarter) + 3, 4, 2);
     wait_until_held(20000);
     wait_quiet(40);
-    override_index <= 2'(int'(quarter) + 1);
+    // Point one index lower, since the stale subframe is still counted as waiting
+    override_index <= 2'(int'(quarter));
     @(posedge clk_core);
     queue_subframe(int'(quarter) + 1, 6, 3);
     while (model.held.size() < 2)
@@ -710,6 +840,12 @@ module readout_tb;
     check_counts("before the stale half");
     fire_token(int'(quarter) + 1, 1);
     wait_show_done(20000);
+
+    // Clear the count that the stale subframe left with a token that finds nothing
+    wait_quiet(40);
+    fire_token(int'(next_index));
+    repeat (60) @(posedge clk_core);
+    check_counts("after the stale half");
 
     $display("phase: a subframe without its end mark waits for the next token");
     index = int'(next_index);
@@ -876,6 +1012,41 @@ module readout_tb;
     end
   endtask
 
+  // Send an fbr_sof in each cycle across the end of the hold after a reset,
+  // with a second subframe behind it ahead of its token. The first is either
+  // discarded in the hold or accepted and counted, so the second is judged right.
+  task automatic phase_hold_sweep();
+    $display("phase: fbr_sof swept across the end of the hold after a reset");
+    for (int offset = 0; offset < 28; offset++) begin
+      bit core_side;
+      core_side = offset % 2;
+      wait_quiet(40);
+      source_pause = 1;
+      if (core_side)
+        reset_core(48);
+      else
+        reset_mirror(24);
+      source_queue.delete();
+      queue_loose_beats(4 + offset / 2);
+      queue_subframe(int'(next_index), 2, 2);
+      queue_subframe(int'(next_index) + 1, 3, 2);
+      source_pause = 0;
+      while (source_queue.size() > 0 || presented)
+        @(posedge clk_core);
+      wait_quiet(60);
+      check_counts($sformatf("hold sweep %0d", offset));
+
+      // Show what was accepted, each at its own token
+      while (model.waiting > 0) begin
+        wait_until_held(20000);
+        wait_quiet(40);
+        fire_token(int'(next_index));
+        wait_show_done(20000);
+      end
+      check_counts($sformatf("hold sweep %0d after the tokens", offset));
+    end
+  endtask
+
   initial begin
     repeat (60) @(posedge clk_core);
     rst_mir <= 1'b0;
@@ -886,9 +1057,11 @@ module readout_tb;
       fail("control outputs are not settled after reset");
 
     phase_normal();
+    phase_ahead();
     phase_cut_and_miss();
     phase_resets();
     phase_reset_sweep();
+    phase_hold_sweep();
 
     wait_quiet(60);
     repeat (40) @(posedge clk_mir);
