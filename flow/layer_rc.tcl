@@ -1,0 +1,6 @@
+# Upper metal resistance
+
+# The platform gives M8 and M9 no resistance, which stops the power grid analysis.
+# The values are those of the kit's extraction rules, in ohm per micron.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,37 @@
+# Power grid
+
+# Connect supply pins
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSSE$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid with the M9 straps as block supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+# Rails and lower straps
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Upper mesh. M8 straps lie in the gaps between M6 pairs, so that the via stacks from
+# M6 to M9 land on M7 and M8 without touching an M8 strap of the other net.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.75
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0 -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break V6 spacing and the upper cut rules, so space the cuts
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros: the M5 straps cross their M4 supply pins
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,0 +1,27 @@
+# Layout picture from a DEF
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/fakeram_256x128.lef
+read_lef $platform/fakeregfile_128x64.lef
+read_def $::env(PICTURE_DEF)
+
+# Show cells, macros, pins and blockages, without the power grid and wires
+proc save_picture {} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Blockages/*" visible true
+  gui::set_display_controls "Misc/Instances/*" visible true
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  save_image -resolution 0.25 $::env(PICTURE_PNG)
+}
+gui::show save_picture false

@@ -1,0 +1,4 @@
+# Floorplan DEF
+
+report_design_area
+write_def $::env(RESULTS_DIR)/2_floorplan.def
