@@ -57,7 +57,9 @@ EQUIV_HOLD := scan_en=0
 EQUIV_DROPPED_PORTS := scan_out
 EQUIV_WALL_S ?= 3600
 EQUIV_GOLDEN_X ?= free
-EQUIV_LIBS = $(foreach flavour,$(ASAP7_VT),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+# The layout flow also swaps cells to RVT to save leakage, so the proofs read every flavour
+EQUIV_VT = LVT RVT SLVT
+EQUIV_LIBS = $(foreach flavour,$(EQUIV_VT),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
              $(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 
 EQUIV_SETTINGS = $(TOP) $(SYNTH_PARAMETERS) $(EQUIV_CLOCKS) $(EQUIV_HOLD) $(EQUIV_GOLDEN_X) $(EQUIV_DROPPED_PORTS) $(EQUIV_LIBS) $(TOOL_VERSIONS)
