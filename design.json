@@ -78,7 +78,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=readout",
+      "+test=rewrite",
+      "+test=frames",
+      "+test=loop",
+      "+test=smallest",
+      "+test=recovery"
     ]
   },
   "spec": "doc/interface.rst",

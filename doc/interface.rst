@@ -658,7 +658,8 @@ valid outputs are 0, so no port transfers anything.
        beats are discarded without a count and tokens are ignored without a
        miss.
    * - mir
-     - The mirror outputs fall to 0 and its counts return to 0. The ping-pong
+     - Every mirror output (``mir_data`` and ``mir_sub`` included) falls to 0 on
+       the edge at which the domain enters reset, and its counts return to 0. The ping-pong
        buffer is emptied on both sides as for a core reset. The NCO, the
        filter and both other streams go on.
    * - apb

@@ -90,6 +90,10 @@ module readout_mirror (
   logic        read_pair;
   logic        out_load;
   logic        out_valid;
+  logic        out_sof;
+  logic        out_sol;
+  logic [59:0] out_data;
+  logic [1:0]  out_sub;
 
   // Hold the ping-pong state while either domain is in reset and for four cycles after
   sync_2ff #(
@@ -289,26 +293,32 @@ module readout_mirror (
   always_ff @(posedge clk_mir) begin
     if (pp_reset) begin
       out_valid <= 1'b0;
-      mir_sof   <= 1'b0;
-      mir_sol   <= 1'b0;
+      out_sof   <= 1'b0;
+      out_sol   <= 1'b0;
     end else begin
       out_valid <= out_load;
-      mir_sof   <= out_load & word_sof & ~read_macro[0];
-      mir_sol   <= out_load & word_sol & ~read_macro[0];
+      out_sof   <= out_load & word_sof & ~read_macro[0];
+      out_sol   <= out_load & word_sol & ~read_macro[0];
     end
   end
 
   always_ff @(posedge clk_mir) begin
     if (rst_mir) begin
-      mir_data <= 60'd0;
-      mir_sub  <= 2'd0;
+      out_data <= 60'd0;
+      out_sub  <= 2'd0;
     end else if (out_load) begin
-      mir_data <= read_word[59:0];
+      out_data <= read_word[59:0];
       if (word_sof & ~read_macro[0])
-        mir_sub <= token_index;
+        out_sub <= token_index;
     end
   end
 
+  // Drop every mirror output on the edge at which the domain enters reset,
+  // since the output registers still load a pair on that edge
   assign mir_valid = out_valid & ~rst_mir;
+  assign mir_sof   = out_sof & ~rst_mir;
+  assign mir_sol   = out_sol & ~rst_mir;
+  assign mir_data  = out_data & {60{~rst_mir}};
+  assign mir_sub   = out_sub & {2{~rst_mir}};
 
 endmodule

@@ -1,0 +1,751 @@
+// Test sequences
+
+bit feeding = 1'b0;
+int feed_width = 32;
+int feed_height = 8;
+
+// Feed frames
+initial begin : frame_feeder
+  #1;
+  forever begin
+    wait_core(32);
+    if (feeding && fbi_q.size() < 2 * feed_width)
+      queue_frame(reference::make_frame(feed_width, feed_height, 0), core_cfg);
+  end
+end
+
+function automatic sfg_config base_config(int width, int height);
+  sfg_config c;
+
+  c = new();
+  c.width = width;
+  c.height = height;
+  c.inc_nom = 64'hFFFF_FFFF;
+  return c;
+endfunction
+
+function automatic void start_streams(int in_pct, int out_pct, int fetch_pct);
+  fbi_pct = in_pct;
+  fbo_pct = out_pct;
+  fb_pct = fetch_pct;
+  fbi_enable = 1'b1;
+  fbo_enable = 1'b1;
+  fb_enable = 1'b1;
+  $display("[%0t] streams: fbi_valid %0d%%, fbo_ready %0d%%, fbr_valid %0d%%", $time, in_pct,
+           out_pct, fetch_pct);
+endfunction
+
+// Plan fetches of the next epoch
+function automatic void plan_ahead(int k, int action, int arg = 0);
+  plan_action[(epoch_id + 1) * 4096 + k] = action;
+  plan_arg[(epoch_id + 1) * 4096 + k] = arg;
+endfunction
+
+task automatic wait_writer(frame_rec f, int position);
+  realtime start;
+
+  start = $realtime;
+  while (!(wr_frame == f && wr_pos >= position)) begin
+    wait_core(1);
+    if ($realtime - start > 100000.0) begin
+      fail($sformatf("frame %0d never reached beat %0d at the writer", f.id, position));
+      break;
+    end
+  end
+endtask
+
+task automatic drain_streams();
+  realtime start;
+
+  start = $realtime;
+  while (fbi_q.size() > 0 || out_q.size() > 0) begin
+    wait_core(64);
+    if ($realtime - start > 100000.0) begin
+      fail($sformatf("streams did not drain: %0d input beats, %0d frames expected", fbi_q.size(),
+                     out_q.size()));
+      break;
+    end
+  end
+endtask
+
+// Register map checks
+task automatic register_map_checks();
+  int unlisted[8];
+  int data;
+  bit err;
+
+  $display("[%0t] register map checks", $time);
+  unlisted = '{12'h018, 12'h01C, 12'h038, 12'h03C, 12'h0FC, 12'h400, 12'h7FC, 12'hFFC};
+  foreach (unlisted[i])
+    apb_expect_unlisted(unlisted[i]);
+  for (int j = reference::ncoef; j < 16; j++)
+    apb_expect_unlisted(coef_address(urange(0, 3), urange(0, 2), j));
+
+  apb_write(A_ID, 0);
+  apb_write(A_STATUS, 1);
+  apb_write(A_COUNTS, 32'hFFFF_FFFF);
+  apb_expect(A_ID, 32'h5346_4700 | reference::ncoef, "ID after a write");
+  apb_expect(A_STATUS, 0, "STATUS after a write");
+  apb_expect(A_COUNTS, 0, "COUNTS after a write");
+
+  apb_write(A_WIDTH, 8);
+  apb_write(A_WIDTH, 4104);
+  apb_write(A_WIDTH, 20);
+  apb_write(A_HEIGHT, 2);
+  apb_write(A_HEIGHT, 4096);
+  apb_write(A_HEIGHT, 7);
+  apb_write(A_INC_MIN, 0);
+  apb_expect(A_WIDTH, shadow.width, "WIDTH after refused writes");
+  apb_expect(A_HEIGHT, shadow.height, "HEIGHT after refused writes");
+  apb_expect(A_INC_MIN, int'(shadow.inc_min), "INC_MIN after a refused write");
+  apb_write(A_WIDTH, 16);
+  apb_expect(A_WIDTH, 16, "WIDTH");
+  apb_write(A_WIDTH, 4096);
+  apb_expect(A_WIDTH, 4096, "WIDTH");
+  apb_write(A_HEIGHT, 4);
+  apb_expect(A_HEIGHT, 4, "HEIGHT");
+  apb_write(A_HEIGHT, 4094);
+  apb_expect(A_HEIGHT, 4094, "HEIGHT");
+  apb_write(A_INC_MIN, 32'hFFFF_FFFF);
+  apb_expect(A_INC_MIN, 32'hFFFF_FFFF, "INC_MIN above INC_MAX");
+
+  apb_write(A_IRQ_ENABLE, 32'hFFFF_FFE0);
+  apb_expect(A_IRQ_ENABLE, 0, "IRQ_ENABLE unused bits");
+  apb_write(A_LOOP, 32'hFFFF_FFFF);
+  apb_expect(A_LOOP, 32'h000F_0F01, "LOOP unused bits");
+  apb_write(coef_address(3, 2, 0), 32'h7FFF_F800);
+  apb_expect(coef_address(3, 2, 0), 32'hFFFF_F800, "COEF sign extension");
+  apb_write(coef_address(0, 1, reference::ncoef - 1), 32'h8000_07FF);
+  apb_expect(coef_address(0, 1, reference::ncoef - 1), 32'h0000_07FF, "COEF unused bits");
+
+  // Ignore paddr[1:0]
+  apb_raw_write(A_IRQ_ENABLE | 2, 32'h15, err);
+  if (err !== 1'b0)
+    fail("write with paddr[1:0] = 2 refused");
+  apb_expect(A_IRQ_ENABLE | 1, 32'h15, "IRQ_ENABLE read with paddr[1:0] = 1");
+  apb_write(A_CTRL, 0);
+  apb_expect(A_STATUS, 0, "STATUS after CTRL write of 0");
+
+  write_shadows(core_cfg);
+  apb_write(A_IRQ_ENABLE, urange(0, 31));
+endtask
+
+// Workload
+task automatic test_workload();
+  sfg_config c;
+  frame_rec f;
+  real rate;
+
+  watchdog_ns = 300000.0;
+  c = reference::random_coefficients(base_config(3840, 8), 1'b0);
+  fb_use_store = 1'b1;
+  plan_default = A_NORMAL;
+  synth_lines = 4;
+  synth_beats = 60;
+  start_streams(100, 100, 100);
+  bring_up(c);
+
+  f = reference::make_frame(3840, 8, 0);
+  measure_frame = f.id;
+  queue_frame(f, c);
+  queue_frame(reference::make_frame(3840, 8, 0), c);
+  wait_frames_out(2, 200000.0);
+
+  // Input beats are taken only as fast as the filter consumes pixels once the input slice is
+  // full, so the acceptance times of the first beats of lines 2 and 6 span four whole lines.
+  if (!row_time.exists(2) || !row_time.exists(6)) begin
+    fail("line start times of the measured frame were not recorded");
+  end else begin
+    rate = 15360.0 / ((row_time[6] - row_time[2]) / 1000.0);
+    $display("FIGURE filter_mpix_per_s %0.1f", rate);
+    if (rate < 1062.4)
+      fail($sformatf("filter throughput %0.1f Mpix/s is below 1062.4", rate));
+  end
+  wait_token(next_token);
+  check_status("workload");
+endtask
+
+// Stalls on every stream
+task automatic test_stalls();
+  sfg_config c;
+  int widths[5];
+  int heights[4];
+  int width;
+  int height;
+
+  watchdog_ns = 200000.0;
+  widths = '{32, 48, 64, 96, 128};
+  heights = '{4, 6, 8, 10};
+  width = widths[urange(0, 4)];
+  height = heights[urange(0, 3)];
+  c = reference::random_coefficients(base_config(width, height), seed % 2 == 0);
+  fb_use_store = 1'b1;
+  plan_default = A_NORMAL;
+  start_streams(urange(25, 90), urange(25, 90), urange(25, 90));
+  bring_up(c);
+  apb_write(A_IRQ_ENABLE, urange(0, 31));
+  for (int i = 0; i < 4; i++)
+    queue_frame(reference::make_frame(width, height, (i == 3) ? 2 : 0), c);
+  wait_frames_out(4, 150000.0);
+  wait_token(next_token);
+  wait_token(next_token);
+  check_status("stalls");
+endtask
+
+// Complementary rewrites
+task automatic test_rewrite();
+  sfg_config c;
+  frame_rec f;
+
+  watchdog_ns = 300000.0;
+  c = reference::random_coefficients(base_config(4096, 6), 1'b0);
+  fb_use_store = 1'b1;
+  plan_default = A_NORMAL;
+  start_streams(100, 100, 100);
+  bring_up(c);
+  f = reference::make_frame(4096, 6, 1);
+  queue_frame(f, c);
+  queue_frame(reference::complement_frame(f), c);
+  wait_frames_out(2, 200000.0);
+  wait_token(next_token);
+  check_status("rewrite");
+endtask
+
+// Smallest frame
+task automatic test_smallest();
+  sfg_config c;
+
+  watchdog_ns = 200000.0;
+  c = reference::random_coefficients(base_config(16, 4), 1'b0);
+  fb_use_store = 1'b1;
+  plan_default = A_NORMAL;
+  start_streams(70, 60, 60);
+  bring_up(c);
+  for (int i = 0; i < 6; i++)
+    queue_frame(reference::make_frame(16, 4, (i == 5) ? 2 : 0), c);
+  wait_frames_out(6, 100000.0);
+  wait_token(next_token);
+  wait_token(next_token);
+  check_status("smallest");
+endtask
+
+// Frames and commits
+task automatic test_frames();
+  sfg_config c0;
+  sfg_config c1;
+  sfg_config next;
+  frame_rec f;
+  frame_rec first;
+  frame_rec second;
+  in_beat_t junk;
+  int done;
+
+  watchdog_ns = 300000.0;
+  c0 = reference::random_coefficients(base_config(64, 8), 1'b0);
+  fb_use_store = 1'b1;
+  plan_default = A_NORMAL;
+  start_streams(100, 80, 80);
+  bring_up(c0);
+  register_map_checks();
+
+  $display("[%0t] single frame", $time);
+  f = reference::make_frame(64, 8, 0);
+  queue_frame(f, c0);
+  wait_frames_out(1, 20000.0);
+
+  $display("[%0t] back-to-back frames, commit in mid-frame", $time);
+  c1 = reference::random_coefficients(c0, 1'b0);
+  write_shadows(c1);
+  first = reference::make_frame(64, 8, 0);
+  second = reference::make_frame(64, 8, 0);
+  queue_frame(first, c0);
+  queue_frame(second, c0, c1);
+  while (first.beats_out == 0)
+    wait_core(1);
+  commit_request();
+  apb_expect(A_CTRL, 1, "CTRL with a commit pending");
+  apb_expect(A_STATUS, 1, "STATUS with a commit pending");
+  apb_write(coef_address(1, 2, 3), 77);
+  apb_expect(coef_address(1, 2, 3), c1.coef[1][2][3], "COEF after a refused write");
+  apb_write(A_WIDTH, 128);
+  apb_write(A_CTRL, 1);
+  wait_commit_done(5000.0);
+  core_cfg = c1;
+  queue_frame(reference::make_frame(64, 8, 0), c1);
+  wait_frames_out(4, 20000.0);
+
+  $display("[%0t] commits that land on a frame boundary", $time);
+  for (int rep = 0; rep < 3; rep++) begin
+    next = reference::random_coefficients(core_cfg, 1'b0);
+    write_shadows(next);
+    first = reference::make_frame(64, 8, 0);
+    second = reference::make_frame(64, 8, 0);
+    f = reference::make_frame(64, 8, 0);
+    queue_frame(first, core_cfg);
+    queue_frame(second, core_cfg, next);
+    queue_frame(f, core_cfg, next);
+    second.follow = f;
+    done = frames_out;
+    while (first.beats_out < first.expect0.size() - 8 + 4 * rep)
+      wait_core(1);
+    commit_request();
+    wait_frames_out(done + 3, 20000.0);
+    wait_commit_done(5000.0);
+    $display("[%0t] boundary commit %0d: frames %0d and %0d took configurations %0d and %0d", $time,
+             rep, second.id, f.id, second.alive[0] ? 1 : 2, f.alive[0] ? 1 : 2);
+    core_cfg = next;
+  end
+
+  $display("[%0t] geometry change in mid-frame", $time);
+  next = reference::random_coefficients(core_cfg, 1'b0);
+  next.width = 24;
+  next.height = 6;
+  write_shadows(next);
+  f = reference::make_frame(64, 8, 0);
+  queue_frame(f, core_cfg);
+  while (f.beats_out == 0)
+    wait_core(1);
+  commit_request();
+  done = frames_out;
+  wait_commit_done(5000.0);
+  wait_frames_out(done + 1, 20000.0);
+  core_cfg = next;
+  wait_token(next_token);
+  queue_frame(reference::make_frame(24, 6, 0), core_cfg);
+  wait_frames_out(done + 2, 20000.0);
+  wait_token(next_token);
+  wait_token(next_token);
+  check_status("geometry");
+
+  $display("[%0t] input framing errors", $time);
+  f = reference::make_frame(24, 6, 0);
+  reference::expect_with(f, core_cfg);
+  reference::frame_beats(f);
+  f.inbeats[2].beat.eol = 1'b1;
+  f.inbeats[5].beat.eol = 1'b0;
+  f.inbeats[9].beat.sof = 1'b1;
+  junk = f.inbeats[4];
+  junk.beat.sof = 1'b0;
+  for (int i = 0; i < 3; i++)
+    fbi_q.push_back(junk);
+  foreach (f.inbeats[i])
+    fbi_q.push_back(f.inbeats[i]);
+  wait_frames_out(done + 3, 20000.0);
+  check_status("framing");
+  wait_token(next_token);
+endtask
+
+// Readout
+task automatic test_readout();
+  sfg_config c;
+
+  watchdog_ns = 400000.0;
+  c = base_config(32, 4);
+  synth_lines = 6;
+  synth_beats = 10;
+  fb_pct = 70;
+  fb_enable = 1'b1;
+  plan_default = A_NORMAL;
+  plan_ahead(1, A_STARTUP, 0);
+  plan_ahead(2, A_BIG, 384);
+  plan_ahead(3, A_WRONG, 2);
+  plan_ahead(5, A_WRONG, 2);
+  plan_ahead(7, A_LATE);
+  plan_ahead(9, A_DOUBLE);
+  plan_ahead(10, A_AHEAD);
+  plan_ahead(11, A_NONE);
+  plan_ahead(12, A_CUT);
+  plan_ahead(13, A_NONE);
+  plan_ahead(14, A_BIG, 512);
+  bring_up(c);
+  apb_write(A_IRQ_ENABLE, 32'h0E);
+
+  wait_token(1);
+  check_status("start-up");
+  wait_token(6);
+  check_status("repeated and skipped subframes");
+  wait_token(8);
+  check_status("late subframe");
+  wait_token(11);
+  check_status("subframes fetched ahead");
+  wait_token(13);
+  check_status("cut");
+
+  // Reset the core in mid-subframe
+  while (next_token <= 14 || mir_show == null || mir_show_done || mir_pair < 300)
+    wait_core(8);
+  plan_ahead(1, A_STARTUP, 3);
+  core_reset_with_commit(min_reset(CORE));
+  wait_commit_done(2000.0);
+  wait_token(2);
+  check_status("core reset in mid-subframe");
+endtask
+
+// Loop at its correction limits
+task automatic check_token_spacing(string where, real cycles);
+  int n;
+  real spacing;
+
+  n = reactive_times.size();
+  for (int i = n - 2; i < n; i++) begin
+    spacing = (reactive_times[i] - reactive_times[i - 1]) / core_period;
+    $display("[%0t] %s: %0.1f core cycles between tokens, expected %0.1f", $time, where, spacing,
+             cycles);
+    if (spacing < cycles * 0.995 || spacing > cycles * 1.005)
+      fail($sformatf("%s: %0.1f core cycles between tokens, expected %0.1f", where, spacing,
+                     cycles));
+  end
+endtask
+
+task automatic test_loop();
+  sfg_config c;
+  int shows;
+
+  watchdog_ns = 400000.0;
+  nco_predict = 1'b0;
+  c = base_config(32, 4);
+  synth_lines = 2;
+  synth_beats = 4;
+  fb_pct = 80;
+  fb_enable = 1'b1;
+  act_mode = 2;
+  bring_up(c);
+  apb_write(A_IRQ_ENABLE, 32'h0E);
+  while (shows_done < 1)
+    wait_core(64);
+
+  $display("[%0t] loop: correction driven to its negative limit", $time);
+  c.loop_en = 1'b1;
+  c.kp = 15;
+  c.ki = 15;
+  c.inc_nom = 64'h6000_0000;
+  c.inc_min = 64'h8000_0000;
+  c.inc_max = 64'hE000_0000;
+  act_rate = 0.5;
+  act_target = -8192;
+  act_mode = 1;
+  write_shadows(c);
+  commit_request();
+  wait_commit_done(2000.0);
+  shows = shows_done;
+  while (shows_done < shows + 4)
+    wait_core(256);
+  check_token_spacing("negative limit", 32768.0);
+
+  $display("[%0t] loop: correction driven to its positive limit", $time);
+  c.inc_nom = 64'hA000_0000;
+  act_rate = 0.875;
+  act_target = 8192;
+  write_shadows(c);
+  commit_request();
+  wait_commit_done(2000.0);
+  shows = shows_done;
+  while (shows_done < shows + 4)
+    wait_core(256);
+  check_token_spacing("positive limit", 18724.6);
+
+  $display("[%0t] loop: INC_MIN above INC_MAX", $time);
+  c.inc_min = 64'hC000_0000;
+  c.inc_max = 64'h8000_0000;
+  act_rate = 0.75;
+  write_shadows(c);
+  commit_request();
+  wait_commit_done(2000.0);
+  shows = shows_done;
+  while (shows_done < shows + 4)
+    wait_core(256);
+  check_token_spacing("INC_MIN above INC_MAX", 21845.3);
+  act_mode = 2;
+  check_status("loop");
+endtask
+
+// Recovery from resets
+task automatic test_recovery();
+  sfg_config c;
+  sfg_config next;
+  frame_rec f;
+  int done;
+  int k;
+
+  watchdog_ns = 300000.0;
+  c = reference::random_coefficients(base_config(64, 8), 1'b0);
+  fb_use_store = 1'b1;
+  plan_default = A_NORMAL;
+  start_streams(100, 90, 90);
+  bring_up(c);
+  apb_write(A_IRQ_ENABLE, 32'h1F);
+
+  $display("[%0t] core reset with a commit pending", $time);
+  next = reference::random_coefficients(c, 1'b0);
+  write_shadows(next);
+  f = reference::make_frame(64, 8, 0);
+  queue_frame(f, c);
+  wait_writer(f, 40);
+  commit_request();
+  apb_expect(A_STATUS, 1, "STATUS before the core reset");
+  core_reset_with_commit(min_reset(CORE));
+  done = frames_out;
+  wait_commit_done(3000.0);
+  core_cfg = next;
+  queue_frame(reference::make_frame(64, 8, 0), next);
+  wait_frames_out(done + 1, 20000.0);
+  check_status("commit through a core reset");
+
+  $display("[%0t] APB reset with a commit pending", $time);
+  next = reference::random_coefficients(core_cfg, 1'b0);
+  write_shadows(next);
+  f = reference::make_frame(64, 8, 0);
+  queue_frame(f, core_cfg);
+  wait_writer(f, 40);
+  commit_request();
+  reset_pulse(APB, min_reset(APB));
+  f = reference::make_frame(64, 8, 0);
+  queue_frame(f, core_cfg, next);
+  done = frames_out;
+  wait_frames_out(done + 2, 20000.0);
+  if (!f.alive[0])
+    core_cfg = next;
+  $display("[%0t] the core took %s of the commit", $time, f.alive[0] ? "none" : "all");
+  queue_frame(reference::make_frame(64, 8, 0), core_cfg);
+  wait_frames_out(done + 3, 20000.0);
+  apb_expect(A_WIDTH, 3840, "WIDTH after the APB reset");
+  apb_expect(A_STATUS, 0, "STATUS after the APB reset");
+  write_shadows(core_cfg);
+  apb_write(A_IRQ_ENABLE, 32'h1F);
+  check_status("commit through an APB reset");
+
+  $display("[%0t] mirror reset with both halves full", $time);
+  k = next_interval + 1;
+  plan(k, A_BIG, 512);
+  while (!(next_interval > k && held_halves >= 2 && fbr_ready === 1'b0))
+    wait_core(4);
+  wait_core(100);
+  reset_pulse(MIR, min_reset(MIR));
+  wait_token(k + 1);
+  check_status("mirror reset with both halves full");
+endtask
+
+// Resets
+task automatic act_reset_case(int burst, real fraction);
+  int phase_hi;
+
+  act_burst = burst;
+  wait_core(2500);
+  phase_hi = phase_estimate($realtime);
+  while (phase_hi < 3000 || phase_hi > 30000 || in_token_window(core_cycle + 400) ||
+         in_token_window(core_cycle)) begin
+    wait_core(300);
+    phase_hi = phase_estimate($realtime);
+  end
+  off_edge(ACT, fraction);
+  reset_assert(ACT);
+  #(min_reset(ACT));
+  reset_release(ACT);
+  wait_core(8000);
+  act_burst = 3;
+  wait_core(500);
+endtask
+
+task automatic reset_at_random(int d);
+  #(real'(urange(0, 30000)) / 1000.0);
+  reset_assert(d);
+  #(min_reset(d) + real'(urange(0, 20)));
+  reset_release(d);
+endtask
+
+task automatic test_resets();
+  sfg_config c;
+  in_beat_t junk;
+  int data;
+  int offsets[3];
+  int taken;
+  int k;
+
+  watchdog_ns = 900000.0;
+  feed_width = 32;
+  feed_height = 8;
+  c = reference::random_coefficients(base_config(feed_width, feed_height), 1'b0);
+  core_cfg = c.copy();
+  fb_use_store = 1'b1;
+  plan_default = A_NORMAL;
+  plan_ahead(1, A_WRONG, 3);
+  junk.beat = '0;
+  junk.frame = -1;
+  junk.index = -1;
+  fbi_q.push_back(junk);
+  fbi_q.push_back(junk);
+  start_streams(80, 70, 80);
+  feeding = 1'b1;
+  bring_up(c);
+  apb_write(A_IRQ_ENABLE, 32'h1F);
+
+  $display("[%0t] core reset alone in mid-frame, after an odd number of tokens", $time);
+  wait_token(1);
+  check_status("before the core reset");
+  while (wr_frame == null || wr_pos < 20)
+    wait_core(1);
+  core_reset_with_commit(min_reset(CORE));
+  wait_commit_done(2000.0);
+  plan(2, A_WRONG, 0);
+  wait_token(2);
+  check_status("after the core reset in mid-frame");
+
+  $display("[%0t] core reset alone between frames, after an even number of tokens", $time);
+  feeding = 1'b0;
+  drain_streams();
+  fbi_enable = 1'b0;
+  queue_frame(reference::make_frame(feed_width, feed_height, 0), core_cfg);
+  check_status("before the core reset between frames");
+  core_reset_with_commit(min_reset(CORE), 1'b1);
+  feeding = 1'b1;
+  wait_commit_done(2000.0);
+  plan(2, A_NONE);
+  wait_token(2);
+  check_status("after the core reset between frames");
+
+  $display("[%0t] mirror reset alone in mid-subframe", $time);
+  plan(4, A_BIG, 512);
+  wait_token(3);
+  check_status("before the mirror reset");
+  while (next_token <= 4 || mir_show == null || mir_show_done || mir_pair < 200)
+    wait_core(4);
+  reset_pulse(MIR, min_reset(MIR));
+  wait_token(5);
+  check_status("after a mirror reset with an odd token count");
+  wait_core(2000);
+  reset_pulse(MIR, min_reset(MIR));
+  wait_token(6);
+  check_status("after a mirror reset with an even token count");
+
+  $display("[%0t] APB reset alone with every count nonzero", $time);
+  plan(8, A_WRONG, 1);
+  fbi_q.push_back(junk);
+  wait_token(8);
+  check_status("before the APB reset");
+  reset_pulse(APB, min_reset(APB));
+  apb_first_read(A_COUNTS, data);
+  for (int field = 0; field < 4; field++)
+    if (((((data >> (8 * field)) & 255) - exp_count[field] + 256) % 256) > exp_extra[field])
+      fail($sformatf("COUNTS read 0x%08h in the first cycle after the APB reset", data));
+  apb_expect(A_IRQ_STATUS, 0, "IRQ_STATUS after the APB reset");
+  apb_expect(A_STATUS, 0, "STATUS after the APB reset");
+  write_shadows(core_cfg);
+  apb_write(A_IRQ_ENABLE, 32'h1F);
+
+  // Pin the increment at INC_MAX with small positive errors. A false sample from an
+  // actuator reset has a large negative error, so it slows the NCO and makes later tokens late.
+  $display("[%0t] actuator reset alone, loop on with the increment at its upper limit", $time);
+  c = core_cfg.copy();
+  c.loop_en = 1'b1;
+  c.kp = 15;
+  c.ki = 0;
+  c.inc_min = 64'h4000_0000;
+  act_target = 64;
+  act_burst = 0;
+  act_mode = 3;
+  write_shadows(c);
+  commit_request();
+  wait_commit_done(3000.0);
+  core_cfg = c;
+  act_reset_case(0, (seed % 2) ? 0.3 : 0.7);
+  act_reset_case(5, (seed % 2) ? 0.1 : 0.35);
+  act_reset_case(5, (seed % 2) ? 0.6 : 0.85);
+  wait_token(next_token);
+  act_mode = 0;
+  c = core_cfg.copy();
+  c.loop_en = 1'b0;
+  write_shadows(c);
+  commit_request();
+  wait_commit_done(3000.0);
+  core_cfg = c;
+  check_status("after the actuator resets");
+
+  $display("[%0t] mirror and core resets a few cycles after a token", $time);
+  offsets = (seed % 2) ? '{0, 2, 4} : '{1, 3, 5};
+  foreach (offsets[i]) begin
+    k = next_token + 1;
+    plan(k, A_NONE);
+    wait_token(k - 1);
+    hold_fetch_sof();
+    while (core_cycle < tok_lo(k) + 2)
+      wait_core(1);
+    #(core_edge_time(tok_hi(k)) - $realtime + real'(offsets[i]) * mir_period + 0.2);
+    reset_assert(MIR);
+    count_may(B_MISS);
+    #(min_reset(MIR));
+    reset_release(MIR);
+    wait_core(3000);
+    check_status($sformatf("mirror reset %0d clk_mir after a token", offsets[i]));
+  end
+  foreach (offsets[i]) begin
+    k = next_token + 1;
+    plan(k, A_NONE);
+    wait_token(k - 1);
+    while (core_cycle < tok_hi(k) + offsets[i])
+      wait_core(1);
+    exp_count[B_MISS] = (exp_count[B_MISS] + 255) % 256;
+    count_may(B_MISS);
+    last_event[B_MISS] = -1.0e9;
+    core_reset_with_commit(min_reset(CORE));
+    wait_commit_done(2000.0);
+    wait_core(3000);
+    check_status($sformatf("core reset %0d clk_core after a token", offsets[i]));
+  end
+
+  $display("[%0t] APB reset at steps after a status event", $time);
+  foreach (offsets[i]) begin
+    taken = fbi_taken;
+    feeding = 1'b0;
+    drain_streams();
+    fbi_q.push_back(junk);
+    while (fbi_taken == taken)
+      wait_core(1);
+    repeat (offsets[i]) @(posedge clk_apb);
+    reset_pulse(APB, min_reset(APB));
+    apb_first_read(A_STATUS, data);
+    write_shadows(core_cfg);
+    apb_write(A_IRQ_ENABLE, 32'h1F);
+    feeding = 1'b1;
+    check_status($sformatf("APB reset %0d clk_apb after a framing error", offsets[i]));
+  end
+
+  $display("[%0t] all resets at their minimum lengths from a random state", $time);
+  feeding = 1'b0;
+  drain_streams();
+  hold_fetch_sof();
+  wait_core(urange(0, 400));
+  fork
+    reset_at_random(CORE);
+    reset_at_random(MIR);
+    reset_at_random(APB);
+    reset_at_random(ACT);
+  join
+  apb_first_read(A_COUNTS, data);
+  if (data !== 0)
+    fail($sformatf("COUNTS read 0x%08h after every domain was reset", data));
+  apb_expect(A_IRQ_STATUS, 0, "IRQ_STATUS after every domain was reset");
+  write_shadows(core_cfg, 1'b1);
+  core_reset_with_commit(min_reset(CORE));
+  wait_commit_done(2000.0);
+  apb_write(A_IRQ_ENABLE, 32'h1F);
+  feeding = 1'b1;
+  wait_token(2);
+  feeding = 1'b0;
+  drain_streams();
+  check_status("resets");
+endtask
+
+task automatic run_test();
+  case (test_name)
+    "workload": test_workload();
+    "stalls":   test_stalls();
+    "resets":   test_resets();
+    "readout":  test_readout();
+    "rewrite":  test_rewrite();
+    "frames":   test_frames();
+    "loop":     test_loop();
+    "smallest": test_smallest();
+    "recovery": test_recovery();
+    default:    fail($sformatf("unknown test %s", test_name));
+  endcase
+endtask
