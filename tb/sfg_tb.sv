@@ -129,6 +129,11 @@ module sfg_tb;
     return edge_count <= rst_rise_edge[d] + 2;
   endfunction
 
+  // Allow reset entry on the second edge after the pin falls
+  function automatic bit entering_reset(int d, longint edge_count);
+    return !rst_pin[d] && edge_count == rst_fall_edge[d] + 3;
+  endfunction
+
 
   // Mirror-side state
   fetch_rec   mir_show = null;

@@ -88,6 +88,13 @@ task automatic check_pair();
   end
 endtask
 
+task automatic mirror_clear();
+  mirror_abort();
+  mir_sub_last = '0;
+  mir_data_last = '0;
+  mir_valid_last = 1'b0;
+endtask
+
 task automatic mirror_step();
   if (mir_cycle == rst_fall_edge[MIR] + 4)
     mir_judge = 1'b1;
@@ -95,14 +102,19 @@ task automatic mirror_step();
     if ({mir_valid, mir_sol, mir_sof, mir_sub, mir_data} !== '0)
       fail($sformatf("mirror outputs not 0 in reset: valid %b sol %b sof %b sub %0d data %015h",
                      mir_valid, mir_sol, mir_sof, mir_sub, mir_data));
-    mirror_abort();
-    mir_sub_last = '0;
-    mir_data_last = '0;
-    mir_valid_last = 1'b0;
+    mirror_clear();
     return;
   end
   if (!mir_judge)
     return;
+
+  // The domain may enter reset one edge early, and every output then falls together.
+  // Outputs that did not all fall take the normal checks below.
+  if (entering_reset(MIR, mir_cycle) &&
+      {mir_valid, mir_sol, mir_sof, mir_sub, mir_data} === '0) begin
+    mirror_clear();
+    return;
+  end
   if ($isunknown({mir_valid, mir_sub}))
     fail("unknown mir_valid or mir_sub");
   // Stop the show after a core reset
