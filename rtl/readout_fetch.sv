@@ -260,11 +260,16 @@ module readout_fetch (
     end
   end
 
-  // Describe each half at its first beat, and keep it until the half returns
+  // Describe each half at its first beat, and keep it until the half returns.
+  // Write each half through a constant select, because a variable part-select
+  // here is flattened into a shift by a negative amount, which one simulator
+  // reads as a shift by zero.
   always_ff @(posedge clk_core) begin
-    if (write && write_address == 7'd0) begin
-      half_first[half_pointer]         <= starts;
-      half_index[2*half_pointer +: 2] <= starts ? head_sub : accept_index;
+    for (int half = 0; half < 2; half++) begin
+      if (write && write_address == 7'd0 && half_pointer == 1'(half)) begin
+        half_first[half]         <= starts;
+        half_index[2*half +: 2] <= starts ? head_sub : accept_index;
+      end
     end
   end
 
