@@ -336,6 +336,7 @@ and (2, 3) from row to row.
        beat of each subframe)
 
 ``fbo_valid`` may stay 0 for any number of cycles between beats.
+``fbo_sub``, ``fbo_sof`` and ``fbo_eol`` are 0 while ``fbo_valid`` is 0.
 When ``fbo_ready`` is held at 0, the filter stops and ``fbi_ready`` falls until
 the output stream moves again, and no pixel is lost.
 

@@ -155,11 +155,12 @@ module packer #(
       skid_beat <= head_beat;
   end
 
-  // Drive the port
+  // Drive the port. The sideband is gated by the valid bit, because the
+  // output register also loads empty FIFO entries, which hold no reset value.
   assign fbo_valid = out_valid & ~rst_core;
-  assign fbo_sub   = out_beat[124:123];
-  assign fbo_sof   = out_beat[122];
-  assign fbo_eol   = out_beat[121];
+  assign fbo_sub   = out_beat[124:123] & {2{fbo_valid}};
+  assign fbo_sof   = out_beat[122] & fbo_valid;
+  assign fbo_eol   = out_beat[121] & fbo_valid;
   assign fbo_data  = {7'd0, out_beat[120:0]};
 
 endmodule
