@@ -107,3 +107,15 @@ define run_bench
 	done; \
 	if [ -n "$$failed" ]; then echo "failed bench runs:$$failed"; exit 1; fi
 endef
+
+# Simulate netlist testbench $(1) with files $(2) and includes from $(3), into log $(4).
+# Four states, cell models without their timing, and the testbench's verdict as the exit status.
+define run_netlist_sim
+	@mkdir -p $(dir $(4))
+	@$(SIM_TOOL) sim --top $(1) -nospecify +incdir+$(3) $(2) --seed 1 > $(4) 2>&1; \
+	  status=$$?; grep -E '^$(patsubst %_tb,%,$(1)): |^[0-9]+ passed' $(4); \
+	  if [ $$status -ne 0 ]; then grep -E '^ERROR' $(4) | head -n 5; echo "$(1) failed, see $(4)"; exit 1; fi
+endef
+
+# Run a layout script, in OpenROAD's commands, in a session of its own
+LAYOUT_SCRIPT = $(PNR_TOOL) -exit
