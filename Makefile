@@ -113,6 +113,138 @@ ci-equiv: equiv-placed
 ci-early: $(PLACED_DEF)
 	signoff run signoff/sfg.toml --early $(PLACED_DEF)
 
+# Project checks of the final layout, beside the sign-off. Each target can be
+# pointed at an earlier stage, as in CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST).
+# They take the layout as it stands and never start the flow.
+CHECK_DIR := $(BUILD)/checks
+CHECK_DEF ?= $(FINAL_DEF)
+CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+SKEW_SCHEDULE ?= doc/skew_schedule.csv
+TIMER := openroad -no_init -exit
+PD_CHECKS := check-cells check-clock-tree check-port-registers check-scan check-reset-x
+
+.PHONY: signoff pd-checks $(PD_CHECKS) check-cases handoff
+
+# Cell budgets and the outline
+check-cells:
+	python3 scripts/check_cells.py --final $(CHECK_DEF) --floorplan $(CHECK_FLOORPLAN_DEF)
+
+# Clock arrivals at each corner, with the sign-off parasitics where a run has left them
+CHECK_SPEF_FILES = $(wildcard $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef)
+
+$(CHECK_DIR)/clock/inputs.sha256: FORCE
+	$(call content_stamp,$(CHECK_DEF) $(CHECK_SPEF_FILES) $(FUNC_SDC) scripts/clock_sinks.tcl scripts/read_layout.tcl,$(CHECK_DEF))
+
+$(CHECK_DIR)/clock/arrivals_%.tsv: $(CHECK_DIR)/clock/inputs.sha256
+	CHECK_CORNER=$* CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  CHECK_SPEF=$(SIGNOFF_PARASITICS)/$(if $(filter slow,$*),SS,FF).spef \
+	  $(TIMER) scripts/clock_sinks.tcl > $(@D)/arrivals_$*.log 2>&1 || { tail -n 20 $(@D)/arrivals_$*.log; exit 1; }
+	@grep '^clock_sinks:' $(@D)/arrivals_$*.log
+
+CLOCK_ARRIVALS := $(CHECK_DIR)/clock/arrivals_slow.tsv $(CHECK_DIR)/clock/arrivals_fast.tsv
+
+check-clock-tree: $(CLOCK_ARRIVALS)
+	python3 scripts/check_clock_tree.py --slow $(word 1,$^) --fast $(word 2,$^) --schedule $(SKEW_SCHEDULE)
+
+# Registers on port paths near their clock's mean arrival
+check-port-registers: $(CLOCK_ARRIVALS)
+	python3 scripts/check_port_registers.py $^
+
+# Cell models for netlist simulation, renamed for each flavour
+SIM_CELLS := $(CHECK_DIR)/sim/cells.v
+$(SIM_CELLS): scripts/sim_cells.py
+	python3 scripts/sim_cells.py -o $@
+
+# The macro models, since the kit's clock gate model serves the netlist
+NETLIST_MODELS := $(filter models/fake%,$(SIM_MODELS))
+
+# Scan shift through every chain, with chain lengths from the netlist
+CHAIN_NETLIST ?= $(CHECK_NETLIST)
+check-scan: $(SIM_CELLS)
+	@mkdir -p $(CHECK_DIR)/scan
+	python3 scripts/scan_chains.py $(CHAIN_NETLIST) --include $(CHECK_DIR)/scan/scan_chains.svh \
+	  --table $(CHECK_DIR)/scan/scan_chains.tsv
+	$(call run_netlist_sim,scan_shift_tb,$(SIM_CELLS) $(NETLIST_MODELS) $(CHECK_NETLIST) tests/netlist/scan_shift_tb.sv,$(CHECK_DIR)/scan,$(CHECK_DIR)/scan/scan_shift.log)
+
+# Control outputs after a reset of every domain, in four states
+check-reset-x: $(SIM_CELLS)
+	$(call run_netlist_sim,reset_x_tb,$(SIM_CELLS) $(NETLIST_MODELS) $(CHECK_NETLIST) tests/netlist/reset_x_tb.sv,tests/netlist,$(CHECK_DIR)/reset_x/reset_x.log)
+
+# Run every check, and fail at the end if any failed
+pd-checks:
+	@failed=""; for check in $(PD_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed checks:$$failed"; exit 1; fi; \
+	echo "every project check passed"
+
+# Every check on its bad input under tests/cases or a broken netlist copy, which must fail.
+# The broken chain is simulated with the lengths of the intact one, so that the simulation finds the cut.
+check-cases: $(SIM_CELLS)
+	@failed=""; \
+	python3 scripts/check_cells.py --final tests/cases/cells_over_budget.def \
+	  --floorplan tests/cases/cells_over_budget.def && failed="$$failed cells"; \
+	python3 scripts/check_clock_tree.py --slow tests/cases/clock_arrivals_slow.tsv \
+	  --fast tests/cases/clock_arrivals_fast.tsv --schedule tests/cases/skew_schedule.csv && failed="$$failed clock-tree"; \
+	python3 scripts/check_port_registers.py tests/cases/clock_arrivals_slow.tsv \
+	  tests/cases/clock_arrivals_fast.tsv && failed="$$failed port-registers"; \
+	python3 tests/netlist/break_netlist.py $(CHECK_NETLIST) --cut-chain 5 -o $(CHECK_DIR)/broken/chain_cut.v || exit 1; \
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(CHECK_DIR)/broken/chain_cut.v \
+	  CHAIN_NETLIST=$(CHECK_NETLIST) && failed="$$failed scan"; \
+	python3 tests/netlist/break_netlist.py $(CHECK_NETLIST) --cut-reset rst_apb_n -o $(CHECK_DIR)/broken/reset_cut.v || exit 1; \
+	$(MAKE) --no-print-directory check-reset-x CHECK_NETLIST=$(CHECK_DIR)/broken/reset_cut.v && failed="$$failed reset-x"; \
+	if [ -n "$$failed" ]; then echo "checks that passed a bad input:$$failed"; exit 1; fi; \
+	echo "every check failed on its bad input"
+
+# Sign-off: the whole flow to GDS, the sign-off command, and the project checks
+signoff: finish
+	@status=0; \
+	signoff run signoff/$(TOP).toml --record || status=1; \
+	$(MAKE) --no-print-directory pd-checks || status=1; \
+	exit $$status
+
+# Hand-off views of the final layout
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+VIEW_SDC_DIR := $(HANDOFF_DIR)/view_constraints
+
+# Constraints for the timing views without the port drivers, which the integrating level supplies
+$(VIEW_SDC_DIR)/func.sdc: $(SDC_FILES)
+	@mkdir -p $(@D)
+	for file in $(SDC_FILES); do grep -v 'set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+
+$(HANDOFF_DIR)/sfg_%.lib: $(FINAL_DEF) $(VIEW_SDC_DIR)/func.sdc scripts/write_timing_view.tcl scripts/read_layout.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc \
+	  CONSTRAINTS_DIR=$(abspath $(VIEW_SDC_DIR)) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_SCRIPT) scripts/write_timing_view.tcl > $(HANDOFF_DIR)/view_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/view_$*.log; exit 1; }
+	@grep '^write_timing_view:' $(HANDOFF_DIR)/view_$*.log
+
+$(HANDOFF_DIR)/sfg.lef: $(FINAL_DEF) scripts/write_abstract.tcl
+	@mkdir -p $(@D)
+	VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_SCRIPT) scripts/write_abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+
+# Plain constraints of each mode, as the timer reads them on the final layout
+$(HANDOFF_DIR)/sfg_%.sdc: $(FINAL_DEF) $(SDC_FILES) scripts/write_mode_sdc.tcl scripts/read_layout.tcl
+	@mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=constraints/$*.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_SCRIPT) scripts/write_mode_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+	@grep '^write_mode_sdc:' $(HANDOFF_DIR)/sdc_$*.log
+
+handoff: $(HANDOFF_DIR)/sfg.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sfg_$(corner).lib) \
+         $(HANDOFF_DIR)/sfg_func.sdc $(HANDOFF_DIR)/sfg_shift.sdc
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/sfg.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/sfg.v
+	cp $(SKEW_SCHEDULE) $(HANDOFF_DIR)/skew_schedule.csv
+	@ls -l $(HANDOFF_DIR)
+
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR)
 

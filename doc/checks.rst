@@ -1,0 +1,215 @@
+Saddleback-SFG project checks
+=============================
+
+The sign-off command judges the function, logic, timing and layout of ``sfg``
+(see *Saddleback-SFG design plan* for the targets). A few targets of the
+specification are outside what it measures, and the project checks them with
+its own short scripts. Each script prints its progress and one line per rule
+with PASS or FAIL, and exits with 1 when a rule fails or when it cannot run.
+
+``make signoff`` builds the flow to GDS, runs the sign-off command with
+``--record`` and then every check below. It fails when either fails. You can
+run the checks alone with ``make pd-checks`` once the flow has finished. They
+read the layout as it stands and never start the flow, so you can point them
+at an earlier stage with ``CHECK_DEF`` and ``CHECK_NETLIST``, for example
+``make check-clock-tree CHECK_DEF=build/flow/results/asap7/sfg/base/4_cts.def``.
+
+
+Checks
+------
+
+======================== =================================== ===============================================
+Make target              Script                              Rule
+======================== =================================== ===============================================
+``check-clock-tree``     ``scripts/clock_sinks.tcl``,        Insertion of ``clk_core`` at most 350 ps at
+                         ``scripts/check_clock_tree.py``     the slow corner. Skew of the sinks outside the
+                                                             schedule at most 80 ps, and every scheduled
+                                                             sink within 20 ps of its offset, at the slow
+                                                             and the fast corner.
+``check-port-registers`` ``scripts/clock_sinks.tcl``,        Registers on port paths within 30 ps of the
+                         ``scripts/check_port_registers.py`` mean arrival of their clock, for every clock
+                                                             at the slow and the fast corner.
+``check-cells``          ``scripts/check_cells.py``          Hold buffers under 10% of the cell area, SLVT
+                                                             at most 35% of the cells, die equal to the
+                                                             frozen outline, core 1.3:1 within 0.05, and
+                                                             52% utilization within 3 points at the
+                                                             floorplan, scan flops counted.
+``check-scan``           ``scripts/scan_chains.py``,         Every one of the 16 chains shifts a random
+                         ``tests/netlist/scan_shift_tb.sv``  pattern from ``scan_in`` to ``scan_out`` in the
+                                                             final netlist.
+``check-reset-x``        ``tests/netlist/reset_x_tb.sv``     No control output is unknown after every
+                                                             domain has been reset.
+======================== =================================== ===============================================
+
+Static IR drop is judged by the sign-off's ``ir`` check, so the project has no
+script of its own for it.
+
+
+Clock tree
+----------
+
+``scripts/clock_sinks.tcl`` runs in OpenROAD once for each corner, reads the
+final DEF with that corner's libraries and the functional constraints, and
+writes the rising-edge arrival at the clock pin of every edge-triggered
+register and macro of the four clocks. The ping-pong macros' write clocks
+have no timing check of their own and are added as ``macro_clock`` sinks.
+The tree check takes the ``clk_core`` sinks. Arrivals count from the clock's
+pin on the block and are read without the 5% OCV derates, which belong to
+slack. The parasitics are the sign-off's extraction
+(``build/signoff/sfg/parasitics/SS.spef`` and ``FF.spef``) once a sign-off run
+has left it, else an extraction of the routed wires, else a placement
+estimate, and the table's first line says which.
+
+The balanced tree is the mean arrival of the ``clk_core`` flops, with the
+macros left out, at each corner. A sink's offset is that mean less its
+arrival, so an advanced sink has a positive offset. The schedule is read from
+``doc/skew_schedule.csv`` (``SKEW_SCHEDULE``), which ``make skew-schedule``
+writes, and these of its columns are used:
+
+=================== ==========================================================
+Column              Content
+=================== ==========================================================
+``sink``            Clock pin, as ``u_ls0.u_ram0.u_macro/clk``. A ``*`` matches
+                    any text, and no sink may be matched by two rows.
+``offset_slow_ps``  Offset at the slow corner in ps, positive for an advance
+``offset_fast_ps``  Offset at the fast corner in ps
+``path``            The path that the offset serves
+=================== ==========================================================
+
+Lines that start with ``#`` are comments. A row that matches no sink fails
+the check, and so does a missing schedule.
+
+
+Port registers
+--------------
+
+The port budgets count from the mean clock arrival at the registers, so a
+register on a port path that is far from that mean takes or gives away part
+of the budget. ``scripts/check_port_registers.py`` reads the tables that
+``clock_sinks.tcl`` writes, which hold every register clock pin of all four
+clocks. A register is on a port path when an input of the frame-buffer
+streams, the actuator samples or the register interface reaches it through
+logic alone, or when it reaches an output of those interfaces or of the
+mirror output in the same way. Clock, reset and scan ports are left out. The
+mean counts every register clock pin of the clock, macros included, as the
+port budgets do.
+
+Note that the sign-off's ``clocks`` check holds these registers to 5% of the
+period or 30 ps, whichever is larger, which is 47 ps for ``clk_core``. The
+specification's 30 ps is checked here.
+
+
+Cell budgets and outline
+------------------------
+
+``scripts/check_cells.py`` counts the standard cells of the final DEF, with
+taps, fill and decap cells left out. A hold buffer is a cell whose instance
+name is ``hold`` and a number, which is how the router's hold repair names
+the buffers that it inserts, or any delay cell (``HB1`` to ``HB4``). The
+buffers of the skew schedule (``sched_*``) and of setup repair are not hold
+buffers. The SLVT share is the number of ``_SL`` cells over all standard
+cells. The outline rules read the floorplan DEF (``2_floorplan.def``), where
+every flop is already a scan flop, and ``flow/outline.mk``, and the final
+utilization is printed for information.
+
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` traces each chain in the final netlist from
+``scan_in[i]`` through buffers, inverters and ``SI`` pins to ``scan_out[i]``.
+It fails on a chain that branches, ends elsewhere or visits a flop twice, and
+on a scan flop that is on no chain. It writes the length of each chain and
+whether its output is inverted (every ``SDFH`` stage inverts, since the cell
+has only ``QN``) into an include for the testbench.
+
+The testbench drives every clock port with one 100 MHz shift clock and holds
+``scan_en`` and ``scan_mode`` at 1. It shifts twice the longest chain of
+random bits into all 16 chains at once and compares each ``scan_out`` with
+the bit that entered its chain as many cycles earlier as the chain is long.
+
+The simulator runs the netlist in four states with the kit's cell models and
+without their timing. ``scripts/sim_cells.py`` makes a run-time copy of the
+models with the names of every flavour and gives each flop output a delay of
+10 ps. The clock tree has no delay in this simulation, so without it the
+result of each edge would depend on the order in which the simulator
+evaluates the tree's buffers. The netlist after clock tree synthesis also
+shifts correctly without the delay, and the delay is kept for later trees.
+Taps, fill and decap cells get empty models.
+
+
+Four-state reset
+----------------
+
+The testbench runs the four functional clocks at their periods with
+``scan_en`` and ``scan_mode`` at 0 and every input at 0. All four resets are
+held low for 200 ns, which covers the longest minimum reset length of the
+specification (4 ``clk_act`` cycles), and then released together. From 160 ns
+after the release (four ``clk_act`` cycles, when every domain has left reset)
+it samples these outputs at each falling edge of ``clk_core`` for 2 us, and
+fails when any of them is X or Z:
+
+=============================== =====================================
+Stream                          Outputs
+=============================== =====================================
+Frame input                     ``fbi_ready``
+Subframe output                 ``fbo_valid``, ``fbo_sof``, ``fbo_eol``,
+                                ``fbo_sub``
+Readout fetch                   ``fbr_ready``
+Mirror output                   ``mir_valid``, ``mir_sol``, ``mir_sof``,
+                                ``mir_sub``
+Register interface              ``apb_pready``, ``apb_pslverr``,
+                                ``apb_irq``
+=============================== =====================================
+
+
+Bad inputs
+----------
+
+``make check-cases`` runs each check on an input that must fail, and fails
+itself if any check passes it:
+
+================================================ =================================================
+Input                                            Expected failures
+================================================ =================================================
+``tests/cases/cells_over_budget.def``            Hold buffers at 14% of the cell area, 47% SLVT
+                                                 cells, and a die that is not the frozen outline
+``tests/cases/clock_arrivals_slow.tsv``,         Insertion of 360 ps at the slow corner, 90 ps of
+``tests/cases/clock_arrivals_fast.tsv``,         skew at the fast corner, and macros 30 ps off
+``tests/cases/skew_schedule.csv``                their fast-corner offset. A port register
+                                                 39 ps from the mean at the slow corner and
+                                                 53 ps at the fast one.
+Netlist copy with chain 5 cut                    The middle flop of chain 5 has its ``SI`` tied
+(``tests/netlist/break_netlist.py``)             low, and chain 5 fails in simulation
+Netlist copy with ``rst_apb_n`` cut              ``apb_pslverr`` and ``apb_irq`` stay unknown
+================================================ =================================================
+
+The broken netlists are written under ``build/checks/broken/``.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into ``build/handoff/``.
+The router writes the abstract, the constraints and each corner's timing view
+and parasitics, one corner in a session of its own, since a session with
+several corners loaded gives the fast view the slow clock-to-output. The
+timing views read the functional constraints without their
+``set_driving_cell`` lines, because the driver would be counted into every
+arc and the integrating level supplies its own.
+
+======================================= ==========================================
+File                                    Content
+======================================= ==========================================
+``sfg.gds``                             Final layout
+``sfg.lef``                             Abstract
+``sfg_slow.lib``, ``sfg_typical.lib``,  Timing views at SS, TT and FF
+``sfg_fast.lib``
+``sfg_slow.spef`` and the others        Extracted parasitics of each corner
+``sfg.v``                               Final netlist with the stitched chains
+``sfg_func.sdc``, ``sfg_shift.sdc``     Constraints of both modes, as plain SDC
+``skew_schedule.csv``                   Skew schedule
+======================================= ==========================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+extraction.

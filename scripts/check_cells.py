@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+"""Cell budget and outline check of the final layout"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import (PLATFORM, RAM, REGFILE, Def, check_outline, core_box, read_lef_masters,  # noqa: E402
+                             read_make_settings)
+
+HOLD_AREA_LIMIT_PCT = 10.0
+SLVT_LIMIT_PCT = 35.0
+# The router's hold repair names its buffers hold<N>; delay cells (HB) serve hold alone
+HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_MASTER = re.compile(r"^HB\d")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+class Results:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print("check_cells: %s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def standard_cells(design, masters):
+    """Logic cells of a layout: no macros, taps, fill or decap"""
+    cells = []
+    for name, (master, _) in design.components.items():
+        if master in (RAM, REGFILE) or PHYSICAL.match(master):
+            continue
+        if master not in masters:
+            raise ValueError("%s (%s) has no LEF size" % (name, master))
+        width, height = masters[master]["size"]
+        cells.append((name, master, width * height))
+    return cells
+
+
+def check_budgets(results, design, masters):
+    cells = standard_cells(design, masters)
+    area = sum(cell[2] for cell in cells)
+    hold = [cell for cell in cells if HOLD_NAME.match(cell[0]) or HOLD_MASTER.match(cell[1])]
+    hold_area = sum(cell[2] for cell in hold)
+    share = 100 * hold_area / area if area else 100.0
+    results.check("hold buffers", bool(cells) and share < HOLD_AREA_LIMIT_PCT,
+                  "%d hold buffers, %.1f of %.1f um2 of cell area (%.2f%%), limit %.0f%%"
+                  % (len(hold), hold_area, area, share, HOLD_AREA_LIMIT_PCT))
+
+    flavours = {}
+    for _, master, _ in cells:
+        match = re.search(r"_ASAP7_75t_(\w+)$", master)
+        flavour = match.group(1) if match else "other"
+        flavours[flavour] = flavours.get(flavour, 0) + 1
+    slvt = 100 * flavours.get("SL", 0) / len(cells) if cells else 100.0
+    results.check("SLVT cells", bool(cells) and slvt <= SLVT_LIMIT_PCT,
+                  "%d of %d cells SLVT (%.1f%%), limit %.0f%%; LVT %d, RVT %d"
+                  % (flavours.get("SL", 0), len(cells), slvt, SLVT_LIMIT_PCT, flavours.get("L", 0),
+                     flavours.get("R", 0)))
+    return area
+
+
+def check_final_outline(results, design, settings, masters, cell_area):
+    planned = tuple(float(value) for value in settings["DIE_AREA"].split())
+    same = design.die is not None and all(abs(a - b) < 0.001 for a, b in zip(design.die, planned))
+    results.check("final outline", same, "die %s um, frozen outline %s um"
+                  % (" ".join("%.3f" % value for value in design.die or ()), settings["DIE_AREA"]))
+
+    core = core_box(design)
+    macro_area = sum(masters[master]["size"][0] * masters[master]["size"][1]
+                     for master, _ in design.components.values() if master in (RAM, REGFILE))
+    taps = sum(masters[master]["size"][0] * masters[master]["size"][1]
+               for master, _ in design.components.values() if master.startswith("TAPCELL") and master in masters)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    print("check_cells: final utilization %.1f%% (cells %.0f, taps %.0f, macros %.0f of %.0f um2 of core)"
+          % (100 * (cell_area + taps + macro_area) / core_area, cell_area, taps, macro_area, core_area))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--final", required=True, help="DEF of the final layout")
+    parser.add_argument("--floorplan", required=True, help="DEF after the power grid, with scan flops swapped in")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--outline", default="flow/outline.mk")
+    args = parser.parse_args()
+
+    settings = {"FLOW_SCRIPTS": os.path.dirname(os.path.abspath(args.config)), "SFG_OUTLINE": args.outline}
+    settings = read_make_settings(args.config, settings)
+    lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+    lefs += [os.path.join(PLATFORM, "lef", name + ".lef") for name in (RAM, REGFILE)]
+    masters = read_lef_masters(lefs)
+    results = Results()
+
+    try:
+        print("check_cells: reading %s" % args.floorplan)
+        floorplan = Def(args.floorplan)
+        check_outline(results, floorplan, settings, masters)
+
+        print("check_cells: reading %s" % args.final)
+        final = Def(args.final)
+        if not final.components:
+            raise ValueError("%s has no components" % args.final)
+        cell_area = check_budgets(results, final, masters)
+        check_final_outline(results, final, settings, masters, cell_area)
+    except (OSError, ValueError, KeyError) as error:
+        results.check("readable inputs", False, "cannot run: %s" % error)
+
+    print("%d passed, %d failed" % (results.passed, results.failed))
+    return 1 if results.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
