@@ -454,14 +454,17 @@ stalls         Random valid and ready on all three streams against
 resets         Each reset alone and together, in mid-traffic, at its
                minimum length, with an access in the first cycle after it
 readout        Token matching, dropped and repeated subframes, missed
-               tokens, cuts and the seven-clock start
+               tokens, cuts (one of them with the next subframe held) and
+               the seven-clock start
 rewrite        Line-store rewrites with complementary data
 frames         Single frames checked line by line, back-to-back frames
                with new coefficients and geometry, commits
-loop           The PI loop, the largest negative correction, token count
+loop           The PI loop at its limits, and the token spacing that the
+               loop formulas predict after a burst of equal samples
 smallest       The smallest geometry, 16 x 4
 recovery       Commit through a core reset, a mirror reset with a full
-               half, a late subframe and the one after it
+               half, a late subframe and the one after it, and a core reset
+               with no commit, filtered with the reset coefficients
 ============== ==========================================================
 
 The workload run prints ``FIGURE filter_mpix_per_s N``, the pixels accepted by

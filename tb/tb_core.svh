@@ -18,6 +18,7 @@ localparam int A_CUT     = 5;
 localparam int A_BIG     = 6;
 localparam int A_STARTUP = 7;
 localparam int A_AHEAD   = 8;
+localparam int A_STALL   = 9;
 
 // Input stream and writer
 in_beat_t fbi_q[$];
@@ -430,6 +431,7 @@ function automatic fetch_item new_item(subframe sf, int first = 0, int last = -1
   item.pct = fb_pct;
   item.late = 1'b0;
   item.token = 0;
+  item.start_cycle = 0;
   return item;
 endfunction
 
@@ -480,6 +482,15 @@ function automatic void load_interval(int k);
     A_AHEAD: begin
       fb_items.push_back(new_item(reference::make_subframe(index, 2, 8)));
       fb_items.push_back(new_item(reference::make_subframe((index + 1) % 4, 2, 8)));
+    end
+    // Hold back the end of the second half until shortly before the next token, so that
+    // the token cuts the show in that half while the next subframe's first half is held
+    A_STALL: begin
+      sf = reference::make_subframe(index, 8, 32);
+      fb_items.push_back(new_item(sf, 0, 248));
+      item = new_item(sf, 248, 256);
+      item.start_cycle = tok_lo(k + 1) - arg;
+      fb_items.push_back(item);
     end
     default: ;
   endcase
@@ -590,6 +601,8 @@ task automatic fbr_step();
     if (fb_cur != null && core_judge) begin
       if (fb_ptr == 0)
         go = sof_allowed(fb_cur);
+      else if (core_cycle < fb_cur.start_cycle)
+        go = 1'b0;
       else if (fb_cur.late)
         go = (core_cycle % 8) == 0;
       else

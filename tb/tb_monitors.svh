@@ -191,6 +191,12 @@ always @(posedge clk_act) begin
       if (act_burst > 0)
         act_burst--;
     end
+    4: begin
+      act_valid <= #(DRIVE_SKEW) (act_burst > 0);
+      act_pos <= #(DRIVE_SKEW) 16'(act_target);
+      if (act_burst > 0)
+        act_burst--;
+    end
     default: begin
       act_valid <= #(DRIVE_SKEW) chance(80);
       act_pos <= #(DRIVE_SKEW) 16'(rand32());

@@ -113,4 +113,5 @@ class fetch_item;
   int      pct;
   bit      late;
   int      token;
+  longint  start_cycle;
 endclass

@@ -375,10 +375,13 @@ task automatic test_readout();
   while (next_token <= 14 || mir_show == null || mir_show_done || mir_pair < 300)
     wait_core(8);
   plan_ahead(1, A_STARTUP, 3);
+  plan_ahead(2, A_STALL, 330);
   core_reset_with_commit(min_reset(CORE));
   wait_commit_done(2000.0);
   wait_token(2);
   check_status("core reset in mid-subframe");
+  wait_token(3);
+  check_status("token in the last half of a subframe");
 endtask
 
 // Loop at its correction limits
@@ -397,11 +400,100 @@ task automatic check_token_spacing(string where, real cycles);
   end
 endtask
 
+function automatic longint sat32(longint value);
+  if (value > 64'sh7FFF_FFFF)
+    return 64'sh7FFF_FFFF;
+  if (value < -64'sh8000_0000)
+    return -64'sh8000_0000;
+  return value;
+endfunction
+
+// Predict the increment after a burst of equal samples taken while phase[47:32] is 0
+function automatic longint unsigned burst_increment(sfg_config c, int position, int samples);
+  longint err;
+  longint integ;
+  longint corr;
+  longint sum;
+
+  err = longint'(signed'(16'(position)));
+  integ = 0;
+  corr = 0;
+  for (int i = 0; i < samples; i++) begin
+    integ = sat32(integ + (err <<< c.ki));
+    corr = sat32((err <<< c.kp) + integ);
+  end
+  sum = longint'(c.inc_nom) + corr;
+  if (sum > longint'(c.inc_max))
+    sum = longint'(c.inc_max);
+  if (sum < longint'(c.inc_min))
+    sum = longint'(c.inc_min);
+  return longint'(sum);
+endfunction
+
+// Check the loop arithmetic from the token spacing. A core reset clears the phase and
+// the integrator, and INC_MAX = 1 holds phase[47:32] at 0 while the samples arrive, so
+// every sample has the same error. Raising INC_MAX then releases the predicted increment.
+task automatic check_loop_arithmetic(int position, int samples, int kp, int ki,
+                                     longint unsigned inc_nom);
+  sfg_config c;
+  longint unsigned inc;
+  int first;
+  real quarter;
+  real spacing;
+  real tolerance;
+
+  c = base_config(32, 4);
+  c.loop_en = 1'b1;
+  c.kp = kp;
+  c.ki = ki;
+  c.inc_nom = inc_nom;
+  c.inc_min = 64'd1;
+  c.inc_max = 64'd1;
+  act_mode = 2;
+  write_shadows(c);
+  while (mir_show != null && !mir_show_done)
+    wait_core(16);
+  core_reset_with_commit(min_reset(CORE));
+  wait_commit_done(2000.0);
+  first = reactive_times.size();
+
+  // Send the burst
+  act_target = position;
+  act_burst = samples;
+  act_mode = 4;
+  while (act_burst > 0)
+    wait_core(16);
+  repeat (3) @(posedge clk_act);
+  wait_core(16);
+  act_mode = 2;
+  if (reactive_times.size() != first)
+    fail("token while the increment was held at 1");
+
+  c.inc_max = 64'hFFFF_FFFF;
+  inc = burst_increment(c, position, samples);
+  write_shadows(c);
+  commit_request();
+  wait_commit_done(2000.0);
+  core_cfg = c;
+  while (reactive_times.size() < first + 2)
+    wait_core(256);
+
+  // Allow 8 clk_mir of start latency at each token and one core cycle of token rounding
+  quarter = real'(QUARTER) / real'(inc);
+  spacing = (reactive_times[first + 1] - reactive_times[first]) / core_period;
+  tolerance = (8.0 * mir_period + core_period) / core_period;
+  $display("[%0t] loop: %0d samples at %0d, KP %0d, KI %0d: increment 0x%08h, %0.1f core cycles between tokens, expected %0.1f",
+           $time, samples, position, kp, ki, inc, spacing, quarter);
+  if (spacing < quarter - tolerance || spacing > quarter + tolerance)
+    fail($sformatf("loop: %0.1f core cycles between tokens after %0d samples at %0d, expected %0.1f for increment 0x%08h",
+                   spacing, samples, position, quarter, inc));
+endtask
+
 task automatic test_loop();
   sfg_config c;
   int shows;
 
-  watchdog_ns = 400000.0;
+  watchdog_ns = 600000.0;
   nco_predict = 1'b0;
   c = base_config(32, 4);
   synth_lines = 2;
@@ -456,7 +548,11 @@ task automatic test_loop();
     wait_core(256);
   check_token_spacing("INC_MIN above INC_MAX", 21845.3);
   act_mode = 2;
-  check_status("loop");
+  check_status("loop at its limits");
+
+  $display("[%0t] loop: integrator and correction after a burst of equal samples", $time);
+  check_loop_arithmetic(129, 256, 12, 15, 64'h4000_0000);
+  check_status("loop arithmetic");
 endtask
 
 // Recovery from resets
@@ -465,6 +561,7 @@ task automatic test_recovery();
   sfg_config next;
   frame_rec f;
   int done;
+  int beats;
   int k;
 
   watchdog_ns = 300000.0;
@@ -523,6 +620,35 @@ task automatic test_recovery();
   reset_pulse(MIR, min_reset(MIR));
   wait_token(k + 1);
   check_status("mirror reset with both halves full");
+
+  // Output rows 0 to 3 read input rows 0 to 5 alone, so a six-row frame predicts them for
+  // the 2160-row frame of the reset geometry. Five input rows are sent, so that the rows
+  // after row 3 push output rows 0 and 1 through the pipeline.
+  $display("[%0t] core reset with no commit: reset geometry and coefficients", $time);
+  reset_pulse(CORE, min_reset(CORE));
+  core_cfg = new();
+  f = reference::make_frame(3840, 6, 0);
+  reference::expect_with(f, core_cfg);
+  reference::frame_beats(f);
+  for (int i = 0; i < 5 * 3840 / 4; i++)
+    fbi_q.push_back(f.inbeats[i]);
+  beats = 2 * 3840 / 4;
+  while (f.beats_out < beats) begin
+    wait_core(64);
+    if ($realtime - rst_rise_time[CORE] > 40000.0) begin
+      fail($sformatf("only %0d of %0d beats of the reset-geometry frame left the output stream",
+                     f.beats_out, beats));
+      break;
+    end
+  end
+  $display("[%0t] rows 0 and 1 of a 3840 x 2160 frame filtered with the reset coefficients",
+           $time);
+  core_reset_with_commit(min_reset(CORE));
+  wait_commit_done(3000.0);
+  queue_frame(reference::make_frame(64, 8, 0), core_cfg);
+  done = frames_out;
+  wait_frames_out(done + 1, 20000.0);
+  check_status("core reset with no commit");
 endtask
 
 // Resets
