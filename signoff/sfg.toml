@@ -70,6 +70,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Port bits that the specification leaves unused
+[[allow]]
+what = "constant_output"
+names = ["fbo_data[121]", "fbo_data[122]", "fbo_data[123]", "fbo_data[124]", "fbo_data[125]", "fbo_data[126]", "fbo_data[127]"]
+reason = "the output stream's bits 127 to 121 are 0 by the specification; bit 120 is the end-of-subframe mark"
+
+[[allow]]
+what = "unread_input"
+names = ["fbi_data[120]", "fbi_data[121]", "fbi_data[122]", "fbi_data[123]", "fbi_data[124]", "fbi_data[125]", "fbi_data[126]", "fbi_data[127]"]
+reason = "an input beat holds four 30-bit pixels in bits 119 to 0, and the specification ignores bits 127 to 120"
+
+[[allow]]
+what = "unread_input"
+names = ["fbr_data[121]", "fbr_data[122]", "fbr_data[123]", "fbr_data[124]", "fbr_data[125]", "fbr_data[126]", "fbr_data[127]"]
+reason = "a fetched beat holds four pixels and the end-of-subframe mark in bits 120 to 0; bits 127 to 121 are 0 as written"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned and the specification ignores the byte address bits"
+
 [power]
 workload = "test=workload"
 
