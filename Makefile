@@ -102,11 +102,11 @@ bench: $(BENCH_FILES)
 $(BENCH_FILES):
 	@echo "the testbench $@ is not there yet"; exit 1
 
-# Continuous integration: sign-off of the sources and bench, equivalence of the
+# Continuous integration: sign-off of the sources, bench, coverage and mutants, equivalence of the
 # placed netlist, and constraints on the placed layout. The flow's own steps
 # (ci-flow, ci-floorplan) stand in flow/flow.mk.
 ci-signoff:
-	signoff run signoff/sfg.toml --only lock,design,bench
+	signoff run signoff/sfg.toml --only lock,design,bench,coverage,mutants -j 8
 
 ci-equiv: equiv-placed
 

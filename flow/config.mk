@@ -39,8 +39,11 @@ include $(SFG_OUTLINE)
 # Floorplan
 export SFG_KEEPOUT = 30 30
 export SFG_RAM_CHANNEL = 12
+# Rows stop 3 um above and below the macro rows. The macros block the
+# horizontal layers M2 and M4, so the tracks along their edges are scarce,
+# and with cells up to 1 um away the global route overflowed there.
 export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+export MACRO_ROWS_HALO_Y = 3
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -67,3 +70,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
 # Runs
 export NUM_CORES = 8
 export OR_SEED = 1
+
+# Clock tree, routing and finishing, each stage in a file of its own
+include $(FLOW_SCRIPTS)/cts.mk
+include $(FLOW_SCRIPTS)/route.mk
+include $(FLOW_SCRIPTS)/finish.mk

@@ -1,4 +1,4 @@
-# Layout flow: floorplan and placement
+# Layout flow: floorplan to GDS
 
 -include tools/flow_tools.mk
 
@@ -9,6 +9,9 @@ FLOW_RESULTS ?= $(FLOW_DIR)/results/asap7/$(TOP)/base
 FLOW_LOGS = $(FLOW_DIR)/logs/asap7/$(TOP)/base
 FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/base
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
+FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+PYTHON_EXE ?= python3
 SFG_OUTLINE ?= flow/outline.mk
 
 # RTL sources, for the synchronizer instances that scan must know
@@ -27,12 +30,22 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_DIR)/sync_instances
   $(SFG_OUTLINE) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/write_floorplan.tcl
 PLACE_INPUTS = $(FLOW_DIR)/floorplan.def flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl
+CTS_INPUTS = $(FLOW_DIR)/place.def $(FLOW_SDC_FILES) flow/cts.mk flow/cts_prepare.tcl flow/skew_schedule.tcl \
+  flow/cts_repair.tcl flow/port_buffers.tcl flow/macro_paths.tcl flow/report_stage.tcl
+GRT_INPUTS = $(FLOW_DIR)/cts.def flow/route.mk flow/global_route_layers.tcl flow/report_global_route.tcl \
+  flow/macro_paths.tcl flow/report_stage.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/grt.def flow/route.mk flow/report_route.tcl $(wildcard tools/route_repair.tcl)
+FINISH_INPUTS = $(FLOW_DIR)/route.def flow/finish.mk flow/report_final.tcl flow/layer_rc.tcl flow/gds_pins.py
 
-.PHONY: outline floorplan place check-floorplan ci-floorplan ci-flow flow-clean FORCE
+.PHONY: outline floorplan place cts grt route finish skew-schedule check-floorplan ci-floorplan ci-flow flow-clean FORCE
 .DELETE_ON_ERROR:
 
 floorplan: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/floorplan.png
 place: $(FLOW_DIR)/place.def $(FLOW_DIR)/place.png $(FLOW_DIR)/place.txt
+cts: $(FLOW_DIR)/cts.def $(FLOW_DIR)/cts.txt
+grt: $(FLOW_DIR)/grt.def $(FLOW_DIR)/grt.txt
+route: $(FLOW_DIR)/route.def $(FLOW_DIR)/route.png $(FLOW_DIR)/route.txt
+finish: $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/final.png $(FLOW_DIR)/final.txt
 
 # Size the outline from the synthesized netlist, once at RTL freeze
 outline: $(SYNTH_NETLIST)
@@ -51,6 +64,18 @@ $(FLOW_DIR)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
 
 $(FLOW_DIR)/stamps/place: $(PLACE_INPUTS) FORCE
 	$(call flow_stamp,$(PLACE_INPUTS))
+
+$(FLOW_DIR)/stamps/cts: $(CTS_INPUTS) FORCE
+	$(call flow_stamp,$(CTS_INPUTS))
+
+$(FLOW_DIR)/stamps/grt: $(GRT_INPUTS) FORCE
+	$(call flow_stamp,$(GRT_INPUTS))
+
+$(FLOW_DIR)/stamps/route: $(ROUTE_INPUTS) FORCE
+	$(call flow_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_DIR)/stamps/finish: $(FINISH_INPUTS) FORCE
+	$(call flow_stamp,$(FINISH_INPUTS))
 
 FORCE:
 
@@ -81,6 +106,64 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/stamps/place
 
 $(PLACED_DEF) $(FLOW_RESULTS)/3_place.v: $(FLOW_DIR)/place.def
 
+# Clock trees, skew schedule and timing repair at both corners
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/stamps/cts
+	$(FLOW_MAKE) do-cts
+	cp $(FLOW_RESULTS)/4_cts.def $@
+
+# Global route with repair on its parasitics. The detailed route starts only
+# from a global route without overflow, after the repairs' incremental routes too.
+$(FLOW_DIR)/grt.def: $(FLOW_DIR)/stamps/grt
+	rm -f $(FLOW_REPORTS)/congestion*.rpt
+	$(FLOW_MAKE) do-5_1_grt
+	@overflow=$$(awk '/GRT-0096/ { report = 1 } report && /^Total/ { edges = $$NF; report = 0 } END { print edges }' \
+	  $(FLOW_LOGS)/5_1_grt.log); \
+	  echo "grt: global route overflow on $${overflow:-unknown} gcell edges"; \
+	  test "$$overflow" = 0 -a ! -s $(FLOW_REPORTS)/congestion_post_recover_power.rpt \
+	  || { echo "grt: overflow left, see $(FLOW_REPORTS)/congestion*.rpt"; exit 1; }
+	cp $(FLOW_RESULTS)/5_1_grt.def $@
+
+# Detailed route, antenna repair and filler cells
+$(FLOW_DIR)/route.def: $(FLOW_DIR)/stamps/route
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.def $@
+
+# Final database, netlist, parasitics and GDS. The macros have no layout,
+# which GDS_ALLOW_EMPTY lets through.
+$(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_DIR)/stamps/finish
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(FINAL_GDS)
+
+$(FLOW_DIR)/final.def: $(FINAL_DEF)
+	cp $< $@
+
+# Figures of a stage, from its logs
+STAGE_LOGS_cts = 4_1_cts.log
+STAGE_LOGS_grt = 5_1_grt.log
+STAGE_LOGS_route = 5_2_route.log 5_3_fillcell.log
+STAGE_LOGS_final = 6_report.log
+$(FLOW_DIR)/cts.txt $(FLOW_DIR)/grt.txt $(FLOW_DIR)/route.txt $(FLOW_DIR)/final.txt: $(FLOW_DIR)/%.txt: $(FLOW_DIR)/%.def
+	grep -h -E "^($*|skew_schedule|cts_unrepaired): |^(wns|tns) |GRT-9038|GRT-0018|Total +[0-9]+ +[0-9]+|violations|Total wire length" \
+	  $(addprefix $(FLOW_LOGS)/,$(STAGE_LOGS_$*)) > $@ || true
+	cat $@
+
+# Skew schedule from the routed database, with the arrivals of each corner
+# read in a session of its own
+skew-schedule: doc/skew_schedule.csv
+
+$(FLOW_DIR)/schedule/arrivals_%.tsv: $(FINAL_DEF) flow/clock_arrivals.tcl $(FLOW_SDC_FILES)
+	@mkdir -p $(@D)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals_$* \
+	  SFG_ARRIVAL_CORNER=$* SFG_ARRIVAL_DEF=$(abspath $(FINAL_DEF)) \
+	  SFG_ARRIVAL_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) SFG_ARRIVALS=$(abspath $@) > $(@D)/arrivals_$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/arrivals_$*.log; exit 1; }
+	@grep "^clock_arrivals:" $(@D)/arrivals_$*.log
+
+doc/skew_schedule.csv: $(FLOW_DIR)/schedule/arrivals_slow.tsv $(FLOW_DIR)/schedule/arrivals_fast.tsv flow/skew_schedule.py
+	python3 flow/skew_schedule.py --slow $(FLOW_DIR)/schedule/arrivals_slow.tsv \
+	  --fast $(FLOW_DIR)/schedule/arrivals_fast.tsv -o $@
+
 # Figures of the run: outline, macros, pins, scan, utilization, overflow and slow-corner setup
 $(FLOW_DIR)/place.txt: $(FLOW_DIR)/place.def
 	grep -h -E "^(outline|floorplan|macros|pins|scan_swap|scan_stitch|place):|utilization|^(wns|tns) " \
@@ -90,9 +173,10 @@ $(FLOW_DIR)/place.txt: $(FLOW_DIR)/place.def
 	grep -h -E "^Warning: There (is|are) [0-9]+ " $(FLOW_REPORTS)/3_place_check_setup.txt >> $@ || true
 	cat $@
 
-# Pictures
+# Pictures, with the signal wires once the design is routed
+$(FLOW_DIR)/route.png $(FLOW_DIR)/final.png: PICTURE_WIRES = 1
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=$(PICTURE_WIRES) QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/$*.picture.log 2>&1
 
 # Floorplan and scan targets on the placed design

@@ -43,10 +43,13 @@ set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
 set pp_width [ord::dbu_to_microns [$pp_master getWidth]]
 set pp_height [ord::dbu_to_microns [$pp_master getHeight]]
 
-# Each pair faces a channel with its pin edges, and pairs stand back to back
+# Each pair faces a channel with its pin edges, and pairs stand back to back.
+# Abutting macros break the M4 spacing rule between their full-size
+# obstructions, so back-to-back pairs keep a gap of ten sites.
 set channel $::env(SFG_RAM_CHANNEL)
+set pair_gap 0.54
 set pair_width [expr {2 * $ram_width + $channel}]
-set row_width [expr {4 * $pair_width}]
+set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
 
 # The north row ends just west of the keep-out, which sets the row origin
 lassign $::env(SFG_KEEPOUT) keepout_width keepout_height
@@ -84,9 +87,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set south [dict get $line_stores [lindex $south_stores $store_slot]]
   place_ram [dict get $south $left_word] $left_x $south_y R180
   place_ram [dict get $south $right_word] $right_x $south_y MX
-  set left_x [snap_to_site [expr {$right_x + $ram_width}] $core_x0]
+  set left_x [snap_to_site [expr {$right_x + $ram_width + $pair_gap}] $core_x0]
 }
-set row_x1 $left_x
+set row_x1 [expr {$right_x + $ram_width}]
 puts "macros: line-store rows from x [format %.3f $row_x0] to [format %.3f $row_x1],\
   channels of [format %.2f $channel] um"
 
@@ -102,3 +105,19 @@ for {set index 0} {$index < 4} {incr index} {
 puts "macros: ping-pong column at x [format %.3f $column_x], y [format %.3f $column_y0]\
   to [format %.3f [expr {$column_y0 + $column_height}]], [format %.1f [expr {$core_x1 - $column_x - $pp_width}]] um\
   to the east edge"
+
+# Keep the global placer out of the pair channels. Cells placed there took
+# the horizontal tracks that the macro pins need, and global routing
+# overflowed at the channel mouths. Legalization and repair may still use
+# the channel rows, since the blockages are soft.
+set channels 0
+dict for {store words} $line_stores {
+  foreach {left_word right_word} {0 1 2 3} {
+    set left_box [[dict get $words $left_word] getBBox]
+    set right_box [[dict get $words $right_word] getBBox]
+    set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+    $blockage setSoft
+    incr channels
+  }
+}
+puts "macros: soft placement blockages over $channels channels"

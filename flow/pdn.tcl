@@ -27,8 +27,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The default via arrays break V6 spacing and the upper cut rules, so space the cuts
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# The default via arrays break V6 spacing and the upper cut rules, so space the cuts.
+# Across the M6 straps the V6 cuts are 0.288 um wide and need a pitch of 0.34 um,
+# and two columns keep the M7 landing at 0.628 um, under the 0.64 um that M7 allows.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: the M5 straps cross their M4 supply pins

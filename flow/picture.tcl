@@ -9,13 +9,19 @@ read_lef $platform/fakeram_256x128.lef
 read_lef $platform/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros, pins and blockages, without the power grid and wires
+# Show cells, macros, pins and blockages, and the signal and clock wires of a
+# routed design, without the power grid
 proc save_picture {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/*" visible false
+  if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES) eq "1"} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible true

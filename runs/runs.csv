@@ -1,0 +1,17 @@
+run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast_ps,clk_core_insertion_ps,skew_ps,overflow_edges,drc,cell_area_um2,hold_buffer_pct,slvt_pct,record
+1,e97eeb8+changes,make cts,cts,0,0,0,0,310.2,25.0,,,7799.0,1.44,4.8,cts_tree_buffers.rst
+2,e97eeb8+changes,make cts,cts,0,0,0,0,256.3,21.5,,,7759.8,1.08,6.6,cts_tree_buffers.rst
+3,e97eeb8+changes,make cts,cts,0,0,0,0,256.3,21.5,,,7763.5,1.08,6.4,cts_schedule_reach.rst
+4,e97eeb8+changes,make grt,grt,0,0,0,0,264.8,26.2,26,,7726.1,1.27,5.4,grt_channel_overflow.rst
+5,b1f9a99+changes,make grt,grt,0,0,0,0,267.8,23.2,18,,7742.2,1.33,5.6,grt_channel_overflow.rst
+6,89fede5+changes,make route,route,0,0,,,270.2,25.4,0,6,7702.7,1.10,5.6,route_macro_spacing.rst
+7,89fede5+changes,make finish,final,0,0,0,0,247.1,15.1,1,0,7723.2,1.20,11.2,route_macro_spacing.rst
+8,02d331d+changes,make build/flow/grt.txt,grt,0,0,0,0,376.6,35.8,3,,7846.8,2.55,4.8,cts_tree_buffers.rst
+9,02d331d+changes,make finish,final,0,0,0,0,265.4,28.4,1,0,7855.3,2.21,4.9,cts_tree_buffers.rst
+10,02d331d+changes,make FLOW_DIR=build/flow_try PLACE_DENSITY=0.55 grt,grt,0,0,0,0,288.8,18.5,3,,7888.7,2.45,4.3,grt_channel_overflow.rst
+11,02d331d+changes,make FLOW_DIR=build/flow_try2 MACRO_ROWS_HALO_Y=3 grt,grt,0,0,0,0,300.4,26.6,0,,7891.3,2.35,4.7,grt_channel_overflow.rst
+12,02d331d+changes,make finish route,grt,0,0,0,0,311.9,40.8,3,,7863.5,2.26,9.2,port_buffers.rst
+13,02d331d+changes,make finish route,final,0,0,0,0,277.3,26.6,0,0,7890.8,2.61,8.8,port_buffers.rst
+14,02d331d+changes,make finish route,cts,-46.1,-892.3,0,0,285.0,20.8,,,7775.4,1.35,3.4,port_buffers.rst
+15,02d331d+changes,make FLOW_DIR=build/flow_try3 PDN_TCL=build/flow/scratch/pdn_try.tcl finish,final,0,0,0,0,274.1,27.6,0,0,7868.1,2.14,10.5,decks_grid_vias.rst
+16,b7ed568+changes,make finish route,final,0,0,0,0,274.1,27.6,0,0,7868.1,2.14,10.5,decks_grid_vias.rst
