@@ -13,5 +13,5 @@ run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast
 12,02d331d+changes,make finish route,grt,0,0,0,0,311.9,40.8,3,,7863.5,2.26,9.2,port_buffers.rst
 13,02d331d+changes,make finish route,final,0,0,0,0,277.3,26.6,0,0,7890.8,2.61,8.8,port_buffers.rst
 14,02d331d+changes,make finish route,cts,-46.1,-892.3,0,0,285.0,20.8,,,7775.4,1.35,3.4,port_buffers.rst
-15,02d331d+changes,make FLOW_DIR=build/flow_try3 PDN_TCL=build/flow/scratch/pdn_try.tcl finish,final,0,0,0,0,274.1,27.6,0,0,7868.1,2.14,10.5,decks_grid_vias.rst
+15,b7ed568+changes,make FLOW_DIR=build/flow_try3 PDN_TCL=build/flow/scratch/pdn_try.tcl finish,final,0,0,0,0,274.1,27.6,0,0,7868.1,2.14,10.5,decks_grid_vias.rst
 16,b7ed568+changes,make finish route,final,0,0,0,0,274.1,27.6,0,0,7868.1,2.14,10.5,decks_grid_vias.rst
