@@ -1,4 +1,5 @@
 run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast_ps,clk_core_insertion_ps,skew_ps,overflow_edges,drc,cell_area_um2,hold_buffer_pct,slvt_pct,record
+0,efe66ee,make place,place,-36.1,-619.6,,,,,0.099,,,,,place.rst
 1,e97eeb8+changes,make cts,cts,0,0,0,0,310.2,25.0,,,7799.0,1.44,4.8,cts_tree_buffers.rst
 2,e97eeb8+changes,make cts,cts,0,0,0,0,256.3,21.5,,,7759.8,1.08,6.6,cts_tree_buffers.rst
 3,e97eeb8+changes,make cts,cts,0,0,0,0,256.3,21.5,,,7763.5,1.08,6.4,cts_schedule_reach.rst
@@ -15,3 +16,4 @@ run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast
 14,02d331d+changes,make finish route,cts,-46.1,-892.3,0,0,285.0,20.8,,,7775.4,1.35,3.4,port_buffers.rst
 15,b7ed568+changes,make FLOW_DIR=build/flow_try3 PDN_TCL=build/flow/scratch/pdn_try.tcl finish,final,0,0,0,0,274.1,27.6,0,0,7868.1,2.14,10.5,decks_grid_vias.rst
 16,b7ed568+changes,make finish route,final,0,0,0,0,274.1,27.6,0,0,7868.1,2.14,10.5,decks_grid_vias.rst
+17,51d12b3,bash .ci/run (clean clone),place,-39.0,-277.4,,,,,0.099,,,,,place.rst

@@ -91,11 +91,13 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-aligned and the specification ignores the byte address bits"
 
+# Power and static IR drop: the workload run of the testbench, at the typical
+# corner, with both supply nets fed over the block's own M9 strap pins, where
+# the chip's grid joins them
 [power]
 workload = "test=workload"
 
-# Crossings. A draft: the plan's schemes, with register names from the RTL as
-# it first landed, to be confirmed at RTL freeze.
+# Crossings, by the scheme that each one uses
 
 # Reset ports, each into the reset_sync of its own domain
 [[crossing]]
