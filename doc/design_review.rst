@@ -110,26 +110,29 @@ core reset.
      - The schedule gives every offset at the slow and the fast corner. The
        macro-input hold repair (about 2,800 pins, at most 4.3% of the cell
        area) is budgeted inside the 10% hold-buffer limit.
-     - Skew schedule check after routing, slow and fast corners; hold-buffer
-       area check
+     - ``make check-clock-tree``: every scheduled sink within 1.9 ps of the
+       schedule at both corners; ``make check-cells``: hold buffers 2.13% of
+       the cell area (flow run 16). The advance chosen from the path reports
+       is 45 ps at the slow corner (see *Saddleback-SFG skew schedule*)
    * - R10
      - A clock entering on the west edge left no margin against 350 ps of
        insertion.
      - low
      - clk_core enters at the middle of the south edge through a macro
        channel.
-     - Insertion check at the first clock tree
+     - ``make check-clock-tree``: 265.9 ps at the slow corner (flow run 16)
    * - R11
      - Port registers must stay within 30 ps of the mean arrival, tighter
        than the 80 ps skew, and the plan did not say so.
      - low
      - The plan and the constraints state it.
-     - Sign-off clock checks: skew at port registers
+     - ``make check-port-registers``: 10.9 ps worst at both corners (flow
+       run 16); the sign-off's own clock check allows 47 ps here
    * - R12
      - Utilization taken from the area before scan read 53% once placed.
      - low
      - The outline counts every flop at its scan flop's area.
-     - Floorplan check in CI
+     - Floorplan check in CI: 52.1% at the floorplan
    * - R13
      - A goal of 1062 let seven bubbles pass in four lines.
      - low
