@@ -477,22 +477,27 @@ exactly one bubble in the four lines.
 Measured figures
 ----------------
 
-This table is filled from the run records in ``runs/`` as the runs complete.
-Nothing in it has been measured yet.
+The figures come from flow run 16 (layout of commit d5d415b), with the
+sign-off run recorded in ``runs/signoff.csv`` and the project's checks on the
+same layout, unless the run column says otherwise.
 
-============================== ================= ============ ===============
-Figure                         Limit             Measured     Run
-============================== ================= ============ ===============
-Cells                          100,000           not yet
-Cell area                                        not yet
-Utilization                    52% at freeze     not yet
-clk_core setup WNS, SS         0                 not yet
-Hold WNS, SS and FF            0                 not yet
-Insertion delay, clk_core      350 ps            not yet
-Skew outside the schedule      80 ps             not yet
-Schedule error, SS and FF      20 ps             not yet
-Hold-buffer area               10% of cells      not yet
-SLVT share                     35% of cells      not yet
-Static IR drop                 2.5% per rail     not yet
-filter_mpix_per_s              1062.4 minimum    not yet
-============================== ================= ============ ===============
+============================== ================= ============== =====================
+Figure                         Limit             Measured       Run
+============================== ================= ============== =====================
+Cells after synthesis          100,000           41,265         ``make synth``, 29dd01f
+Placed cells                                     48,237         sign-off
+Cell area                                        7,886 um2      sign-off
+Utilization at the floorplan   52%               52.1%          ``check-cells``
+clk_core setup WNS, SS         0                 +37.3 ps       sign-off ``slack``
+Hold WNS, SS and FF            0                 +23.3, +9.0 ps sign-off ``slack``
+Insertion delay, clk_core      350 ps            265.9 ps       ``check-clock-tree``
+Skew outside the schedule      80 ps             26.9 ps        ``check-clock-tree``
+Schedule error, SS and FF      20 ps             1.9 ps         ``check-clock-tree``
+Hold-buffer area               10% of cells      2.13%          ``check-cells``
+SLVT share                     35% of cells      10.4%          ``check-cells``
+Static IR drop                 2.5% per rail     2.49%          sign-off ``ir``
+filter_mpix_per_s              1062.4 minimum    1062.5         ``+test=workload``
+============================== ================= ============== =====================
+
+Figures that pass through the SRAM macros rest on their typical-only timing
+views and are estimates.
