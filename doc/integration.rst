@@ -83,15 +83,15 @@ Port timing
 
 Budgets count from the mean clock arrival at the block's registers.
 
-========================== =========== ======================================
-Interface                  Clock       Budget outside the block
-========================== =========== ======================================
-``fbi_``, ``fbo_``,        clk_core    424 ps of external delay on every
-``fbr_``                               input and output (45% of the period)
-``mir_``                   clk_mir     583 ps of external delay (35%)
-``act_``                   clk_act     16 ns of external delay
-``apb_``                   clk_apb     5 ns of external delay
-========================== =========== ======================================
+============================== =========== ======================================
+Interface                      Clock       Budget outside the block
+============================== =========== ======================================
+``fbi_``, ``fbo_``, ``fbr_``   clk_core    424 ps of external delay on every
+                                           input and output (45% of the period)
+``mir_``                       clk_mir     583 ps of external delay (35%)
+``act_``                       clk_act     16 ns of external delay
+``apb_``                       clk_apb     5 ns of external delay
+============================== =========== ======================================
 
 Every stream port is registered inside the block, and no input reaches an
 output without a register between them.
