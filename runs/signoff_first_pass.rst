@@ -60,6 +60,17 @@ within 1.9 ps of the schedule at both corners, port registers within 10.9 ps
 of their mean, hold buffers 2.13% of the cell area, SLVT 10.4% of the cells,
 all 16 chains shifting, and no unknown control output after reset.
 
+Third run: a clean checkout
+---------------------------
+
+``make signoff`` in a fresh clone of commit 6ab4c2e, with an empty build
+folder, ran synthesis, the whole flow, the sign-off with ``--record`` and the
+project's checks in 25 minutes. Its final DEF has the same SHA-256 as that of
+flow run 16, its ``runs/signoff.csv`` equals the committed one, and it ended::
+
+    SIGNOFF PASS sfg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    every project check passed
+
 What was not checked
 --------------------
 
@@ -68,5 +79,4 @@ sign-off chooses; the rest were not checked in these runs. The two SRAM
 macros have a typical timing view only, so every timing figure that passes
 through them is an estimate with a 10% derate. The IR drop of 2.49% is close
 to the 2.5% limit and rests on the macros' stated powers and on feeding both
-nets over all of the block's M9 pins. ``make signoff`` was not run from a
-clean checkout in this session; both runs used the flow's results in place.
+nets over all of the block's M9 pins.
