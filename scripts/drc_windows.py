@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, default=(282.69, 218.70), metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, default=(29, 22), metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--png", help="map of the windows: judged in grey, never judged in red")
+    parser.add_argument("--need", help="list of windows that must be judged (column, row, reason), as changed_windows.py writes it")
     args = parser.parse_args()
 
     columns, rows = args.grid
@@ -88,6 +89,16 @@ def main():
     for row in range(rows - 1, -1, -1):
         line = "".join("#" if (column, row) in judged else "." for column in range(columns))
         print("drc_windows: row %2d (y %6.1f) %s" % (row, row * height, line))
+    if args.need:
+        with open(args.need) as stream:
+            needed = {(int(words[0]), int(words[1])): words[2] for words in (line.split() for line in stream) if words}
+        if not needed:
+            sys.exit("drc_windows: %s lists no window" % args.need)
+        unjudged = sorted(place for place in needed if place not in judged)
+        for place in sorted(needed, key=lambda place: (place[1], place[0])):
+            print("drc_windows: needed window %d %d (%s) %s" % (place[0], place[1], needed[place],
+                  "judged in %s" % judged[place] if place in judged else "NOT JUDGED"))
+        print("drc_windows: %d of %d needed windows judged" % (len(needed) - len(unjudged), len(needed)))
     if args.png:
         scale = 8
         pixels = []
@@ -99,6 +110,8 @@ def main():
                 pixels.append((255, 255, 255) if edge else (150, 150, 150) if (column, row) in judged else (220, 40, 40))
         write_png(args.png, pixels, columns * scale, rows * scale)
         print("drc_windows: wrote %s" % args.png)
+    if args.need and unjudged:
+        sys.exit("drc_windows: %d needed windows were never judged" % len(unjudged))
 
 
 if __name__ == "__main__":
