@@ -48,13 +48,19 @@ def read_def(path):
 
 
 def segments(routing):
-    """Wire segments of a net's routing, in DEF units"""
+    """Wire segments of a net's routing, in DEF units, with their layer and any via at their end"""
     for part in re.split(r"\bNEW\b|\+ ROUTED", routing):
+        words = part.split()
+        if not words:
+            continue
+        layer = words[0]
         last = None
         for match in POINT.finditer(part):
             x = last[0] if match.group(1) == "*" else int(match.group(1))
             y = last[1] if match.group(2) == "*" else int(match.group(2))
-            yield (last or (x, y)), (x, y)
+            via = re.match(r"\s*([A-Za-z]\w*)", part[match.end():])
+            via = via.group(1) if via and via.group(1) not in ("RECT", "MASK", "VIRTUAL") else None
+            yield layer, (last or (x, y)), (x, y), via
             last = (x, y)
 
 
@@ -89,11 +95,19 @@ def main():
 
     # Nets whose pins or wires differ, over every window that a segment of either version crosses
     changed = [name for name in sorted(set(start_nets) | set(final_nets)) if start_nets.get(name) != final_nets.get(name)]
+    layers = {}
     for name in changed:
+        shapes = []
+        for version in (start_nets.get(name), final_nets.get(name)):
+            shapes.append(set(segments(version[1])) if version else set())
+        for layer, start, end, via in shapes[0] ^ shapes[1]:
+            layers.setdefault(layer, set()).add(name)
+            if via:
+                layers.setdefault(via, set()).add(name)
         for version in (start_nets.get(name), final_nets.get(name)):
             if version is None:
                 continue
-            for (x1, y1), (x2, y2) in segments(version[1]):
+            for _, (x1, y1), (x2, y2), _ in segments(version[1]):
                 (c1, r1), (c2, r2) = window(min(x1, x2), min(y1, y2)), window(max(x1, x2), max(y1, y2))
                 for column in range(c1, c2 + 1):
                     for row in range(r1, r2 + 1):
@@ -102,6 +116,8 @@ def main():
     with open(args.output, "w") as stream:
         for (column, row), kinds in sorted(reasons.items(), key=lambda item: (item[0][1], item[0][0])):
             stream.write("%d %d %s\n" % (column, row, ",".join(sorted(kinds))))
+    for layer in sorted(layers):
+        print("changed_windows: layer or via %s changed on %d nets" % (layer, len(layers[layer])))
     print("changed_windows: %d cells and %d nets changed, in %d windows, written to %s"
           % (len(cells), len(changed), len(reasons), args.output))
 
