@@ -560,6 +560,12 @@ acknowledge                 frame boundary at which the core takes a pending
 Sample toggle               Actuator reset entering around the last of three   crossings
                             samples, at six positions
 \                           Actuator reset between samples, three positions    resets
+\                           Actuator reset pin half a ``clk_act`` cycle before crossings
+                            and after the last of three samples, with an
+                            error under 48 lowering the increment
+\                           Core reset pin in each of six core cycles, from 4  crossings
+                            before to 1 after the first core edge that follows
+                            a sample's ``clk_act`` edge
 Start token with index      Core reset 0 to 5 core cycles and mirror reset 0   resets
                             to 5 ``clk_mir`` cycles after a token (seed 1 the
                             even steps, seed 2 the odd ones)
@@ -580,11 +586,32 @@ Gray counts                 APB reset 0 to 5 ``clk_apb`` cycles after a        r
                             missed token
 =========================== ================================================== ============
 
-Some cases are still missing. No run puts a core reset in each cycle of a
-sample's crossing, and a false sample from an actuator reset at the last
-sample repeats a position that is only about 100 phase units old, so the
-token check of those cases would not see it. The resets run's actuator cases,
-which wait 8,000 core cycles without samples, are the ones that would.
+The last two sample rows judge the loop from the token edges. A false
+sample from an actuator reset at the last sample repeats a position that is
+only 2 or 3 ``clk_act`` cycles old, about 100 phase units at an increment near
+2^32, so its error lies about 100 below the good samples' error of 64. With
+``KP`` = 15 and ``INC_NOM`` = ``INC_MAX`` - (48 << 15), every good sample holds
+the increment at ``INC_MAX``, and a sample with an error below 48 lowers it, the
+false one by at least 69 << 15. A token 1.9 quarter turns after the reset is
+then at least 16 core cycles late. The testbench plans a show at every token
+up to the first one that far after the reset, and the seven-clock start of
+that show judges it. The six positions of the older row keep the increment at
+``INC_MAX`` for any positive error and would not see such a sample. Nor would
+the resets run's actuator cases, unless the toggle is 1 at the reset and the
+stale position lies behind the phase.
+
+In the core reset row ``KP`` and ``KI`` are 15, ``INC_NOM`` is 0xF0000000 and
+the sample's position is 0x6000, about 0x1A00 ahead of the phase. The reset
+must clear the loop, so token 1 of the next epoch must come at ``INC_NOM``. A
+sample that survived the reset would raise the increment to ``INC_MAX`` and
+bring token 1 about 1,100 core cycles early. The domain enters reset on the
+second or third edge after the pin falls, so the six steps put the first reset
+edge on the synchronizer's two stages and on the capture for either entry
+edge. The loop stages after the capture are left out, since each step costs a
+quarter turn of simulated time and the bench runs must stay within their time
+budget. A false sample that crosses in the first core cycle after the reset is
+not seen either. ``KP`` and ``KI`` are still 0 when its terms are formed, so it
+moves the increment by at most 2^17, which no token edge shows within the run.
 
 A core reset can find a commit complete when the register file has not yet
 seen the reset as ``COMMIT_DONE`` is set. The crossings run measures when
@@ -595,12 +622,20 @@ on the edge after ``IRQ_STATUS`` changes. It then judges each case as follows.
 * Set 3 ``clk_core`` and 3 ``clk_apb`` periods (32.8 ns) or more after the reset
   pin fell, the commit must be in force: a frame sent after ``COMMIT_DONE`` is
   filtered with the committed set.
-* Set sooner, a single ``COMMIT_DONE`` means the core found the commit complete.
-  ``CTRL`` must then read 0, and the first row of a 32-pixel frame must count
-  one framing error, which shows the reset geometry of 3840 pixels. The
-  testbench then commits again through a core reset and checks a frame.
-  A second ``COMMIT_DONE`` means the commit was taken again, and it must be
-  in force as above.
+* Set sooner, ``COMMIT_DONE`` means that the core found the commit complete,
+  because a commit taken again completes only after the reset, which lasts
+  at least 45.5 ns. ``CTRL`` must then read 0, and the first row of a 32-pixel
+  frame must count one framing error, which shows the reset geometry of 3840
+  pixels. The testbench then commits again through a core reset and checks a
+  frame.
+
+The case clears ``COMMIT_DONE`` after its first rise, and a second rise of
+``apb_irq`` for the same commit fails it. The same rule holds in every run.
+The testbench allows one set of ``COMMIT_DONE`` for each ``COMMIT`` write, and a
+set that an ``IRQ_STATUS`` read or a rise of ``apb_irq`` with only that
+interrupt enabled shows after the bit was cleared counts against it. An APB
+reset withdraws the allowance, since ``COMMIT_DONE`` is not set for a commit
+that such a reset meets.
 
 In the crossings run, resets 2 to 37 ns after the ``COMMIT`` write
 saw ``COMMIT_DONE`` 103 to 108 ns after the pin fell, with the commit in

@@ -34,6 +34,12 @@ realtime last_may[5] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9, -1.0e9};
 realtime last_clear[5] = '{0.0, 0.0, 0.0, 0.0, 0.0};
 realtime last_any_event = 0.0;
 
+// COMMIT_DONE is set once for each commit. The ports show a set as bit 4 of an IRQ_STATUS
+// read, or as a rise of apb_irq with only that bit enabled, once the bit has been cleared.
+int      done_left = 0;
+bit      done_clear = 1'b1;
+realtime irq_enable_time = 0.0;
+
 function automatic realtime settle_time();
   return 6.0 * apb_period + 8.0 * mir_period;
 endfunction
@@ -67,6 +73,17 @@ function automatic bit irq_may(int b);
   if (b == B_DONE && commit_outstanding)
     return 1'b1;
   return latest > last_clear[b] - settle_time();
+endfunction
+
+// Count a set of COMMIT_DONE that the ports show
+function automatic void done_seen(string how);
+  if (!done_clear)
+    return;
+  done_clear = 1'b0;
+  if (done_left == 0)
+    fail($sformatf("COMMIT_DONE set again for one commit (%s)", how));
+  else
+    done_left--;
 endfunction
 
 function automatic int irq_must_vector();
@@ -163,12 +180,19 @@ function automatic void apb_model_write(int addr, int data);
         commit_outstanding = 1'b1;
         commit_cfg = shadow.copy();
         last_may[B_DONE] = $realtime;
+        done_left = 1;
       end
-    A_IRQ_STATUS:
+    A_IRQ_STATUS: begin
       for (int b = 0; b < 5; b++)
         if (data[b])
           last_clear[b] = $realtime;
-    A_IRQ_ENABLE: irq_enable_model = data & 'h1F;
+      if (data[B_DONE])
+        done_clear = 1'b1;
+    end
+    A_IRQ_ENABLE: begin
+      irq_enable_model = data & 'h1F;
+      irq_enable_time = $realtime;
+    end
     A_WIDTH:      shadow.width = data & 'h1FFF;
     A_HEIGHT:     shadow.height = data & 'h1FFF;
     A_LOOP: begin
@@ -307,10 +331,15 @@ task automatic svc_commit_wait(input realtime limit_ns);
     end
     repeat (8) @(posedge clk_apb);
   end
+  // Take the set of COMMIT_DONE as seen, since the commit has completed
   if (commit_outstanding) begin
     commit_outstanding = 1'b0;
     last_event[B_DONE] = $realtime - settle_time() - 1.0;
     last_any_event = $realtime;
+    if (done_left > 0) begin
+      done_left = 0;
+      done_clear = 1'b0;
+    end
   end
 endtask
 
@@ -334,6 +363,8 @@ task automatic svc_status(input string where, input bit clear);
     exp_extra[field] = 0;
   end
   svc_read(A_IRQ_STATUS, status);
+  if (status[B_DONE])
+    done_seen($sformatf("IRQ_STATUS 0x%02h at %s", status, where));
   must = irq_must_vector();
   may = irq_may_vector();
   if ((status & must) != must || (status & ~may) != 0 || (status & ~'h1F) != 0)

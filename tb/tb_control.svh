@@ -98,6 +98,8 @@ task automatic reset_assert(int d);
       shadow = new();
       irq_enable_model = 0;
       commit_outstanding = 1'b0;
+      done_left = 0;
+      done_clear = 1'b1;
     end
     default: ;
   endcase

@@ -209,6 +209,7 @@ end
 // APB outputs
 int irq_high_bad = 0;
 int irq_low_bad = 0;
+bit irq_was_high = 1'b0;
 
 // The APB domain leaves reset on the second or third edge after its pin rises, and an
 // access in progress in its last reset cycle waits one more cycle. Follow both exits.
@@ -280,5 +281,12 @@ always @(posedge clk_apb) begin
     if (irq_low_bad == 3)
       fail($sformatf("apb_irq low with enabled status bits 0x%02h set",
                      irq_must_vector() & irq_enable_model));
+
+    // Count a rise with only COMMIT_DONE enabled, but not the one that an enable write
+    // of a bit already set gives a cycle later
+    if (apb_irq === 1'b1 && !irq_was_high && irq_enable_model == (1 << B_DONE) &&
+        $realtime > irq_enable_time + 3.0 * apb_period)
+      done_seen("apb_irq rose");
   end
+  irq_was_high = (apb_irq === 1'b1);
 end

@@ -1230,7 +1230,8 @@ endtask
 // Reset the core at a time after the COMMIT write, with the writer waiting between frames.
 // A reset whose pin falls at least 3 clk_core and 3 clk_apb periods before COMMIT_DONE is
 // set must leave the commit in force. A later one may instead find the commit complete,
-// and the core then returns to its reset values, which a framing error shows.
+// and the core then returns to its reset values, which a framing error shows. Either way
+// COMMIT_DONE is set once.
 task automatic commit_core_reset_case(realtime offset);
   sfg_config next;
   frame_rec f;
@@ -1238,7 +1239,6 @@ task automatic commit_core_reset_case(realtime offset);
   realtime done_time;
   realtime start;
   bit in_window;
-  bit again;
   int done;
 
   next = nudge_coefficients(core_cfg, 3);
@@ -1281,16 +1281,16 @@ task automatic commit_core_reset_case(realtime offset);
   window = 3.0 * core_period + 3.0 * apb_period;
   done_time = done_rises[0] - apb_period;
   in_window = done_time - rst_fall_time[CORE] < window;
-  again = done_rises.size() > 1;
   $display("[%0t] core reset %0.1f ns after the COMMIT write: COMMIT_DONE set %0.1f ns after the pin fell (window %0.1f ns), %0d times",
            $time, offset, done_time - rst_fall_time[CORE], window, done_rises.size());
-  last_event[B_DONE] = done_rises[$];
+  last_event[B_DONE] = done_rises[0];
   last_any_event = $realtime;
-  if (done_rises.size() > 2 || (again && done_time < rst_fall_time[CORE]) || (again && !in_window))
-    fail($sformatf("core reset %0.1f ns after the COMMIT write: COMMIT_DONE set %0d times", offset,
-                   done_rises.size()));
+  if (done_rises.size() > 1)
+    fail($sformatf("core reset %0.1f ns after the COMMIT write: COMMIT_DONE set %0d times for one commit",
+                   offset, done_rises.size()));
 
-  if (in_window && !again) begin
+  // The reset lasts longer than the window, so a commit taken again completes after it
+  if (in_window) begin
     $display("[%0t] the core reset found the commit complete: expecting the reset geometry", $time);
     epoch_inc = 64'h01E5_1423;
     apb_expect(A_CTRL, 0, "CTRL after a commit that the core reset found complete");
@@ -1411,6 +1411,131 @@ task automatic sample_sweep();
   check_status("samples");
 endtask
 
+// Send three samples, which take the toggle from 0 to 1, and drop the actuator reset pin
+// half a clk_act cycle before or after the edge of the last one. The toggle then falls
+// back 2 or 3 clk_act cycles after that edge, and a false sample there would repeat a
+// position about 100 phase units old, with an error near -40. That lowers the increment
+// enough to make a token 16 core cycles late after 1.9 quarter turns, so the shows run up
+// to the first token that far after the reset.
+task automatic stale_sample_case(real offset);
+  longint judged_from;
+  int last;
+
+  act_burst = 3;
+  wait (act_burst == 0);
+  #((1.0 + offset) * act_period);
+  reset_assert(ACT);
+  judged_from = core_cycle + ceil_ratio(19 * QUARTER / 10, epoch_inc);
+  last = next_token;
+  while (tok_lo(last) < judged_from)
+    last++;
+  for (int k = next_interval; k <= last; k++)
+    plan(k, A_NORMAL);
+  #(min_reset(ACT));
+  reset_release(ACT);
+  wait_token(last);
+  check_status($sformatf("actuator reset pin %0.1f clk_act from the last sample", offset));
+endtask
+
+// Pin the increment at INC_MAX with INC_NOM 48 << KP below it, so that any sample with an
+// error under 48 lowers the increment. The good samples have an error of 64.
+task automatic stale_sample_cases();
+  sfg_config c;
+
+  $display("[%0t] samples: false sample of a position about 100 phase units old", $time);
+  act_target = 64;
+  act_burst = 0;
+  act_mode = 3;
+
+  // Clear the toggle with the loop off, since a false sample there would repeat an old position
+  c = core_cfg.copy();
+  c.loop_en = 1'b0;
+  write_shadows(c);
+  commit_request();
+  wait_commit_done(2000.0);
+  reset_pulse(ACT, min_reset(ACT));
+  repeat (4) @(posedge clk_act);
+
+  // Pin the increment, then lower INC_NOM under it
+  c.loop_en = 1'b1;
+  write_shadows(c);
+  commit_request();
+  wait_commit_done(2000.0);
+  act_burst = 2;
+  wait (act_burst == 0);
+  repeat (2) @(posedge clk_act);
+  c.inc_nom = 64'hFFFF_FFFF - (64'd48 << c.kp);
+  write_shadows(c);
+  commit_request();
+  wait_commit_done(2000.0);
+  core_cfg = c;
+
+  stale_sample_case(-0.5);
+  stale_sample_case(0.5);
+endtask
+
+// Drop the core reset pin in core cycle step after the first core edge that follows a
+// sample's clk_act edge. With entry on the third edge, the reset first acts on the edge of
+// the synchronizer's first stage for step -3 and of the capture for step -1, and the steps
+// from -4 to 1 give each cycle of the crossing a reset for either entry edge. The reset
+// clears the loop, so the correction must be 0 until the next sample and token 1 of the
+// new epoch must come at INC_NOM. The sample's position is far ahead of the phase, so a
+// sample that survived the reset would bring token 1 about a thousand cycles early.
+task automatic sample_core_reset_case(int step);
+  realtime sampled;
+  longint first;
+
+  // Start after token 1, or early in the first epoch, which has no reset to judge
+  while ((phase_estimate($realtime) & 'h3FFF) < 'h0400 || show_q.size() > 0 ||
+         (mir_show != null && !mir_show_done))
+    wait_core(64);
+
+  // Clear the toggle, so that the sample takes it from 0 to 1
+  reset_pulse(ACT, min_reset(ACT));
+  repeat (4) @(posedge clk_act);
+
+  hold_fetch_sof();
+  plan_ahead(1, A_NORMAL);
+  act_burst = 1;
+  wait (act_burst == 0);
+  sampled = $realtime + act_period;
+  first = longint'($floor((sampled - core_phase) / core_period)) + 2;
+  #(core_edge_time(first + step) + 0.5 * core_period - $realtime);
+  reset_assert(CORE);
+  commit_request();
+  if ($realtime < rst_fall_time[CORE] + min_reset(CORE))
+    #(rst_fall_time[CORE] + min_reset(CORE) - $realtime);
+  reset_release(CORE);
+  core_cfg = commit_cfg.copy();
+  wait_commit_done(2000.0);
+  wait_token(1);
+  check_status($sformatf("core reset pin in core cycle %0d of a sample's crossing", step));
+endtask
+
+// Run the loop with KP and KI at 15 and no samples but the one of each case
+task automatic sample_core_reset_sweep();
+  sfg_config c;
+
+  $display("[%0t] samples: core resets at each core cycle of a sample's crossing", $time);
+  act_target = 'h6000;
+  act_burst = 0;
+  act_mode = 4;
+  c = core_cfg.copy();
+  c.loop_en = 1'b1;
+  c.kp = 15;
+  c.ki = 15;
+  c.inc_nom = 64'hF000_0000;
+  c.inc_min = 64'h4000_0000;
+  c.inc_max = 64'hFFFF_FFFF;
+  write_shadows(c);
+  plan_ahead(1, A_NORMAL);
+  core_reset_with_commit(min_reset(CORE));
+  wait_commit_done(2000.0);
+  for (int step = -4; step <= 1; step++)
+    sample_core_reset_case(step);
+  act_mode = 3;
+endtask
+
 task automatic test_crossings();
   sfg_config c;
   subframe race_sf;
@@ -1418,7 +1543,7 @@ task automatic test_crossings();
   in_beat_t junk;
   int taken;
 
-  watchdog_ns = 400000.0;
+  watchdog_ns = 800000.0;
   c = nudge_coefficients(base_config(32, 8), 3);
   fb_use_store = 1'b1;
   start_streams(100, 100, 100);
@@ -1489,7 +1614,9 @@ task automatic test_crossings();
     check_status($sformatf("core reset %0d clk_apb after a framing error", step));
   end
 
-  // The stray beats' shows judge the token edges after the sweep
+  // The stray beats' shows judge the token edges after the sweeps
   sample_sweep();
+  stale_sample_cases();
+  sample_core_reset_sweep();
   stray_beats_case();
 endtask
