@@ -17,10 +17,15 @@ ECO1_FLOW := $(ECO1)/flow
 ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/$(TOP)/base
 ECO1_SIGNOFF := build/signoff/$(ECO1_NAME)
 
+# Repair only the hold ends that fail. At a margin of 0 the hold repair also
+# pads ends that pass narrowly, and flow run 24 put such a buffer on a line
+# store's input, far from the change.
+ECO1_HOLD_MARGIN := -0.01
+
 # The level's own folders for every step that the release runs
 ECO1_MAKE = $(MAKE) --no-print-directory ECO1_LEVEL=1 BUILD=$(ECO1) SYNTH_RTL_FILES='$(ECO1_RTL)' SIM_RTL_FILES='$(ECO1_RTL)' \
-  ECO_PATCH_TCL=$(ECO1_LAYOUT_TCL) ECO_SIGNOFF_DIR=$(ECO1_SIGNOFF) SIGNOFF_PARASITICS=$(ECO1_SIGNOFF)/parasitics \
-  PATHS_SIGNOFF=$(ECO1_SIGNOFF) -o $(ECO1_FLOW)/route.def
+  ECO_PATCH_TCL=$(ECO1_LAYOUT_TCL) ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO_SIGNOFF_DIR=$(ECO1_SIGNOFF) \
+  SIGNOFF_PARASITICS=$(ECO1_SIGNOFF)/parasitics PATHS_SIGNOFF=$(ECO1_SIGNOFF) -o $(ECO1_FLOW)/route.def
 
 ifndef ECO1_LEVEL
 
@@ -90,6 +95,9 @@ eco1-refresh-views: eco1-handoff
 endif
 
 # Rules that run inside the level
+
+# Redo the ECO stage when the level's settings change
+ECO_INPUTS += eco/eco1.mk
 ECO1_EQUIV_DIR ?= $(ECO1)/equiv/final
 ECO1_EQUIV_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 

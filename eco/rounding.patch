@@ -37,7 +37,7 @@ index e9cf492..fdb1fa5 100644
  ``index(k)`` is k when k < ``NCOEF`` and 12 - k otherwise.
  ``NCOEF`` is a parameter of the design from 7 to 13.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 48cf126..e5b0c41 100644
+index 4a55d89..aa612f4 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -481,6 +481,9 @@ crossings      Resets swept over the steps of each clock crossing (table
@@ -468,7 +468,7 @@ index 0000000..4935c13
 +  check_status("rounding");
 +endtask
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index ec19a36..e46ff1e 100644
+index 9ddcf45..6f44ddf 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -1115,6 +1115,7 @@ task automatic run_test();
