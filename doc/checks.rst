@@ -209,6 +209,28 @@ The broken layout, netlists and views are written under
 ``build/checks/broken/``.
 
 
+ECO 1
+-----
+
+``make eco1-pd-checks`` runs every check above on the layout of ECO 1 in
+``build/eco1``, with its own sign-off's parasitics and the release's skew
+schedule, since the ECO keeps the clock tree. ``make signoff`` runs them after
+the ECO's sign-off. Two more checks belong to the ECO:
+
+=========================== ====================================== ===========================================
+Make target or script       Rule                                   Bad input
+=========================== ====================================== ===========================================
+``make eco1-equiv``         The final netlist of the ECO is proved ``make eco1-equiv-case`` runs the proof on
+                            equal to the patched RTL.              the release's final netlist, which rounds
+                                                                   half up, and passes only when it fails.
+``drc_windows.py --need``   Every window that                      The sign-off's default draw and seed 2
+                            ``scripts/changed_windows.py`` lists   alone, which leave 2 of the 18 windows of
+                            (a changed cell or a segment of a      the ECO unjudged.
+                            changed net) was judged by one of the
+                            drawn DRC runs given.
+=========================== ====================================== ===========================================
+
+
 Hand-off views
 --------------
 

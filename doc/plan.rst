@@ -656,7 +656,7 @@ on the same layout, unless the run column says otherwise.
 Figure                         Limit             Measured       Run
 ============================== ================= ============== =====================
 Cells after synthesis          100,000           40,521         sign-off
-Placed cells                                     49,575         ``make finish``
+Placed cells, ties included                      49,976         sign-off
 Cell area                                        7,971 um2      sign-off
 Utilization at the floorplan   52%               52.0%          ``check-cells``
 clk_core setup WNS, SS         0                 +68.1 ps       sign-off ``slack``

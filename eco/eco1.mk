@@ -52,7 +52,7 @@ eco1-synth: $(ECO1_SRC)/design.json
 $(ECO1_FLOW)/route.def: $(FLOW_DIR)/route.def
 	rm -rf $(ECO1_FLOW)
 	mkdir -p $(ECO1_RESULTS) $(ECO1_FLOW)/logs/asap7/$(TOP)/base $(ECO1_FLOW)/reports/asap7/$(TOP)/base
-	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.sdc $(ECO1_RESULTS)/
+	cp $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.sdc $(ECO1_RESULTS)/
 	cp -r $(FLOW_DIR)/objects $(ECO1_FLOW)/
 	rm -f $(ECO1_FLOW)/objects/asap7/$(TOP)/base/5_4_eco_*
 	cp $< $@
@@ -85,6 +85,7 @@ eco1-signoff: eco1-handoff
 	@status=0; \
 	signoff run signoff/$(TOP)_eco1.toml --record || status=1; \
 	$(ECO1_MAKE) pd-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-equiv || status=1; \
 	exit $$status
 
 # Copy the level's built views into views/eco1/ before a commit

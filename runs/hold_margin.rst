@@ -47,7 +47,7 @@ Setup slack func SS, sign-off             +68.1 ps     +68.1 ps
 Hold slack func FF, sign-off              +5.4 ps      +14.0 ps
 Hold slack func SS, sign-off              +27.3 ps     +35.8 ps
 Hold buffers, share of cell area          2.49%        3.80%
-Cells, fill and taps left out             47,658       49,575
+CORE cells, ties, fill and taps left out  47,658       49,575
 Static IR drop VDD, VSS                   not run      1.83%, 1.75%
 Power on the workload run                 164.8 mW     164.8 mW
 Global-route overflow, route violations   0, 0         0, 0

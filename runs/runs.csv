@@ -23,3 +23,5 @@ run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast
 21,02a8853,make finish,final,0,0,0,0,284.5,22.7,0,0,7845.8,2.49,12.3,hold_margin.rst
 22,20de0ef,make finish,final,0,0,0,0,284.6,22.7,0,0,7953.6,3.81,11.8,hold_margin.rst
 23,ac4d0cf,make signoff (clean clone),final,0,0,0,0,284.6,22.7,0,0,7953.6,3.81,11.8,release_1.0.rst
+24,338e939,make eco1,final,0,0,0,0,284.6,22.7,0,0,7967.0,3.81,11.8,eco1.rst
+25,9f4f2e4,make eco1,final,0,0,0,0,284.6,22.7,0,0,7966.9,3.81,11.8,eco1.rst

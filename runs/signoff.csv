@@ -13,3 +13,17 @@ sfg,setup_slack_ns,0.068069
 sfg,synth_cells,40521
 sfg,timed_endpoints,47271
 sfg,wire_length_um,503343
+sfg-eco1,bench_filter_mpix_per_s,1062.5
+sfg-eco1,cell_area_um2,7984.43
+sfg-eco1,core_area_um2,59677
+sfg-eco1,die_area_um2,61824.3
+sfg-eco1,excepted_endpoints,8310
+sfg-eco1,exceptions,24
+sfg-eco1,hold_slack_ns,0.013967
+sfg-eco1,max_delays_ns,52.6078
+sfg-eco1,period_ns,0.941176
+sfg-eco1,power_mw,164.867
+sfg-eco1,setup_slack_ns,0.06809
+sfg-eco1,synth_cells,40613
+sfg-eco1,timed_endpoints,47271
+sfg-eco1,wire_length_um,504391
