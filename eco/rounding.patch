@@ -37,7 +37,7 @@ index e9cf492..fdb1fa5 100644
  ``index(k)`` is k when k < ``NCOEF`` and 12 - k otherwise.
  ``NCOEF`` is a parameter of the design from 7 to 13.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 4a55d89..aa612f4 100644
+index 8693ac3..5c3b2a5 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -481,6 +481,9 @@ crossings      Resets swept over the steps of each clock crossing (table
