@@ -255,6 +255,8 @@ Sign-off (default)     0        11 of 18
 ``--seed 8``           0        1 new (2 14)
 ====================== ======== ======================================
 
+The draws read the layout of run 25, whose final DEF the clean clone of
+commit c8d4c32 rebuilt with the same SHA-256 (``runs/release_1.1.rst``).
 Seeds 3 and 8 were chosen because on the release's layout they had judged
 the two windows that the first two draws left, and the draw of a seed was
 the same on both layouts. The four draws judged all 18 windows, with no

@@ -84,3 +84,30 @@ branches. The survivors are the handover synchronizer's first stage and the
 inverted write clock (first draw) and the read enable of ``u_pp3`` (second
 draw), for the reasons above. CI (``bash .ci/run``) passed on a clean clone
 of commit 3d1f028.
+
+Release 1.1
+-----------
+
+The bench of release 1.1 adds three cases to the ``crossings`` run (a second
+``COMMIT_DONE`` for one commit fails in every run, an actuator reset whose
+false sample would repeat a position about 100 phase units old, and a core
+reset in each cycle of a sample's crossing), and ECO 1 adds the ``rounding``
+run in its patch. The sign-off's draw on each level:
+
+============================================== ================= ================== =============
+Run                                            All modules       Control logic      Equivalent
+============================================== ================= ================== =============
+``sfg``, ``make signoff`` in a clean clone of  28 of 30 (93.3%)  20 of 20 (100%)    2
+commit c8d4c32
+``sfg-eco1``, sign-off of run 25 at commit     28 of 30 (93.3%)  20 of 20 (100%)    2
+9f4f2e4
+============================================== ================= ================== =============
+
+The clean clone's sign-off of ``sfg-eco1`` at commit c8d4c32 gave the same
+figures. Both levels leave the handover synchronizer's first stage and the inverted write
+clock of ``u_pp0``, for the reasons above. The new cases were each seen to
+fail on a planted fault in a scratch copy of the RTL: ``commit_done`` set
+without its core reset guard, the sample hold tied to 0, and the timing
+generator ignoring the core reset in its loop. A fault that clears the
+sample synchronizer's reference flop on a core reset passed every run, and
+stands in the README's open items.
