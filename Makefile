@@ -279,14 +279,12 @@ worst-paths-cases: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).t
 	if [ -n "$$failed" ]; then echo "bad inputs that passed:$$failed"; exit 1; fi; \
 	echo "every bad input was refused"
 
-# Sign-off: the whole flow to GDS, the sign-off command and the project checks,
-# for release 1.0 and then for ECO 1 (eco/eco1.mk)
+# Sign-off: the whole flow to GDS, the sign-off command and the project checks
 signoff: finish
 	$(MAKE) --no-print-directory handoff
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) --no-print-directory pd-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout. Like the checks above, they take the
@@ -409,4 +407,3 @@ clean:
 FORCE:
 
 include flow/flow.mk
-include eco/eco1.mk

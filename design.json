@@ -87,6 +87,7 @@
       "+test=frames",
       "+test=loop",
       "+test=smallest",
+      "+test=rounding",
       "+test=recovery",
       "+test=crossings"
     ]

@@ -209,23 +209,19 @@ The broken layout, netlists and views are written under
 ``build/checks/broken/``.
 
 
-ECO 1
------
+Changed DRC windows
+-------------------
 
-``make eco1-pd-checks`` runs every check above on the layout of ECO 1 in
-``build/eco1``, with its own sign-off's parasitics and the release's skew
-schedule, since the ECO keeps the clock tree. ``make signoff`` runs them after
-the ECO's sign-off. Two more checks belong to the ECO:
+After an ECO, two scripts tell whether the DRC draws judged every window that
+the ECO touched. ECO 1 (commit c8d4c32) used them; its own proof and checks
+stay at that commit.
 
 =========================== ====================================== ===========================================
-Make target or script       Rule                                   Bad input
+Script                      Rule                                   Bad input
 =========================== ====================================== ===========================================
-``make eco1-equiv``         The final netlist of the ECO is proved ``make eco1-equiv-case`` runs the proof on
-                            equal to the patched RTL.              the release's final netlist, which rounds
-                                                                   half up, and passes only when it fails.
 ``drc_windows.py --need``   Every window that                      The sign-off's default draw and seed 2
-                            ``scripts/changed_windows.py`` lists   alone, which leave 2 of the 18 windows of
-                            (a changed cell or a segment of a      the ECO unjudged.
+                            ``scripts/changed_windows.py`` lists   alone on the layout of ECO 1, which leave
+                            (a changed cell or a segment of a      2 of its 18 windows unjudged.
                             changed net) was judged by one of the
                             drawn DRC runs given.
 =========================== ====================================== ===========================================

@@ -16,13 +16,12 @@ checksums of its GDS, netlist and SPEF.
 Views
 -----
 
-Release 1.1 is the layout of ECO 1, which rounds the filter's ties to even
-(``runs/eco1.rst``). Its views are in ``views/eco1/`` and are built into
-``build/eco1/handoff/`` by ``make eco1-handoff``. It has the ports, pins,
-outline, clock tree and cell places of release 1.0 and 93 cells more, and
-its LEF and SDC views are the same as release 1.0's, so the figures below
-hold for both releases unless a row says otherwise. Release 1.0's views stay
-in ``views/``.
+Release 1.1 (commit c8d4c32) is the layout of ECO 1, which rounds the
+filter's ties to even (``runs/eco1.rst``). It has the ports, pins, outline,
+clock tree and cell places of release 1.0 and 93 cells more, and its LEF and
+SDC views are the same as release 1.0's. Its views stay at that commit in
+``views/eco1/``. The main tree holds the rounding in its RTL and builds
+release 2.0 anew; until its views land, ``views/`` holds release 1.0's.
 
 The committed views in ``views/`` are held by the sign-off to the views
 rebuilt from the layout (its ``rebuilt`` check), so they always belong to the

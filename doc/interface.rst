@@ -296,7 +296,17 @@ For colour c of pixel (x, y) with phase p:
 ::
 
    sum    = SUM over k of pixel_k[c] * coef[p][c][index(k)]    (exact)
-   result = floor((sum + 512) / 1024), limited to 0 .. 1023
+   q      = floor(sum / 1024)
+   result = q + 1 when sum mod 1024 > 512,
+            or when sum mod 1024 = 512 and q is odd; else q
+   result limited to 0 .. 1023
+
+The result is sum / 1024 rounded to the nearest integer, and a value exactly
+halfway between two integers goes to the even one (2.5 gives 2 and 3.5
+gives 4).
+The limit is applied after rounding, so 1023.5 gives 1023 and -0.5 gives 0.
+``sum mod 1024`` lies in 0 .. 1023 for a negative sum as well (-1536 mod 1024
+is 512).
 
 ``index(k)`` is k when k < ``NCOEF`` and 12 - k otherwise.
 ``NCOEF`` is a parameter of the design from 7 to 13.

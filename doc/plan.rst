@@ -481,6 +481,9 @@ crossings      Resets swept over the steps of each clock crossing (table
                ``fbr_sof`` waiting in the fetch slice, and beats without
                ``fbr_sof`` while both halves are held, after the sample
                sweep so that their shows judge its token edges
+rounding       Filter sums that land exactly on a tie, with q even and
+               odd, at 0 and 1023, beyond both limits and in between, for
+               each colour and phase bank, beside sums one off the tie
 ============== ==========================================================
 
 The workload run prints ``FIGURE filter_mpix_per_s N``, the pixels accepted by

@@ -134,8 +134,11 @@ def filter_frame(frame, coef, ncoef):
         window = padded[2 + dy:2 + dy + height, 2 + dx:2 + dx + width, :]
         total += window * weights[phase, :, tap]
 
-    # round half up, then saturate
-    return np.clip((total + 512) >> 10, 0, PIXEL_MAX)
+    # round half to even, then saturate
+    quotient = total >> 10
+    fraction = total & 1023
+    up = (fraction > 512) | ((fraction == 512) & (quotient % 2 == 1))
+    return np.clip(quotient + up, 0, PIXEL_MAX)
 
 
 def filter_pixel(frame, coef, ncoef, x, y, colour):
@@ -148,7 +151,10 @@ def filter_pixel(frame, coef, ncoef, x, y, colour):
         source_x = min(max(x + dx, 0), width - 1)
         source_y = min(max(y + dy, 0), height - 1)
         total += int(frame[source_y, source_x, colour]) * int(coef[phase][colour][coef_index(tap, ncoef)])
-    return min(max((total + 512) // 1024, 0), PIXEL_MAX)
+    quotient, fraction = divmod(total, 1024)
+    if fraction > 512 or (fraction == 512 and quotient % 2 == 1):
+        quotient += 1
+    return min(max(quotient, 0), PIXEL_MAX)
 
 
 # frame input stream

@@ -161,6 +161,7 @@ module sfg_tb;
   `include "tb_monitors.svh"
   `include "tb_control.svh"
   `include "tb_tests.svh"
+  `include "tb_rounding.svh"
 
   // Place every clock edge from the exact period, so that 1 ps rounding never adds up
   // and the throughput figure sees the specified core period

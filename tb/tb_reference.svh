@@ -26,6 +26,16 @@ static function int clamp_int(int value, int low, int high);
   return value;
 endfunction
 
+// Round sum / 1024 to the nearest integer, a tie to the even one
+static function int round_half_even(int sum);
+  int quotient;
+
+  quotient = sum >>> 10;
+  if (sum[9:0] > 10'd512 || (sum[9:0] == 10'd512 && quotient[0]))
+    quotient++;
+  return quotient;
+endfunction
+
 static function int coef_index(int tap);
   return (tap < ncoef) ? tap : 12 - tap;
 endfunction
@@ -50,7 +60,7 @@ static function bit [29:0] filter_pixel(frame_rec f, sfg_config c, int x, int y)
       pix = int'((f.pixel[yy * f.width + xx] >> (10 * colour)) & 30'h3FF);
       sum += pix * c.coef[phase][colour][coef_index(k)];
     end
-    value = clamp_int((sum + 512) >>> 10, 0, 1023);
+    value = clamp_int(round_half_even(sum), 0, 1023);
     result[10 * colour +: 10] = value[9:0];
   end
   return result;

@@ -1115,6 +1115,7 @@ task automatic run_test();
     "smallest": test_smallest();
     "recovery": test_recovery();
     "crossings": test_crossings();
+    "rounding": test_rounding();
     default:    fail($sformatf("unknown test %s", test_name));
   endcase
 endtask

@@ -2,6 +2,7 @@
 
 import random
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 import numpy as np
@@ -36,6 +37,11 @@ def random_coefficients(rng, ncoef):
     return np.array([[[rng.randrange(-2048, 2048) for _ in range(ncoef)] for _ in range(3)] for _ in range(4)])
 
 
+def rounded(total):
+    # Python's round() takes a half to the even neighbour
+    return min(max(round(Fraction(total, 1024)), 0), model.PIXEL_MAX)
+
+
 # filter
 
 @pytest.mark.parametrize("ncoef", list(model.NCOEF_RANGE))
@@ -47,7 +53,8 @@ def test_identity_filter(ncoef):
 
 def test_corner_pixel_reads_clamped_taps():
     # 1000 in blue at (0, 0), every tap 64 (1/16). Six taps of output (0, 0)
-    # clamp onto (0, 0): 6 * 64000 = 384000, +512, /1024 = 375.5 -> 375.
+    # clamp onto (0, 0): 6 * 64000 / 1024 = 375 exactly. Three taps give the
+    # tie 187.5 -> 188 and one tap the tie 62.5 -> 62.
     frame = blank(16, 8)
     frame[0, 0, 0] = 1000
     coef = np.full((4, 3, 13), 64)
@@ -55,9 +62,9 @@ def test_corner_pixel_reads_clamped_taps():
     assert filtered[0, 0, 0] == 375
     assert filtered[0, 1, 0] == 188
     assert filtered[1, 0, 0] == 188
-    assert filtered[1, 1, 0] == 63
-    assert filtered[0, 2, 0] == 63
-    assert filtered[2, 0, 0] == 63
+    assert filtered[1, 1, 0] == 62
+    assert filtered[0, 2, 0] == 62
+    assert filtered[2, 0, 0] == 62
     assert filtered[0, 3, 0] == 0
     assert filtered[:, :, 1:].max() == 0
 
@@ -69,7 +76,7 @@ def test_far_corner_pixel_reads_clamped_taps():
     assert filtered[7, 15, 2] == 375
     assert filtered[7, 14, 2] == 188
     assert filtered[6, 15, 2] == 188
-    assert filtered[6, 14, 2] == 63
+    assert filtered[6, 14, 2] == 62
 
 
 def test_edge_tap_reads_nearest_row():
@@ -105,22 +112,89 @@ def test_saturation_low():
 
 
 @pytest.mark.parametrize("value, coefficient, expected", [
-    (1, 511, 0),     # 0.499
-    (1, 512, 1),     # 0.5 rounds up
-    (3, 512, 2),     # 1.5
-    (5, 512, 3),     # 2.5, not to even
-    (7, 512, 4),     # 3.5
-    (1, 1535, 1),    # 1.499
-    (1, 1536, 2),    # 1.5
+    (1, 511, 0),        # 0.499
+    (1, 513, 1),        # 0.501
+    (1, 512, 0),        # 0.5, q = 0 even
+    (3, 512, 2),        # 1.5, q odd
+    (5, 512, 2),        # 2.5, q even
+    (7, 512, 4),        # 3.5
+    (1, 1535, 1),       # 1.499
+    (1, 1536, 2),       # 1.5
+    (1021, 512, 510),   # 510.5
+    (1023, 512, 512),   # 511.5
+    (818, 1279, 1022),  # 1021.7
+    (818, 1280, 1022),  # 1022.5, q = 1022 even
+    (818, 1281, 1023),  # 1023.3
+    (712, 1472, 1023),  # 1023.5, q = 1023 odd, 1024 limited
+    (683, 1536, 1023),  # 1024.5, q even, limited
+    (586, 1792, 1023),  # 1025.5, q odd, limited
+    (1, -512, 0),       # -0.5, q = -1 odd, rounds to 0
+    (3, -512, 0),       # -1.5, q = -2 even, limited
+    (5, -512, 0),       # -2.5, q = -3 odd, limited
 ])
 def test_rounding_at_half(value, coefficient, expected):
     filtered = model.filter_frame(uniform(16, 4, value), centre_only(coefficient), 13)
     assert (filtered == expected).all()
+    assert model.filter_pixel(uniform(16, 4, value), centre_only(coefficient), 13, 3, 1, 1) == expected
+
+
+def test_centre_half_rounds_to_even():
+    # every pixel value once, halved: odd values are ties and go to the even neighbour
+    values = np.arange(1024).reshape(16, 64)
+    frame = np.stack([values, values[::-1], 1023 - values], axis=2)
+    filtered = model.filter_frame(frame, centre_only(512), 13)
+    for y in range(16):
+        for x in range(64):
+            for colour in range(3):
+                value = int(frame[y, x, colour])
+                quotient = value // 2
+                if value % 2 and quotient % 2:
+                    quotient += 1
+                assert filtered[y, x, colour] == quotient, (value, colour)
+
+
+def test_tie_changes_only_an_even_quotient():
+    # against round half up, a tie moves down by one LSB when q is even and
+    # inside 0..1022, and the result is unchanged everywhere else
+    ones = uniform(16, 4, 1)
+    for total in range(-4 * 1024, 1030 * 1024, 256):
+        quotient, fraction = divmod(total, 1024)
+        half_up = min(max((total + 512) // 1024, 0), model.PIXEL_MAX)
+        expected = half_up - 1 if fraction == 512 and quotient % 2 == 0 and 0 <= quotient <= 1022 else half_up
+        assert rounded(total) == expected, total
+
+        # a lone pixel of 1 gives the coefficient as the sum
+        if model.COEF_MIN <= total <= model.COEF_MAX:
+            assert (model.filter_frame(ones, centre_only(total), 13) == expected).all(), total
+
+
+@pytest.mark.parametrize("ncoef", [7, 13])
+def test_ties_from_many_taps(ncoef):
+    # coefficients in steps of 256 make about a quarter of the sums ties
+    rng = random.Random(300 + ncoef)
+    frame = random_frame(rng, 16, 8)
+    coef = np.array([[[256 * rng.randrange(-8, 8) for _ in range(ncoef)] for _ in range(3)] for _ in range(4)])
+    filtered = model.filter_frame(frame, coef, ncoef)
+    weights = model.tap_weights(coef, ncoef)
+    kinds = set()
+    for y in range(8):
+        for x in range(16):
+            for colour in range(3):
+                total = 0
+                for tap, (dx, dy) in enumerate(model.TAPS):
+                    source = frame[min(max(y + dy, 0), 7), min(max(x + dx, 0), 15), colour]
+                    total += int(source) * int(weights[model.pixel_phase(x, y), colour, tap])
+                quotient, fraction = divmod(total, 1024)
+                if fraction == 512:
+                    kinds.add(("even", "odd")[quotient % 2])
+                assert filtered[y, x, colour] == rounded(total)
+                assert filtered[y, x, colour] == model.filter_pixel(frame, coef, ncoef, x, y, colour)
+    assert kinds == {"even", "odd"}
 
 
 def test_ncoef7_sharing_impulse():
     # coefficient j is 100 * (j + 1); an impulse of 1000 at (8, 4) puts tap k
-    # of output (8 - dx, 4 - dy) at floor((1000 * c + 512) / 1024)
+    # of output (8 - dx, 4 - dy) at 1000 * c / 1024, rounded
     coef = np.zeros((4, 3, 7), dtype=np.int64)
     coef[:, :, :] = [100 * (j + 1) for j in range(7)]
     frame = blank(16, 8)
@@ -170,7 +244,7 @@ def test_coefficients_depend_on_phase_and_colour():
         for x in range(2):
             phase = 2 * y + x
             for colour in range(3):
-                assert filtered[y, x, colour] == (1000 * (200 * (phase + 1) + 16 * colour) + 512) // 1024
+                assert filtered[y, x, colour] == rounded(1000 * (200 * (phase + 1) + 16 * colour))
 
 
 # packer

@@ -332,7 +332,11 @@ module front_tb #(
         value = (frame_pixels[tap_y * setting.width + tap_x] >> (10 * c)) & 1023;
         total += longint'(value) * longint'(setting.coef[phase_index][c][index]);
       end
+      // Round half to even
       level = (total + 512) >>> 10;
+      if (((total + 512) & 1023) == 0) begin
+        level = level & ~longint'(1);
+      end
       level = (level < 0) ? 0 : (level > 1023) ? 1023 : level;
       result[10*c +: 10] = 10'(level);
     end
