@@ -388,6 +388,156 @@ cover the worst pin. The macros have 2,784 input pins with a hold check
 are kept under 35% of the cells, with LVT as the first flavour.
 
 
+Clock gates
+~~~~~~~~~~~
+
+Release 2.0 gates the clock of the registers that are clocked in every cycle
+and load in few. In release 1.1 the workload run drew 164.8 mW, of which
+136.4 mW were the macros' and 28.4 mW the standard cells': 13.4 mW in flops
+and latches, 5.5 mW in the clock tree and 9.4 mW in combinational cells
+(sign-off of flow run 25). The goal for release 2.0 is 24.5 mW of logic power
+(``power_mw - macro_power_mw``) on the same run.
+
+Earlier releases already gate the window rows (five gates on ``advance``),
+the capture register of each line store and the APB shadow coefficients, one
+gate per slot. ``scripts/flop_groups.py`` groups the flops of a sign-off's
+power table by register and reads, from the workload's activity, how often
+each flop's clock pin sees an edge and how often its output changes. On the
+sign-off of flow run 25 these registers are clocked in every core cycle and
+change in few:
+
+============================================ ====== ======= ========= =========
+Register                                     Flops  Power   Clocked   Q changes
+                                                    (mW)    cycles    per cycle
+============================================ ====== ======= ========= =========
+``u_filter.bank``                            1,872  2.490   1.000     0.0000
+``u_packer.beat_store``                      960    1.201   1.000     0.0100
+``u_readout.u_fetch.slot_beat``              252    0.388   1.000     0.1565
+``u_readout.u_fetch.west_pixels``,           240    0.508   1.000     0.3150
+``east_pixels``
+``u_packer.skid_beat``                       125    0.182   1.000     0.1091
+``u_packer.out_beat``                        125    0.180   1.000     0.1091
+``u_lsw.live_word``                          120    0.176   1.000     0.0815
+``u_lsw.entry0``, ``entry1``                 244    0.338   1.000     0.0801
+``u_timing`` loop settings, sample, terms    203    0.27    1.000     0 to 0.01
+``u_timing.integ``, ``corr``, ``inc``,       130    0.17    1.000     0
+``inc_sum``
+============================================ ====== ======= ========= =========
+
+A flop of the slow library draws about 1.3 uW at 1062.5 MHz when its clock
+runs and its data stands still, and almost nothing when its clock stops. The
+products, coefficients and adder registers of the filter change in about 40%
+of cycles and are not gated.
+
+These registers get a ``clock_gate`` (the kit's ICGx1), whose enable is the
+register's load condition:
+
+================================= ===== ===================================== ========== ==========
+Register                          Gates Enable                                Enable     Saving
+                                                                              (estimate) (estimate)
+================================= ===== ===================================== ========== ==========
+``u_filter.bank``                 12    core reset or ``frame_load``; one     0.0001     2.5 mW
+                                        gate per phase and colour (156 flops)
+``u_packer.beat_store``           32    ``px_valid`` and the write position   0.02       1.2 mW
+                                        of that entry and slot (30 flops)
+``u_packer.skid_beat``            1     a pop that the output slice can't     under 0.01 0.18 mW
+                                        take (the skid's own load)
+``u_readout.u_fetch.slot_beat``   2     an accepted fetch beat into that      0.1        0.35 mW
+                                        slot (126 flops)
+``u_lsw.entry0``, ``entry1``      1     the input port handshake (``push``)   0.17       0.28 mW
+``u_lsw.live_word``               1     ``take``                              0.17       0.15 mW
+``u_timing`` loop settings        1     core reset or ``loop_load``           0          0.14 mW
+``u_timing`` sample and phase     1     the synchronized sample strobe        0.02       0.04 mW
+``u_timing`` P and I terms        1     the registered strobe                 0.02       0.08 mW
+================================= ===== ===================================== ========== ==========
+
+The 52 gates take about 3,800 flops off the free-running tree, save an
+estimated 4.9 mW of flop power and the enable multiplexers in front of them,
+and cost about 0.1 mW of their own. Logic power should fall to about 23.5 mW.
+The enable shares are estimates from the stream rates of the workload; the
+sign-off's activity gives each gate's enable share at its ``ENA`` pin, and
+``runs/power_area.rst`` records them.
+
+Two load conditions change with the gates, and neither changes an output:
+the fetch slot loads only on an accepted beat (it loaded in every cycle with
+``fbr_ready`` high, and a beat that is not accepted is never read), and the
+skid register loads only when it becomes valid (it loaded in every cycle in
+which it was empty, and it is read only while valid). Every other gated
+register loads on the condition that it had. Of the gated registers only the
+bank and the loop settings have a reset; they load it through the gate, so
+their enables hold the core reset. The others had no reset in release 1.1
+and have none now: the P and I terms, the sample, the fetch slots, the
+packer's store and skid, and the writer's entries and live word are written
+before they are read after a reset, and the valid, count and framing flags
+that say so stay on the free tree.
+
+These are left free: ``out_beat``, whose load condition is true in nearly
+every cycle of the workload and whose contents reach ``fbo_data`` while
+``fbo_valid`` is low, so a stricter enable would change an output;
+``west_pixels`` and ``east_pixels``, which load in every cycle so that the
+fetch decision drives the write's valid bit alone, and change in a third of
+the cycles; the integrator, correction and increment, which load or clear
+in every cycle while the loop is off.
+
+Enable timing. A gate's latch closes at the rising edge of its own clock pin,
+which comes earlier than the edge at its flops by the latency of the tree
+below the gate, estimated at 60 to 90 ps at the slow corner. Every enable
+comes from registers of the same clock through at most a decode and an AND,
+except three that start at a stream port: ``fbi_valid`` (the writer's
+entries), ``fbr_valid`` (the fetch slots) and ``fbo_ready`` (the skid):
+
+============================================================ ==========
+clk_core period                                              941.2 ps
+Setup uncertainty                                            -30 ps
+External delay of ``fbi_valid`` or ``fbr_valid``             -424 ps
+Latency of the tree below the gate                           -90 ps
+Gate setup (ICGx1, slow corner)                              -25 ps
+Port register offset from the mean arrival                   -30 ps
+OCV on the gate's clock branch                               -10 ps
+Left for the input wire, the AND with the registered state   332 ps
+============================================================ ==========
+
+These enables are the same gate checks in the sign-off's timing as any other
+path from the port, with no exception of their own. The gate replaces the
+fan-out of ``fbi_valid`` and ``fbr_valid`` to the slices' load enables
+(about 264 flops through three buffer stages in release 1.1), so the data
+bits of those slices now carry only the port's wire and the flop's setup.
+
+Where in the tree. Each gate is a node of clk_core's tree: the tree builder
+sees its clock pin as a sink of the tree above and builds a tree of its own
+below it, which it balances against the free branches. The placer puts each
+gate near its flops. The bank's gates sit among the filter's coefficient
+registers in the band, the packer's in the west zone, the fetch slot's at the
+west end of the fetch pipeline, the writer's at the input slice and the
+timing generator's in the southeast corner. The tree builder balances gated
+against free branches coarsely. Insertion and the skew outside the schedule
+(80 ps) are measured at every flop and macro clock pin, gated flops
+included, after the tree and on the routed layout at both corners
+(``check-clock-tree``), and the 30 ps rule of port registers holds for the
+gated input slices too (``entry0``, ``entry1`` and the fetch slots take port
+data; ``check-port-registers``).
+
+Skew schedule. The schedule's sinks stay the 20 macro clock pins, which no
+gate drives; no gated flop is scheduled, so every gated flop must stay on the
+balanced tree, within the 80 ps of skew and within 30 ps of the register
+mean. The advances are set by the flow from the macro paths as before (40 to
+50 ps at the slow corner), the schedule file is written from the routed
+arrivals (``make skew-schedule``), and routed arrivals must land within
+20 ps of it at both corners. The macro inputs' hold at the fast corner is
+judged on its own by the sign-off, so a smaller advance shows there.
+
+Scan. The gated flops stay on their chains. Every gate's test enable is
+``scan_en``, so in ``shift`` every gated flop is clocked in every shift cycle;
+in capture the functional enable decides. The chains are stitched so that
+the flops of one gate follow each other: a gate's flops take the curve
+position of its first flop. A shift path then crosses between two branches
+of the tree only at a gate's ends, where a step between differently timed
+branches needs a hold buffer. The shift mode's timing and hold repair see the
+gated clock paths, since the flow leaves ``scan_en`` free. What the resets
+do in capture is the test program's choice; with the core reset held, the
+bank and loop settings load their reset values in every capture.
+
+
 Power grid
 ----------
 

@@ -5,6 +5,7 @@ module filter #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   // coefficient bank
   input  logic                    frame_load,
@@ -84,18 +85,30 @@ module filter #(
     return levels;
   endfunction
 
-  // Load the bank at the frame boundary, identity after reset
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      for (int c = 0; c < 3; c++) begin
+  // Load the bank at the frame boundary, identity after reset. Each phase
+  // and colour has its own gate, which opens for the reset and the load.
+  for (genvar p = 0; p < 4; p++) begin : g_bank_phase
+    for (genvar c = 0; c < 3; c++) begin : g_bank_colour
+      logic               bank_clock;
+      logic signed [11:0] bank_value [NCOEF];
+
+      clock_gate u_bank_gate (
+        .clk         (clk),
+        .enable      (rst | frame_load),
+        .test_enable (scan_en),
+        .gclk        (bank_clock)
+      );
+
+      always_ff @(posedge bank_clock) begin
         for (int j = 0; j < NCOEF; j++) begin
-          if (rst) begin
-            bank[p][c][j] <= (j == 6) ? 12'sd1024 : 12'sd0;
-          end else if (frame_load) begin
-            bank[p][c][j] <= cfg_coef[((p*3+c)*NCOEF+j)*12 +: 12];
-          end
+          if (rst)
+            bank_value[j] <= (j == 6) ? 12'sd1024 : 12'sd0;
+          else
+            bank_value[j] <= cfg_coef[((p*3+c)*NCOEF+j)*12 +: 12];
         end
       end
+
+      assign bank[p][c] = bank_value;
     end
   end
 

@@ -3,6 +3,7 @@
 module lsw (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // frame input stream
   input  logic         fbi_valid,
@@ -154,11 +155,18 @@ module lsw (
   assign fbi_ready = ready & ~rst;
   assign push      = fbi_valid & fbi_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry0 <= {fbi_sof, fbi_eol, fbi_data[119:0]};
-      entry1 <= entry0;
-    end
+  logic entry_clock;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gclk        (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry0 <= {fbi_sof, fbi_eol, fbi_data[119:0]};
+    entry1 <= entry0;
   end
 
   assign head     = count[1] ? entry1 : entry0;
@@ -286,10 +294,17 @@ module lsw (
   end
 
   // Take the live word
-  always_ff @(posedge clk) begin
-    if (take) begin
-      live_word <= head[119:0];
-    end
+  logic live_clock;
+
+  clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (live_clock)
+  );
+
+  always_ff @(posedge live_clock) begin
+    live_word <= head[119:0];
   end
 
   // Tag the captured words with their row

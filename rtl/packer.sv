@@ -5,6 +5,7 @@ module packer #(
 ) (
   input  logic         clk_core,
   input  logic         rst_core,
+  input  logic         scan_en,
 
   // filtered pixels
   input  logic         px_valid,
@@ -66,13 +67,24 @@ module packer #(
   assign write_group = fill_position[GROUP_BITS+2:3];
   assign write_slot  = fill_position[2:1];
 
-  // Store each pixel straight into its beat
-  always_ff @(posedge clk_core) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        if (px_valid && write_entry == ENTRY_BITS'(entry) && write_slot == 2'(slot))
-          beat_store[entry][30*slot +: 30] <= px_data;
+  // Store each pixel straight into its beat, each slot behind its own gate
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      logic        slot_clock;
+      logic [29:0] pixel;
+
+      clock_gate u_slot_gate (
+        .clk         (clk_core),
+        .enable      (px_valid && write_entry == ENTRY_BITS'(entry) && write_slot == 2'(slot)),
+        .test_enable (scan_en),
+        .gclk        (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        pixel <= px_data;
       end
+
+      assign beat_store[entry][30*slot +: 30] = pixel;
     end
   end
 
@@ -150,9 +162,18 @@ module packer #(
       out_beat <= skid_valid ? skid_beat : head_beat;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!skid_valid)
-      skid_beat <= head_beat;
+  // The skid register loads only when it takes a beat that the slice can't
+  logic skid_clock;
+
+  clock_gate u_skid_gate (
+    .clk         (clk_core),
+    .enable      (pop & ~out_load & ~skid_valid),
+    .test_enable (scan_en),
+    .gclk        (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_beat <= head_beat;
   end
 
   // Drive the port. The sideband is gated by the valid bit, because the

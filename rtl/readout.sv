@@ -5,6 +5,7 @@ module readout (
   input  logic         clk_mir,
   input  logic         rst_core,
   input  logic         rst_mir,
+  input  logic         scan_en,
 
   // fetch stream
   input  logic         fbr_valid,
@@ -53,6 +54,7 @@ module readout (
     .clk_core         (clk_core),
     .rst_core         (rst_core),
     .rst_mir          (rst_mir),
+    .scan_en          (scan_en),
     .fbr_valid        (fbr_valid),
     .fbr_ready        (fbr_ready),
     .fbr_data         (fbr_data),

@@ -4,6 +4,7 @@ module readout_fetch (
   input  logic         clk_core,
   input  logic         rst_core,
   input  logic         rst_mir,
+  input  logic         scan_en,
 
   // fetch stream
   input  logic         fbr_valid,
@@ -150,9 +151,24 @@ module readout_fetch (
   // even when the beat then waits in the slice for a free half. A beat that
   // arrives while the state is held loses its fbr_sof, so that it is discarded
   // without a count and is never accepted uncounted after the hold.
-  always_ff @(posedge clk_core) begin
-    if (ready_flop)
-      slot_beat[write_slot] <= {fbr_sof & ~pp_reset, fbr_sub == expected_index, fbr_eol, fbr_sub, fbr_data};
+  // Each slot loads through its own gate on an accepted beat; a beat that is
+  // not accepted is never read
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic         slot_clock;
+    logic [125:0] beat;
+
+    clock_gate u_slot_gate (
+      .clk         (clk_core),
+      .enable      (accept && write_slot == 1'(slot)),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      beat <= {fbr_sof & ~pp_reset, fbr_sub == expected_index, fbr_eol, fbr_sub, fbr_data};
+    end
+
+    assign slot_beat[slot] = beat;
   end
 
   assign slice_count_next = slice_count + 2'(accept) - 2'(take);

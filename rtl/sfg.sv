@@ -159,6 +159,7 @@ module sfg #(
   lsw u_lsw (
     .clk                    (clk_core),
     .rst                    (rst_core),
+    .scan_en                (scan_en),
     .fbi_valid              (fbi_valid),
     .fbi_ready              (fbi_ready),
     .fbi_data               (fbi_data),
@@ -290,6 +291,7 @@ module sfg #(
   ) u_filter (
     .clk             (clk_core),
     .rst             (rst_core),
+    .scan_en         (scan_en),
     .frame_load      (frame_load),
     .cfg_coef        (cfg_coef),
     .centre_phase    ({centre_odd_row, centre_odd_col}),
@@ -317,6 +319,7 @@ module sfg #(
   ) u_packer (
     .clk_core       (clk_core),
     .rst_core       (rst_core),
+    .scan_en        (scan_en),
     .px_valid       (px_valid),
     .px_data        (px_data),
     .px_odd_row     (px_odd_row),
@@ -339,6 +342,7 @@ module sfg #(
     .clk_mir       (clk_mir),
     .rst_core      (rst_core),
     .rst_mir       (rst_mir),
+    .scan_en       (scan_en),
     .fbr_valid     (fbr_valid),
     .fbr_ready     (fbr_ready),
     .fbr_data      (fbr_data[120:0]),
@@ -367,6 +371,7 @@ module sfg #(
     .act_pos     (act_pos),
     .clk_core    (clk_core),
     .rst_core    (rst_core),
+    .scan_en     (scan_en),
     .loop_load   (loop_load),
     .cfg_loop_en (cfg_loop_en),
     .cfg_kp      (cfg_kp),

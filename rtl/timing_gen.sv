@@ -10,6 +10,7 @@ module timing_gen (
   // core domain
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        scan_en,
 
   // loop settings
   input  logic        loop_load,
@@ -106,11 +107,18 @@ module timing_gen (
   );
 
   // Take the held sample and the phase it is compared with
-  always_ff @(posedge clk_core) begin
-    if (sample_strobe) begin
-      sample_core     <= sample_pos;
-      phase_at_sample <= phase[47:32];
-    end
+  logic sample_clock;
+
+  clock_gate u_sample_gate (
+    .clk         (clk_core),
+    .enable      (sample_strobe),
+    .test_enable (scan_en),
+    .gclk        (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    sample_core     <= sample_pos;
+    phase_at_sample <= phase[47:32];
   end
 
   // Track the loop pipeline
@@ -127,7 +135,16 @@ module timing_gen (
   end
 
   // Load the loop settings
-  always_ff @(posedge clk_core) begin
+  logic settings_clock;
+
+  clock_gate u_settings_gate (
+    .clk         (clk_core),
+    .enable      (rst_core | loop_load),
+    .test_enable (scan_en),
+    .gclk        (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
     if (rst_core) begin
       loop_en     <= 1'b0;
       kp          <= 4'd0;
@@ -135,7 +152,7 @@ module timing_gen (
       inc_nom     <= INC_NOM_RESET;
       inc_min     <= INC_MIN_RESET;
       inc_ceiling <= INC_MAX_RESET;
-    end else if (loop_load) begin
+    end else begin
       loop_en     <= cfg_loop_en;
       kp          <= cfg_kp;
       ki          <= cfg_ki;
@@ -149,11 +166,18 @@ module timing_gen (
   assign err      = sample_core - phase_at_sample;
   assign err_wide = {{16{err[15]}}, err};
 
-  always_ff @(posedge clk_core) begin
-    if (sample_taken) begin
-      p_term <= err_wide << kp;
-      i_term <= err_wide << ki;
-    end
+  logic terms_clock;
+
+  clock_gate u_terms_gate (
+    .clk         (clk_core),
+    .enable      (sample_taken),
+    .test_enable (scan_en),
+    .gclk        (terms_clock)
+  );
+
+  always_ff @(posedge terms_clock) begin
+    p_term <= err_wide << kp;
+    i_term <= err_wide << ki;
   end
 
   // Update the integrator
