@@ -21,10 +21,11 @@ SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= high
 SYNTH_MACROS := fakeram_256x128 fakeregfile_128x64
 
-# Bar the platform's barred cells and the flops that have no scan twin. Scan
-# flops come in at layout, and clock gates only from the clock_gate wrapper,
-# which places its cell by name, since clock gating is not inferred.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*
+# Bar the flops that have no scan twin; the full cell set is used otherwise,
+# fractional drives included. Scan flops come in at layout, and clock gates
+# only from the clock_gate wrapper, which places its cell by name, since
+# clock gating is not inferred.
+SYNTH_DONT_USE := SDF* DFFHQx4_* DFFLQx4_*
 
 SYNTH_SETTINGS = $(TOP) $(SYNTH_PARAMETERS) $(RESET_PORTS) $(ASAP7_VT) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(TOOL_VERSIONS)
 
