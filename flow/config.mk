@@ -25,9 +25,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# The platform assigns DONT_USE_CELLS after this file, so override it.
+# The platform assigns DONT_USE_CELLS after this file, so override it. The
+# full cell set is used, fractional drives included (runs/power_area.rst).
 # DFFHQx4 has no scan twin, and scan flops and clock gates come only from the scan script and the RTL.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+override export DONT_USE_CELLS = SDF* ICG* DFFHQx4*
 
 # The macros have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*

@@ -157,15 +157,37 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
   }
 }
+# A flop behind a clock gate takes the curve position of the first flop of
+# its gate, so that the flops of one gate follow each other in a chain. Shift
+# paths then cross between the branches of the tree only at a gate's ends,
+# and not at every step, which would need a hold buffer for each crossing.
+set gate_anchor [dict create]
+set flop_entries {}
 foreach inst $scan_flops {
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [clock_port $clock_net]
   if {$clock eq ""} {
     error "scan_stitch: no clock port found for [$inst getName]"
   }
   lassign [$inst getLocation] x y
   set key [hilbert_index 10 [expr {int(1023.0 * $x / $die_width)}] [expr {int(1023.0 * $y / $die_height)}]]
-  dict lappend flops_by_clock $clock [list $key $inst]
+  set gate ""
+  set driver [output_iterm $clock_net]
+  if {$driver ne "" && [regexp {^ICG} [master_of [$driver getInst]]]} {
+    set gate [[$driver getInst] getName]
+    if {![dict exists $gate_anchor $gate] || $key < [dict get $gate_anchor $gate]} {
+      dict set gate_anchor $gate $key
+    }
+  }
+  lappend flop_entries [list $clock $gate $key $inst]
 }
+foreach entry $flop_entries {
+  lassign $entry clock gate key inst
+  set anchor [expr {$gate eq "" ? $key : [dict get $gate_anchor $gate]}]
+  # anchor, then the gate's name to keep two gates with one anchor apart, then the flop's own position
+  dict lappend flops_by_clock $clock [list [format "%08d %s %08d" $anchor $gate $key] $inst]
+}
+puts "scan_stitch: [dict size $gate_anchor] clock gates keep their flops together in the chains"
 foreach inst $scan_flops {
   set source [source_flop [[$inst findITerm D] getNet]]
   set sync [sync_instance_of [$inst getName] $sync_patterns]
@@ -188,7 +210,7 @@ foreach {clock count} $::env(SFG_SCAN_CHAINS) {
     error "scan_stitch: no scan flops on $clock"
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [dict get $flops_by_clock $clock]] {
+  foreach entry [lsort -index 0 [dict get $flops_by_clock $clock]] {
     lappend ordered [lindex $entry 1]
   }
   dict unset flops_by_clock $clock

@@ -29,3 +29,19 @@ built = "$handoff/sfg_*.sdc"
 [[rebuilt]]
 committed = "views/skew_schedule.csv"
 built = "$handoff/skew_schedule.csv"
+
+# Release 2.0 goals: logic power on the workload run (28.4 mW in releases 1.0
+# and 1.1), cell area (7,984.4 um2 in release 1.1) and the die of the outline
+# that flow/outline.py derived from release 2.0's synthesis
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7350
+
+[[goal]]
+figure = "die_area_um2"
+max = 60060
