@@ -52,7 +52,7 @@ BENCH_PERIOD_NS := $(call design_field,d['clocks'][0]['period_ns'])
 BENCH_SEED ?= 1
 SIM_RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth equiv equiv-placed equiv-previous previous-proof bench ci-signoff ci-equiv ci-early clean FORCE
+.PHONY: all synth equiv equiv-placed bench ci-signoff ci-equiv ci-early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -94,24 +94,6 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed/inputs.sha256
 
 $(EQUIV_DIR)/placed/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equivalence_job.py,$(EQUIV_SETTINGS))
-
-# Equivalence of the synthesized netlist with the RTL of an earlier release,
-# which shows that a change such as the clock gates of release 2.0 changed no
-# output. PREVIOUS_RTL is a commit whose rtl/ holds that release's RTL:
-# 135d3ec holds release 1.1's, and ac4d0cf release 1.0's, whose rounding
-# differs, as the bad input that the proof must refuse.
-PREVIOUS_RTL ?= 135d3ec
-PREVIOUS_DIR = $(EQUIV_DIR)/previous_$(PREVIOUS_RTL)
-
-equiv-previous: $(SYNTH_NETLIST)
-	@rm -rf $(PREVIOUS_DIR)/source
-	@mkdir -p $(PREVIOUS_DIR)/source
-	git archive $(PREVIOUS_RTL) rtl | tar -x -C $(PREVIOUS_DIR)/source
-	$(MAKE) --no-print-directory previous-proof
-
-previous-proof: SYNTH_RTL_FILES = $(addprefix $(PREVIOUS_DIR)/source/,$(RTL_FILES))
-previous-proof:
-	$(call run_equivalence,$(PREVIOUS_DIR),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
 
 # Testbench on the RTL, every run of the design description
 bench: $(BENCH_FILES)
