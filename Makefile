@@ -407,3 +407,4 @@ clean:
 FORCE:
 
 include flow/flow.mk
+include tests/lockstep/lockstep.mk

@@ -9,17 +9,26 @@ edge (1.0 = clocked every cycle, no gate), and the Q toggles per clock
 cycle. A register that is clocked every cycle and whose Q changes in few
 cycles is a candidate for a clock gate.
 
-Usage: flop_groups.py SIGNOFF_OUT_DIR [--min-flops N] [--top N]
+Usage: flop_groups.py SIGNOFF_OUT_DIR --netlist FINAL_NETLIST [--min-flops N] [--top N]
 
-The script fails when either input is missing, or when a flop of the power
-table has no clock or output activity.
+Each flop's clock is found by tracing its clock pin in the final netlist
+through the tree's buffers and the clock gates to a clock port, and the
+shares are of that clock's cycles. The script fails when an input is
+missing, when a flop of the power table has no clock or output activity, or
+when a clock pin can't be traced to a port.
 """
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import Netlist  # noqa: E402
+
+THROUGH = re.compile(r"^(BUF|CKBUF|HB\d|ICG)")
 
 ACT_RE = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 FLOP_RE = re.compile(r'^(S?DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)')
@@ -38,13 +47,14 @@ def group_name(inst):
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("out")
+    ap.add_argument("--netlist", required=True)
     ap.add_argument("--min-flops", type=int, default=8)
     ap.add_argument("--top", type=int, default=40)
     args = ap.parse_args()
     out = Path(args.out)
     power = out / "power" / "instances.tsv"
     activity = out / "activity" / "activity.tcl"
-    for f in (power, activity):
+    for f in (power, activity, Path(args.netlist)):
         if not f.is_file():
             sys.exit(f"flop_groups: missing {f}")
 
@@ -66,7 +76,25 @@ def main():
     if len(clocks) != 4:
         sys.exit("flop_groups: clock ports missing from the activity")
 
-    groups = defaultdict(lambda: {"flops": 0, "power": 0.0, "clk": 0.0, "q": 0.0, "cell": set()})
+    netlist = Netlist(args.netlist, "sfg")
+
+    def clock_of(inst):
+        if inst not in netlist.instances:
+            sys.exit(f"flop_groups: {inst} of the power table is not in the netlist")
+        net = netlist.net(inst, "CLK")
+        for _ in range(64):
+            if net in clocks:
+                return net
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                break
+            master = netlist.master(driver[0])
+            if not THROUGH.match(master):
+                break
+            net = netlist.net(driver[0], "CLK" if master.startswith("ICG") else "A")
+        sys.exit(f"flop_groups: the clock pin of {inst} reaches no clock port")
+
+    groups = defaultdict(lambda: {"flops": 0, "power": 0.0, "clk": 0.0, "q": 0.0, "ref": set()})
     with open(power) as fh:
         header = fh.readline().split("\t")
         if header[:2] != ["instance", "cell"]:
@@ -84,21 +112,22 @@ def main():
             g["power"] += float(total)
             g["clk"] += clk / 2
             g["q"] += q
-            g["cell"].add(cell)
+            g["ref"].add(clock_of(inst))
 
-    # a flop's reference clock: the fastest clock whose rate its pin can reach
     rows = []
     for name, g in groups.items():
         if g["flops"] < args.min_flops:
             continue
-        clk_rate = g["clk"] / g["flops"]
-        ref = min((f for f in clocks.values() if f >= clk_rate * 0.999), default=max(clocks.values()))
-        rows.append((g["power"], name, g["flops"], clk_rate / ref, g["q"] / g["flops"] / ref, ref))
+        if len(g["ref"]) != 1:
+            sys.exit(f"flop_groups: {name} spans the clocks {sorted(g['ref'])}")
+        ref_name = next(iter(g["ref"]))
+        ref = clocks[ref_name]
+        rows.append((g["power"], name, g["flops"], g["clk"] / g["flops"] / ref, g["q"] / g["flops"] / ref, ref_name))
     rows.sort(reverse=True)
     total = sum(r[0] for r in rows)
-    print(f"{'register':58s} {'flops':>6s} {'mW':>7s} {'clocked':>8s} {'Q/cycle':>8s} {'clock MHz':>9s}")
+    print(f"{'register':58s} {'flops':>6s} {'mW':>7s} {'clocked':>8s} {'Q/cycle':>8s} clock")
     for p, name, n, clocked, qpc, ref in rows[: args.top]:
-        print(f"{name:58s} {n:6d} {p*1e3:7.3f} {clocked:8.3f} {qpc:8.4f} {ref/1e6:9.1f}")
+        print(f"{name:58s} {n:6d} {p*1e3:7.3f} {clocked:8.3f} {qpc:8.4f} {ref}")
     print(f"flop power of the groups listed or not: {total*1e3:.3f} mW in {sum(r[2] for r in rows)} flops")
 
 

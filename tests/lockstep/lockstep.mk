@@ -1,0 +1,59 @@
+# Lockstep simulation against earlier releases
+
+# The working tree's RTL runs beside the RTL of an earlier commit, whose modules
+# take the prefix prev_. Every log must end with LOCKSTEP PASS against release
+# 1.1, and with LOCKSTEP FAIL against release 1.0, whose filter rounds halves up.
+LOCKSTEP_PREVIOUS ?= 135d3ec
+LOCKSTEP_CASE_COMMIT ?= ac4d0cf
+LOCKSTEP_SEEDS ?= 1 2 3
+LOCKSTEP_CYCLES ?= 3500000
+LOCKSTEP_DIR = $(BUILD)/lockstep
+LOCKSTEP_FLAGS = --binary --timing -j 4 --top-module lockstep_tb --timescale 1ps/1ps \
+  --x-assign 0 --x-initial 0 --no-sched-zero-delay -Wno-fatal -Werror-PINMISSING -CFLAGS -O2 $(if $(NCOEF),-GNCOEF=$(NCOEF))
+
+.PHONY: lockstep lockstep-case
+
+# Extract rtl/ of commit $(1) into $(LOCKSTEP_DIR)/$(2), rename its modules and build both releases there
+define lockstep_build
+	@rm -rf $(LOCKSTEP_DIR)/$(2)
+	@mkdir -p $(LOCKSTEP_DIR)/$(2)
+	git archive $(1) rtl | tar -x -C $(LOCKSTEP_DIR)/$(2)
+	python3 tests/lockstep/rename_modules.py $(LOCKSTEP_DIR)/$(2)/rtl $(LOCKSTEP_DIR)/$(2)/renamed \
+	  --prefix prev_ --reference rtl --list $(LOCKSTEP_DIR)/$(2)/renamed.f
+	@echo "building the lockstep of rtl/ against $(1) in $(LOCKSTEP_DIR)/$(2)/obj"
+	@verilator $(LOCKSTEP_FLAGS) -Mdir $(LOCKSTEP_DIR)/$(2)/obj -o lockstep $(SIM_MODELS) $(RTL_FILES) \
+	  -f $(LOCKSTEP_DIR)/$(2)/renamed.f tests/lockstep/lockstep_tb.sv > $(LOCKSTEP_DIR)/$(2)/build.log 2>&1 \
+	  || { tail -n 30 $(LOCKSTEP_DIR)/$(2)/build.log; echo "the lockstep build failed"; exit 1; }
+endef
+
+# Run every seed of $(LOCKSTEP_DIR)/$(2) into its own log, against commit $(1).
+# The simulator's own notice of $$finish is left out, so that the verdict is the last line.
+define lockstep_runs
+	@for seed in $(LOCKSTEP_SEEDS); do \
+	  echo "lockstep against $(1), seed $$seed"; \
+	  $(LOCKSTEP_DIR)/$(2)/obj/lockstep +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) +previous=$(1) \
+	    +verilator+quiet 2>&1 | sed '/^- .*: Verilog \$$finish$$/d' > $(LOCKSTEP_DIR)/$(2)/seed$$seed.log; \
+	  grep '^LOCKSTEP MISMATCH' $(LOCKSTEP_DIR)/$(2)/seed$$seed.log | head -n 3; \
+	  tail -n 7 $(LOCKSTEP_DIR)/$(2)/seed$$seed.log; \
+	done
+endef
+
+lockstep:
+	$(call lockstep_build,$(LOCKSTEP_PREVIOUS),previous)
+	$(call lockstep_runs,$(LOCKSTEP_PREVIOUS),previous)
+	@failed=""; for seed in $(LOCKSTEP_SEEDS); do \
+	  tail -n 1 $(LOCKSTEP_DIR)/previous/seed$$seed.log | grep -q '^LOCKSTEP PASS' || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lockstep against $(LOCKSTEP_PREVIOUS) failed for seeds$$failed"; exit 1; fi; \
+	echo "lockstep against $(LOCKSTEP_PREVIOUS) passed for seeds $(LOCKSTEP_SEEDS)"
+
+# The comparison must find the rounding change in every seed
+lockstep-case:
+	$(call lockstep_build,$(LOCKSTEP_CASE_COMMIT),case)
+	$(call lockstep_runs,$(LOCKSTEP_CASE_COMMIT),case)
+	@passed=""; for seed in $(LOCKSTEP_SEEDS); do \
+	  log=$(LOCKSTEP_DIR)/case/seed$$seed.log; \
+	  { tail -n 1 $$log | grep -q '^LOCKSTEP FAIL' && grep -q '^LOCKSTEP MISMATCH' $$log; } || passed="$$passed $$seed"; \
+	done; \
+	if [ -n "$$passed" ]; then echo "lockstep against $(LOCKSTEP_CASE_COMMIT) found no mismatch for seeds$$passed"; exit 1; fi; \
+	echo "lockstep against $(LOCKSTEP_CASE_COMMIT) failed for every seed, as it must"
