@@ -12,6 +12,12 @@ After RTL freeze the top-level testbench found two more faults, T1 and T2,
 each in a case that the requirements ask for. They are listed here with the
 same columns.
 
+Release 2.0 adds clock gates to the registers that load in few cycles (plan,
+section Clock gates). A review of that section against the requirements
+gave G1 to G10 (faults, risks and questions). Their rows name the run of
+release 2.0 that answers each: flow run 27 (commit 1971611), its sign-off
+and ``make pd-checks`` (``runs/power_area.rst``).
+
 Where a later fix replaced an earlier one, both rows say so. The decisions
 from the second review are in force: reset assertion is synchronized as well
 as release, the readout finds line and subframe ends from marks stored with
@@ -240,3 +246,99 @@ core reset.
        core reset or to commit again after it.
      - ``+test=crossings``: core resets 2 to 67 ns after the ``COMMIT`` write,
        judged on each side of the window
+   * - G1
+     - A core reset arrives while the P and I terms or a fetch slot hold
+       data. Their gates open only on their load condition, so a register
+       with a reset would keep its old value through the reset.
+     - fault (plan silent)
+     - None of these registers has a reset, in release 1.1 or now; each is
+       written before it is read after a reset, and the flags that say so
+       (valid bits, counts, the loop pipeline's strobes) stay on the free
+       tree. The two gated registers that have a reset, the banks and the
+       loop settings, hold the core reset in their enables. The plan now
+       says so for each group.
+     - ``make lockstep``: every port of the block against release 1.1's RTL
+       in every cycle, with 10 to 22 core and mirror resets a seed in
+       mid-traffic, three seeds pass; ``+test=resets``, ``recovery``,
+       ``crossings`` pass on the gated RTL
+   * - G2
+     - The tree builder leaves a gated group late, and a skew figure taken
+       above the gates or before routing misses it.
+     - fault (wording)
+     - Insertion and skew are measured at every flop and macro clock pin,
+       gated flops included, on the routed layout at both corners.
+     - ``check-clock-tree`` on flow run 27 with its own schedule: insertion
+       271.8 ps at most (SS), skew 42.8 ps (SS) and 22.2 ps (FF) over the
+       8,124 sinks outside the schedule; the flops alone span 28.1 ps at SS,
+       and the rest is one line-store macro whose advance (29.5 ps) fell
+       under the schedule's 30 ps
+   * - G3
+     - A gated group lands over 30 ps from the balanced tree unlisted, or the
+       new tree loses the macro advance that the macro-input hold needs.
+     - fault (wording)
+     - No gated flop is scheduled, so every one must stay on the balanced
+       tree; the flow sets the advances from the macro paths as before,
+       and the schedule file is rewritten from the routed arrivals.
+     - ``check-clock-tree`` on flow run 27: all unscheduled flops within
+       28.1 ps of each other, the 19 scheduled macro pins within 1.3 ps of
+       the schedule at both corners; sign-off ``slack``: hold at FF +13.6 ps
+       in both modes
+   * - G4
+     - The gates fed by ``fbi_valid`` and ``fbr_valid`` close before their
+       flops, and the gated input slices drift from the free port
+       registers.
+     - risk
+     - The enable is a path from the port like any other, with no
+       exception; its budget in the plan now counts the register offset and
+       OCV. The gated slices are port registers under the 30 ps rule.
+     - ``check-port-registers`` on flow run 27: 513 clk_core port registers
+       within 9.7 ps of their mean at SS (a fetch slot the worst); sign-off
+       ``slack``: ``fbr_valid`` to a fetch slot's gate is the worst setup
+       at TT (+191 ps) and FF (+250 ps), and above +32.9 ps at SS
+   * - G5
+     - Paths between gated and free flops lose their enable multiplexer and
+       need hold buffers beyond the 10% limit.
+     - risk
+     - Measured on the layout; the shift paths were the cause (G6).
+     - ``check-cells`` on flow run 27: hold buffers 3.62% of cell area
+       (3.80% in release 1.1)
+   * - G6
+     - Chains stitched by location cross between gated and free branches
+       at many steps, each a shift hold repair.
+     - risk, seen
+     - The chains keep each gate's flops together (``flow/scan_stitch.tcl``).
+       Flow run 26, with chains by location, had 8,938 hold buffers (7.10%);
+       run 27 has 3,013 by the flow's count on the same netlist.
+     - ``check-scan`` on flow run 27: all 16 chains shift through the gates
+       with 0 wrong bits
+   * - G7
+     - The bank and the sample now take their crossing data on a gate's
+       enable instead of a multiplexer, which a crossing check may not
+       accept.
+     - risk
+     - None needed.
+     - Sign-off ``crossings`` on flow run 27: 13 of 13 items passed
+   * - G8
+     - The plan said three changes of load condition and named two; a
+       changed load could reach ``fbo_data`` while ``fbo_valid`` is low.
+     - question
+     - Two changes (fetch slots, skid), now named; ``out_beat`` keeps its
+       load condition. The equivalence checker can't compare the releases,
+       since the fetch slots change the ping-pong macros' write data while
+       their write enable is low, which it compares as an output.
+     - ``make lockstep`` (above); ``make lockstep-case`` shows the
+       comparison failing on release 1.0's rounding
+   * - G9
+     - The skid's enable starts at ``fbo_ready``, a third port-started
+       enable, and the enable budget left out the register offset and OCV.
+     - question
+     - The plan lists all three port-started enables and both terms.
+     - Sign-off ``slack`` at SS, TT and FF on flow run 27
+   * - G10
+     - The 1 mW margin of the 24.5 mW goal can go to tree delay, hold cells
+       or a power figure that clocks gated nets at full rate.
+     - risk
+     - Measured.
+     - Sign-off ``power`` on flow run 27: logic power 20.17 mW, clock tree
+       4.10 mW (5.55 mW in release 1.1); the gates' ``ENA`` shares in
+       ``runs/power_area.rst``

@@ -25,3 +25,5 @@ run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast
 23,ac4d0cf,make signoff (clean clone),final,0,0,0,0,284.6,22.7,0,0,7953.6,3.81,11.8,release_1.0.rst
 24,338e939,make eco1,final,0,0,0,0,284.6,22.7,0,0,7967.0,3.81,11.8,eco1.rst
 25,9f4f2e4,make eco1,final,0,0,0,0,284.6,22.7,0,0,7966.9,3.81,11.8,eco1.rst
+26,63adfa8+full cell set,make finish,final,0,0,0,0,306.8,34.6,0,0,7482.0,7.10,7.8,power_area.rst
+27,1971611,make finish,final,0,0,0,0,284.4,29.8,0,0,7142.2,2.51,9.0,power_area.rst
