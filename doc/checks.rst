@@ -209,6 +209,30 @@ The broken layout, netlists and views are written under
 ``build/checks/broken/``.
 
 
+Lockstep against an earlier release
+-----------------------------------
+
+``make lockstep`` runs the working tree's RTL beside the RTL of release 1.1
+(commit 135d3ec, its modules renamed) in one simulation
+(``tests/lockstep/``), drives both from the same inputs and compares every
+port of the block at the end of every cycle of the port's clock, valid or
+not. The stimulus, written from the specification, runs the three streams
+with random gaps and back-pressure, data that changes on cycles without a
+transfer, commits of new geometry and coefficients (one that halves a pixel,
+so that rounding ties come up), random register traffic, actuator samples
+and resets of every domain in mid-traffic, 3.5 M core cycles a seed, seeds
+1 to 3. A run passes only when it reached each kind of event. It shows that
+release 2.0's clock gates and the two load conditions that changed with them
+change no port; the equivalence checker could not show it, since the fetch
+slots now change the ping-pong macros' write data while their write enable
+is low.
+
+``make lockstep-case`` runs the same against release 1.0's RTL (commit
+ac4d0cf), which rounds halves up, and passes only when every seed fails on a
+mismatch; each fails on ``fbo_data`` in the first frame after the halving
+commit. Both need the git history of those commits. Two-state simulation: a
+difference that would only show as X is not seen.
+
 Changed DRC windows
 -------------------
 
@@ -324,19 +348,21 @@ into every arc (about 25 ps) or another corner's clock-to-output lies well
 outside. The reset ports are left out, because their bound is a
 ``set_max_delay`` from the port that the view writes as a setup arc.
 
-Some gates have two inputs on one net (an ``AO32x1`` with ``A2`` and ``A3``
-tied, for example). Those inputs always switch together, and the view's writer
-speeds up the gate's early arcs for it, while OpenSTA times each input alone
-with the library's table. On flow run 22 this put the view's hold at
-``fbr_data[41]`` 14.9 ps above OpenSTA's at the slow corner (164.39 ps against
-149.50 ps), all of it in the falling arc of one ``AO32x1``. The view is the
-safer figure for the chip, so the check does not hold it to OpenSTA's alone.
-An input port with such a gate on one of its 50 earliest paths is checked on
-its own. Its hold in the view must not fall below OpenSTA's by more than the
-tolerance, and may exceed it by up to 60% of the delay of those arcs on top of
-the tolerance. Flow run 22 needed up to 57% (``fbr_data[17]``, typical corner),
-on 45 or 46 ports per corner. The group's hold figure is then taken over the
-other ports.
+Releases 1.0 and 1.1 had about 6,900 gates with two inputs on one net, on
+whose early arcs the view's writer and OpenSTA differ, and the check held 45
+or 46 ports a corner with a wider allowance for them. Release 2.0's netlist
+has 290 such gates, none on the 50 earliest paths of any input port at any
+corner (flow run 27), so that allowance is gone and every port's hold is
+held to the same tolerance.
+
+On flow run 27 the check fails at one figure: the setup of ``fbi_valid`` in
+the slow view is 130.57 ps, against 140.23 ps in OpenSTA with the
+constraints' 5% derates and 112.81 ps without them. Its worst path runs
+330 ps through the writer's count logic to ``u_lsw.ready``, and the view's
+writer applies only part of the derates on it; the same session of the
+router's timer gives OpenSTA's figure. The view is 9.7 ps optimistic there,
+0.3 ps beyond the tolerance; the typical and fast views pass. This stays an
+open item.
 
 You can expect these figures from flow run 22:
 
