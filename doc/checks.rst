@@ -358,9 +358,11 @@ held to the same tolerance.
 On flow run 27 the check fails at one figure: the setup of ``fbi_valid`` in
 the slow view is 130.57 ps, against 140.23 ps in OpenSTA with the
 constraints' 5% derates and 112.81 ps without them. Its worst path runs
-330 ps through the writer's count logic to ``u_lsw.ready``, and the view's
-writer applies only part of the derates on it; the same session of the
-router's timer gives OpenSTA's figure. The view is 9.7 ps optimistic there,
+330 ps through the writer's count logic to ``u_lsw.ready``, three arcs of
+it (103 ps) in full adders (``FAx1``). OpenSTA with the early derate, 0.95,
+on the full adders alone gives 130.40 ps, so the view's writer derates
+those arcs as early on a late path; the router's own timer gives OpenSTA's
+140.2 ps on the same layout. The view is 9.7 ps optimistic there,
 0.3 ps beyond the tolerance; the typical and fast views pass. This stays an
 open item.
 

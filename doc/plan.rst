@@ -201,6 +201,16 @@ At 1.3:1 this gives a core of 279 x 215 um, which is rounded to 280 x 215 um.
 Had the flops been counted at their plain area, the core would have been
 1,500 um2 smaller, and the placed design would have read 53%.
 
+Release 2.0 is a new RTL freeze, and ``flow/outline.py`` derives its outline
+in the same way from its own synthesis (clock gates, full cell set): 6,358 um2
+of cells with every flop at its scan flop's area, 171 um2 of taps and the
+same macros give a core of 274.43 x 211.14 um (1.30:1) and a die of
+278.748 x 215.460 um (60,059 um2, against 61,824 um2 for releases 1.0 and
+1.1). The macro rows keep their size and order, so the west zone is 4 um
+narrower and the band between the rows 43 um high instead of 46 um; the
+ping-pong column stays 21.3 um from the east edge, and the keep-out, pin
+sides and grid are unchanged.
+
 Macro rows
 ~~~~~~~~~~
 
