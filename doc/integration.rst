@@ -7,8 +7,9 @@ must provide and what the block assumes of its neighbours. The ports and
 registers are specified in *Saddleback-SFG interface*, and the sizes and
 budgets are derived in *Saddleback-SFG design plan*.
 
-The figures below are from flow run 22 (``runs/runs.csv``) and the sign-off
-and project checks of that layout, unless a row names another run. The
+The figures below are those of release 2.0, flow run 27 (``runs/runs.csv``),
+and the sign-off and project checks of that layout, unless a row names
+another run. The
 release record in ``runs/`` names the commit of the released layout and the
 checksums of its GDS, netlist and SPEF.
 
@@ -16,12 +17,20 @@ checksums of its GDS, netlist and SPEF.
 Views
 -----
 
-Release 1.1 (commit c8d4c32) is the layout of ECO 1, which rounds the
-filter's ties to even (``runs/eco1.rst``). It has the ports, pins, outline,
-clock tree and cell places of release 1.0 and 93 cells more, and its LEF and
-SDC views are the same as release 1.0's. Its views stay at that commit in
-``views/eco1/``. The main tree holds the rounding in its RTL and builds
-release 2.0 anew; until its views land, ``views/`` holds release 1.0's.
+``views/`` holds the views of release 2.0. Release 1.1 (commit c8d4c32) is
+the layout of ECO 1, which rounds the filter's ties to even; its views stay
+at that commit in ``views/eco1/``, and release 1.0's in ``views/`` at commit
+ac4d0cf.
+
+Changes against release 1.1. The ports, their functions and timing budgets,
+the pin edges, the keep-out, the supply pins' layer and pitch and the SDC
+views are unchanged. The outline is smaller (278.748 x 215.460 um instead
+of 282.69 x 218.70 um), so every pin has moved and the LEF and Liberty views
+are new: replace them all. 52 clock gates were added inside the block
+(section Clocks), the cell set now includes the platform's fractional-drive
+cells, and the workload power fell from 164.9 to 156.6 mW. The block's
+function is unchanged: a lockstep simulation of every port against release
+1.1's RTL found no difference (*Saddleback-SFG project checks*).
 
 The committed views in ``views/`` are held by the sign-off to the views
 rebuilt from the layout (its ``rebuilt`` check), so they always belong to the
@@ -51,29 +60,35 @@ View                        Committed     Contents
 ``make check-abstract`` compares the LEF with the final DEF, and ``make
 check-liberty`` compares each Liberty file's port timing with the timer's
 timing of the routed layout at that corner (*Saddleback-SFG project checks*).
+On release 2.0 it passes but for one figure: the slow view's setup at
+``fbi_valid`` is 130.6 ps, 9.7 ps less than the timer's 140.2 ps on the
+routed layout, since the view's writer derates three full-adder arcs of
+that path as early. Allow the larger figure for ``fbi_valid`` at SS; the
+port's budget leaves about 340 ps either way.
 
 
 Outline, pins and keep-out
 --------------------------
 
-The die is 282.69 x 218.70 um (61,824 um2), with the core 2.16 um inside it.
+The die is 278.748 x 215.460 um (60,059 um2), with the core 2.16 um inside
+it.
 The pins are placed for the neighbours that the floorplan assumes.
 
 =============================== ===== ==================================================
 Pins                            Count Edge
 =============================== ===== ==================================================
-``fbi_``, ``fbo_``, ``fbr_``    400   West, y = 2.4 to 216.3 um, toward the memory
+``fbi_``, ``fbo_``, ``fbr_``    400   West, y = 2.4 to 213.0 um, toward the memory
                                       fabric
-``mir_``, ``clk_mir``           66    East, y = 29.4 to 161.8 um, below the keep-out,
+``mir_``, ``clk_mir``           66    East, y = 27.7 to 160.1 um, below the keep-out,
                                       toward the mirror PHY
-``apb_``, ``act_``, ``scan_``,  140   South; ``clk_core`` at x = 136.1 um
+``apb_``, ``act_``, ``scan_``,  140   South; ``clk_core`` at x = 132.1 um
 clocks and resets
-``VDD``, ``VSS``                39    M9 straps, 1.6 um wide, every 21.6 um
+``VDD``, ``VSS``                38    M9 straps, 1.6 um wide, every 21.6 um
                                 each
 =============================== ===== ==================================================
 
 The northeast corner holds a 30 x 30 um keep-out for the mirror interface
-PLL, from (252.69, 188.70) to the die's corner. The block has no cells there,
+PLL, from (248.748, 185.460) to the die's corner. The block has no cells there,
 no signal wire or via below M6, and no supply shape below M6. The grid's M6
 to M9 straps and their via stacks cross it. The abstract leaves M1 to M5 free
 over the keep-out and obstructs M6 and M7 there only where the block has
@@ -93,7 +108,7 @@ Supply and IR drop
 ------------------
 
 The block has one supply net, ``VDD`` (0.7 V), and one ground, ``VSS``. Each
-is a pin of 39 M9 straps, 1.6 um wide and 21.6 um apart, over the full height
+is a pin of 38 M9 straps, 1.6 um wide and 21.6 um apart, over the full height
 of the die. Below them the grid has M8 straps at the same pitch, M6 and M5
 straps every 5.4 um, M1 and M2 rails on every row, and M5 straps of their
 own over the ping-pong macros.
@@ -106,8 +121,8 @@ limit of 2.5% of the supply on its own grid.
 =============== ======================= ======================================
 Net             Worst static drop       Where
 =============== ======================= ======================================
-``VDD``         1.83% (12.8 mV)         ping-pong macro ``u_readout.u_pp2``
-``VSS``         1.75%                   ping-pong macro ``u_readout.u_pp2``
+``VDD``         2.27% (15.9 mV)         ping-pong macro ``u_readout.u_pp1``
+``VSS``         1.58% (11.1 mV)         ping-pong macro ``u_readout.u_pp1``
 =============== ======================= ======================================
 
 The chip's drop down to the M9 straps adds to the block's. You must deliver
@@ -127,20 +142,22 @@ clock tree check.
 =========== =========== ============== ================== ================== ===========
 Clock       Frequency   Entry pin      Insertion SS (ps)  Insertion FF (ps)  Flops
 =========== =========== ============== ================== ================== ===========
-clk_core    1062.5 MHz  south, M5,     261.4 mean,        167.6 mean,        8,123
-                        x = 136.1 um   274.0 latest       178.0 latest
-clk_mir     600 MHz     east, M4,      90.4 mean,         55.4 mean,         126
-                        y = 96.6 um    98.6 latest        60.3 latest
-clk_apb     100 MHz     south, M5,     235.6 mean,        143.8 mean,        2,156
-                        x = 193.0 um   243.3 latest       150.2 latest
-clk_act     25 MHz      south, M5,     29.1 mean,         17.4 mean,         19
-                        x = 265.5 um   29.3 latest        17.6 latest
+clk_core    1062.5 MHz  south, M5,     258.5 mean,        162.8 mean,        8,123
+                        x = 132.1 um   271.8 latest       170.3 latest
+clk_mir     600 MHz     east, M4,      85.9 mean,         51.0 mean,         126
+                        y = 95.0 um    87.3 latest        54.1 latest
+clk_apb     100 MHz     south, M5,     227.8 mean,        138.8 mean,        2,156
+                        x = 189.0 um   235.4 latest       145.5 latest
+clk_act     25 MHz      south, M5,     29.4 mean,         17.5 mean,         19
+                        x = 261.5 um   29.6 latest        17.7 latest
 =========== =========== ============== ================== ================== ===========
 
-The ``clk_core`` flops arrive within 21.5 ps of each other at SS and 21.1 ps
-at FF. The skew schedule clocks the 16 line-store macros and the write
-clocks of the 4 ping-pong macros earlier than the flops, by 33 to 48 ps at
-SS and 17 to 29 ps at FF (``views/skew_schedule.csv``). This is inside the
+The ``clk_core`` flops arrive within 28.1 ps of each other at SS and 22.2 ps
+at FF, the 3,776 flops behind the clock gates of release 2.0 included. The
+skew schedule clocks 15 of the 16 line-store macros and the write clocks of
+the 4 ping-pong macros earlier than the flops, by 31 to 51 ps at SS and 14
+to 31 ps at FF (``views/skew_schedule.csv``); the sixteenth is advanced by
+29.5 ps, under the schedule's 30 ps. This is inside the
 block and needs nothing from the chip's tree. The chip's tree should deliver
 each clock to its pin with the skew that the chip's own paths into and out
 of the block allow. The block's port budgets count from the mean arrival of
@@ -149,6 +166,18 @@ delay (``min_clock_tree_path`` and ``max_clock_tree_path``), so balance the
 chip's registers that talk to the block to that insertion.
 
 In scan shift every clock pin carries the 100 MHz shift clock.
+
+Clock gates. Release 2.0 has 217 clock gates (kit cell ``ICGx1``), all
+inside the block and all on ``clk_core`` but for the APB shadow
+coefficients' gates on ``clk_apb``: the window rows, line-store captures
+and shadow coefficients as before, and 52 new ones on the coefficient
+banks, the packer's store and skid, the fetch slots, the writer's input
+entries and live word, and the timing generator's loop settings, sample
+and PI terms (*Saddleback-SFG design plan*, Clock gates). Their test enable
+is ``scan_en``, so every gate is open in shift. The chip's tree sees only
+the block's clock pins; the tree below them, gates included, is balanced
+inside the block. Three gate enables start at a stream port (``fbi_valid``,
+``fbr_valid``, ``fbo_ready``) and are inside the stream budgets below.
 
 
 Port timing
@@ -264,7 +293,11 @@ no shapes of their own.
 Power
 -----
 
-The sign-off's ``power`` check gives 164.8 mW at the typical corner on the
-testbench's workload run, at the signed-off clock periods, with the macros
-counted at 4 mW and 1.5 mW. The activity comes from a simulation without
+The sign-off's ``power`` check gives 156.6 mW at the typical corner on the
+testbench's workload run, at the signed-off clock periods (164.9 mW in
+release 1.1). Of this, 136.4 mW are the macros', each counted at its
+Liberty power plus the specification's 4 mW (line store) or 1.5 mW
+(ping-pong), and 20.2 mW the standard cells' (28.4 mW in release 1.1):
+8.8 mW in flops and latches, 4.1 mW in the clock tree and 7.3 mW in
+combinational cells (``runs/power_area.rst``). The activity comes from a simulation without
 cell delays, so glitch power is left out.
