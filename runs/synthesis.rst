@@ -221,3 +221,17 @@ macros, with its 2 tie cells and 23 buffers. The sign-off's 40,496 logic
 cells leave out those 25. Repair removed 261 synthesized cells, and the
 layout flow replaced the 2 tie cells with its own 401, so 40,258 of the
 synthesized cells remain.
+
+Release 2.0
+-----------
+
+Release 2.0 is synthesized from the gated RTL (commit 63adfa8) with the full
+cell set; ``runs/power_area.rst`` compares it with the barred set and with
+release 1.1's RTL. ``make synth`` at commit 1971611 gives 37,799 cells with
+the 20 macros (37,779 without), 10,424 registers and an estimated 8 ps of
+slack; the sign-off counts 37,754 logic cells. The netlist has 296 cells
+with two inputs on one net, 290 in the final netlist of flow run 27, and
+the placed count of release 2.0 is 46,799 (ties included, taps, fill,
+decap and macros left out), against 50,069 in release 1.1. The planned size
+of about 50,000 cells is the order of the design; the gates and the full
+cell set take 3,270 cells off it.
