@@ -45,3 +45,13 @@ max = 7350
 [[goal]]
 figure = "die_area_um2"
 max = 60060
+
+# Extra benches beside the locked bench: cases for the registers behind the
+# clock gates of release 2.0 (loop settings, coefficient banks, output skid,
+# fetch and input streams). They count for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "sfg_extra_tb"
+files = ["tests/extra/sfg_extra_tb.sv"]
+inc = ["tests/extra"]
+timescale = "1ns/1ps"
+plusargs = ["+test=loop", "+test=gain", "+test=banks +seed=1", "+test=streams +seed=1"]
