@@ -55,3 +55,13 @@ files = ["tests/extra/sfg_extra_tb.sv"]
 inc = ["tests/extra"]
 timescale = "1ns/1ps"
 plusargs = ["+test=loop", "+test=gain", "+test=banks +seed=1", "+test=streams +seed=1"]
+
+# Cases for mutants that other draws left: the cut count past 15, the PI
+# integrator's sum, the shadow registers across an APB reset, and INC_MIN's
+# refusal of 0 against every one-bit value
+[[extra_bench]]
+top = "sfg_survivors_tb"
+files = ["tests/extra/survivors_tb.sv"]
+inc = ["tests/extra"]
+timescale = "1ns/1ps"
+plusargs = ["+test=registers", "+test=cuts", "+test=integrator"]
