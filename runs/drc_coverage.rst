@@ -51,3 +51,47 @@ the north and south edges, and around the ping-pong macros, where the cells
 are sparser. Of the 379 windows that are not mostly over a macro, 254 (67%)
 were judged. These windows were not judged by any deck run, and the
 deck's rules were not run on them in any other way.
+
+Release 2.0 (flow run 27)
+-------------------------
+
+Release 2.0 places fractional-drive cells that no earlier layout used, on a
+new outline of 28 x 22 windows (616); the deck judges 124 of them in a run.
+The windows that a seed draws depend on the seed alone and are written
+before the deck starts, so 40 seeds (2 to 41) were started with ``signoff
+run signoff/sfg.toml --only drc --seed N`` and stopped once their windows
+were written, the windows read with ``scripts/drc_windows.py``'s reader,
+and the seeds that add the most windows not yet judged were then run in
+full, each with its own ``--out``:
+
+=========================== ============ ======== ========== ================
+Run                         New windows  Judged   Markers    Stock markers
+                                         so far   judged     (not judged)
+=========================== ============ ======== ========== ================
+Sign-off of run 27 (default 124          124      0          48,606
+draw)
+``--seed 19``               63           187      0          45,616
+``--seed 34``               39           226      0          46,329
+``--seed 9``                29           255      0          46,556
+``--seed 31``               24           279      0          46,261
+``--seed 3``                19           298      0          47,885
+``--seed 2``                17           315      0          47,158
+``--seed 8``                15           330      0          49,777
+``--seed 27``               14           344      0          46,581
+=========================== ============ ======== ========== ================
+
+No judged marker was found. The nine runs judged 344 of the 616 windows
+(56%). All 41 seeds together draw only 494 windows, and the 31 seeds not
+run in full would add 150 at 1 to 12 windows each. Each full run took 19 to
+23 minutes on three threads, four at a time.
+
+.. image:: drc_windows_r27.png
+   :width: 224
+   :alt: Windows judged (grey) and never judged (red) on release 2.0
+
+Of the 616 windows, 277 lie more than half over the 20 SRAM macros, whose
+GDS holds only the kit's abstract and the grid and signal wires above it;
+100 of those were judged. Of the 339 other windows, which hold the standard
+cells, 244 (72%) were judged, the band between the macro rows (rows 9 to
+12) in full. The 272 windows that no run judged were not checked by the
+deck's rules in any other way.
