@@ -111,3 +111,78 @@ without its core reset guard, the sample hold tied to 0, and the timing
 generator ignoring the core reset in its loop. A fault that clears the
 sample synchronizer's reference flop on a core reset passed every run, and
 stands in the README's open items.
+
+Release 2.0
+-----------
+
+Release 2.0 adds clock gates, so its draw reaches the gates' enables and the
+registers behind them. The locked bench is release 1.1's; two extra benches
+(``tests/extra/``, the sign-off's ``[[extra_bench]]``) carry the new cases,
+and they count for coverage and mutants but not at a release, where the
+locked bench alone binds. Draws on the layout of flow run 27:
+
+==================================================== ================= ================== ============
+Run                                                  All modules       Control logic      Equivalent
+==================================================== ================= ================== ============
+Sign-off of run 27, locked bench only                28 of 30 (93.3%)  20 of 20 (100%)    1
+``--only mutants --seed 2``, locked bench only       28 of 30 (93.3%)  20 of 20 (100%)    0
+``--only mutants --seed 3``, locked bench only       24 of 30 (80.0%)  19 of 20 (95%)     1
+``--only mutants --seed 4``, locked bench only       28 of 30 (93.3%)  18 of 20 (90%)     1
+Recorded sign-off (``--record``), with both extra    28 of 30 (93.3%)  20 of 20 (100%)    1
+benches
+==================================================== ================= ================== ============
+
+The default draw caught two gate mutants with the locked bench alone: the
+writer's entry gate held open (``rounding``) and a packer slot's gate held
+shut (``rounding``). Its survivors are the two of release 1.1: the first
+stage of a handover synchronizer, and the inverted write clock of ``u_pp0``.
+
+The other draws' survivors and their answers:
+
+======= =============================================================== ==========================================
+Draw    Survivor                                                        Answer
+======= =============================================================== ==========================================
+2       ``INC_MIN`` loaded into the timing generator with bit 19        Caught by the extra bench ``sfg_extra_tb``
+        inverted (the gated loop settings)                              (``loop``, ``gain``: token spacing at
+                                                                        the ``INC_MIN`` clamp)
+2       A ping-pong read enable held at 1                               No port shows it (release 1.0 record)
+3       Bit 4 of the cut count held at 0 after reset                    Caught by ``sfg_survivors_tb``
+                                                                        (``cuts``: 16 cuts counted)
+3       Bit 11 of the integrator held at 1 in its sum                   Caught by ``sfg_survivors_tb``
+                                                                        (``integrator``)
+3       The first stage of a handover synchronizer inverted             No port shows it (above)
+3       The packer's group flags loaded on every pixel of the group     No port shows it: the flags of one group
+                                                                        are the same at each of its pixels, and
+                                                                        the room limit keeps the write from a
+                                                                        slot that is still to be read
+3       The window centre's frame-last flag ignoring the row            No port shows it: the flag is read only
+                                                                        on the last row, where the column alone
+                                                                        gives the same answer
+3, 4    The shadow registers' reset with its APB reset inverted         Caught by ``sfg_survivors_tb``
+                                                                        (``registers``: a read held through an
+                                                                        APB reset); stuck at 1 it only repeats
+                                                                        the reset in a cycle that no write can
+                                                                        reach, which no port shows
+3       The register file's read load held at 1 (control)               Changes ``apb_prdata`` and
+                                                                        ``apb_pslverr`` only outside the last
+                                                                        cycle of an access, where APB leaves
+                                                                        them undefined
+4       Bit 5 lost from the refusal of ``INC_MIN`` = 0                  Caught by ``sfg_survivors_tb``
+                                                                        (``registers``: every one-bit value)
+4       The writer's drain ending on any pixel (control)                Adds about 6 core cycles between frames;
+                                                                        the specification bounds no such gap
+4       The mirror side's subframe index loaded on every pair           No port shows it: the index changes only
+        (control)                                                       at a token, whose cut drops the pair in
+                                                                        flight
+======= =============================================================== ==========================================
+
+Each caught case was seen failing on its mutant planted by hand in a copy of
+the RTL, and the extra bench ``sfg_extra_tb`` also failed on six planted
+faults of the gates' enables (the skid loading while valid, a bank gate held
+open, the loop settings' gate shut in reset, the entry gate on
+``fbi_ready``, a fetch slot's gate on ``fbr_valid``, the PI terms' gate on
+the strobe). The draws of seeds 3 and 4 were not repeated with the extra
+benches. The verdicts of "no port shows it" rest on reading the RTL; for
+the packer flags, the frame-last flag and the drain an earlier version of
+the bench that ran stalled frames passed on each mutant, and that run is
+not kept.
