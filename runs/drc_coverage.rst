@@ -78,12 +78,15 @@ draw)
 ``--seed 2``                17           315      0          47,158
 ``--seed 8``                15           330      0          49,777
 ``--seed 27``               14           344      0          46,581
+``--seed 6``                12           356      0          47,061
+``--seed 24``               12           368      0          47,590
+``--seed 11``               11           379      0          47,604
 =========================== ============ ======== ========== ================
 
-No judged marker was found. The nine runs judged 344 of the 616 windows
-(56%). All 41 seeds together draw only 494 windows, and the 31 seeds not
-run in full would add 150 at 1 to 12 windows each. Each full run took 19 to
-23 minutes on three threads, four at a time.
+No judged marker was found. The twelve runs judged 379 of the 616 windows
+(62%). All 41 seeds together draw only 494 windows, and the 28 seeds not
+run in full would add 115 at 1 to 9 windows each. Each full run took 19 to
+23 minutes on three threads, three or four at a time.
 
 .. image:: drc_windows_r27.png
    :width: 224
@@ -91,7 +94,7 @@ run in full would add 150 at 1 to 12 windows each. Each full run took 19 to
 
 Of the 616 windows, 277 lie more than half over the 20 SRAM macros, whose
 GDS holds only the kit's abstract and the grid and signal wires above it;
-100 of those were judged. Of the 339 other windows, which hold the standard
-cells, 244 (72%) were judged, the band between the macro rows (rows 9 to
-12) in full. The 272 windows that no run judged were not checked by the
+119 of those were judged. Of the 339 other windows, which hold the standard
+cells, 260 (77%) were judged, the band between the macro rows (rows 9 to
+12) in full. The 237 windows that no run judged were not checked by the
 deck's rules in any other way.
