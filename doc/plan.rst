@@ -811,27 +811,28 @@ No listed run fails, so the testbench has no misses run.
 Measured figures
 ----------------
 
-The figures come from flow run 22 (release 1.0, commit ac4d0cf), with the
-closing sign-off run recorded in ``runs/signoff.csv`` and the project's checks
-on the same layout, unless the run column says otherwise.
+The figures come from flow run 27 (release 2.0, commit d80af6d), with the
+sign-off run recorded in ``runs/signoff.csv`` and the project's checks on
+the same layout; release 1.0's (flow run 22) are beside them.
 
-============================== ================= ============== =====================
-Figure                         Limit             Measured       Run
-============================== ================= ============== =====================
-Cells after synthesis          100,000           40,521         sign-off
-Placed cells, ties included                      49,976         sign-off
-Cell area                                        7,971 um2      sign-off
-Utilization at the floorplan   52%               52.0%          ``check-cells``
-clk_core setup WNS, SS         0                 +68.1 ps       sign-off ``slack``
-Hold WNS, SS and FF            0                 +35.8, +14 ps  sign-off ``slack``
-Insertion delay, clk_core      350 ps            274.0 ps       ``check-clock-tree``
-Skew outside the schedule      80 ps             21.5 ps        ``check-clock-tree``
-Schedule error, SS and FF      20 ps             2.4 ps         ``check-clock-tree``
-Hold-buffer area               10% of cells      3.80%          ``check-cells``
-SLVT share                     35% of cells      11.7%          ``check-cells``
-Static IR drop                 2.5% per rail     1.83%          sign-off ``ir``
-filter_mpix_per_s              1062.4 minimum    1062.5         ``+test=workload``
-============================== ================= ============== =====================
+============================== ================= ============== ============== =====================
+Figure                         Limit             Release 2.0    Release 1.0    Run
+============================== ================= ============== ============== =====================
+Cells after synthesis          100,000           37,779         40,521         sign-off
+Placed cells, ties included                      46,799         49,976         sign-off
+Cell area                      2.0: 7,350 um2    7,160 um2      7,971 um2      sign-off
+Logic power, workload          2.0: 24.5 mW      20.2 mW        28.4 mW        sign-off ``power``
+Utilization at the floorplan   52%               52.2%          52.0%          ``check-cells``
+clk_core setup WNS, SS         0                 +32.9 ps       +68.1 ps       sign-off ``slack``
+Hold WNS, SS and FF            0                 +36.8, +13.6   +35.8, +14 ps  sign-off ``slack``
+Insertion delay, clk_core      350 ps            271.8 ps       274.0 ps       ``check-clock-tree``
+Skew outside the schedule      80 ps             42.8 ps        21.5 ps        ``check-clock-tree``
+Schedule error, SS and FF      20 ps             1.3 ps         2.4 ps         ``check-clock-tree``
+Hold-buffer area               10% of cells      3.62%          3.80%          ``check-cells``
+SLVT share                     35% of cells      8.9%           11.7%          ``check-cells``
+Static IR drop                 2.5% per rail     2.27%          1.83%          sign-off ``ir``
+filter_mpix_per_s              1062.4 minimum    1062.5         1062.5         ``+test=workload``
+============================== ================= ============== ============== =====================
 
 Figures that pass through the SRAM macros rest on their typical-only timing
 views and are estimates.
