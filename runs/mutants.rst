@@ -130,6 +130,8 @@ Sign-off of run 27, locked bench only                28 of 30 (93.3%)  20 of 20 
 ``--only mutants --seed 4``, locked bench only       28 of 30 (93.3%)  18 of 20 (90%)     1
 Recorded sign-off (``--record``), with both extra    28 of 30 (93.3%)  20 of 20 (100%)    1
 benches
+``--only mutants --seed 3``, with both extra         27 of 30 (90.0%)  19 of 20 (95%)     1
+benches
 ==================================================== ================= ================== ============
 
 The default draw caught two gate mutants with the locked bench alone: the
@@ -181,8 +183,11 @@ the RTL, and the extra bench ``sfg_extra_tb`` also failed on six planted
 faults of the gates' enables (the skid loading while valid, a bank gate held
 open, the loop settings' gate shut in reset, the entry gate on
 ``fbi_ready``, a fetch slot's gate on ``fbr_valid``, the PI terms' gate on
-the strobe). The draws of seeds 3 and 4 were not repeated with the extra
-benches. The verdicts of "no port shows it" rest on reading the RTL; for
+the strobe). The draw of seed 3 was repeated with both extra benches: they catch
+its cut count, integrator and shadow reset survivors, and it passes at 27
+of 30 and 19 of 20, leaving the synchronizer, the packer's flags, the
+frame-last flag and the register file's load. The draw of seed 4 was not
+repeated. The verdicts of "no port shows it" rest on reading the RTL; for
 the packer flags, the frame-last flag and the drain an earlier version of
 the bench that ran stalled frames passed on each mutant, and that run is
 not kept.
