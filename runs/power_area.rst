@@ -48,12 +48,15 @@ Cell area, flow count      7,482.0 um2                   7,142.2 um2
 Hold buffers (flow)        8,938, 531.1 um2 (7.10%)      3,013, 179.3 um2 (2.51%)
 SLVT                       7.8%                          9.0%
 clk_core insertion, skew   306.8 ps, 34.6 ps             284.4 ps, 29.8 ps
+Global route overflow      0 edges                       0 edges
 Router violations          0                             0
 Setup, hold (flow's final  met; hold +38.5 SS, +14.0 FF  met; hold +37.0 SS, +13.7 FF
 report)
 ========================== ============================= =============================
 
-Run 26 took the gated netlist (register arrays then written from generate
+Global routing on the new outline, whose band between the macro rows is
+3 um lower and whose west zone is 4 um narrower, overflowed on no edge, with
+the macro channels under soft blockages as before. Run 26 took the gated netlist (register arrays then written from generate
 blocks; the same logic) with the full cell set to GDS. The router converged
 to 0 violations, so the fractional-drive cells route and have pin access on
 this layout; no cell had to be barred again. Its hold buffers were 7.1% of
