@@ -16,6 +16,9 @@ Run                                                 Where                       
 =================================================== ================================= ===============================
 ``signoff run signoff/sfg.toml --record``           main checkout, layout of run 27   SIGNOFF PASS
 ``signoff run signoff/sfg.toml --release``          main checkout, commit d80af6d     SIGNOFF PASS, nothing open
+``signoff run signoff/sfg.toml --release``          main checkout, commit 608954d     SIGNOFF PASS, nothing open
+again, with the project's row in                                                      of the sign-off's checks
+``signoff/pending``
 ``make pd-checks``                                  main checkout, layout of run 27   every check passed but
                                                                                       ``check-liberty`` (1 figure)
 ``make signoff``, then ``make handoff``, with an    clean clone of d80af6d            SIGNOFF PASS; every project
@@ -28,6 +31,7 @@ The verdict lines::
 
     record run    SIGNOFF PASS sfg: 29 passed; not applicable: frozen, antenna, levels, faults, record
     release run   SIGNOFF PASS sfg: 30 passed; not applicable: frozen, antenna, levels, faults
+    again at 608954d  SIGNOFF PASS sfg: 30 passed; not applicable: frozen, antenna, levels, faults
     clean clone   SIGNOFF PASS sfg: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
                   check-liberty: FAIL fbi clk_core setup_ps: view 130.57 ps at fbi_valid, layout 140.23 ps
                   at fbi_valid, allowed 9.40; every other project check passed
@@ -42,7 +46,9 @@ since extra benches do not count at a release.
 
 ``check-liberty`` fails on the setup of ``fbi_valid`` in the slow view,
 which the view's writer puts 9.7 ps under the timer's figure
-(``doc/checks.rst``); the README lists it as open. ``make pd-checks``, and
+(``doc/checks.rst``); the README lists it as open, and ``signoff/pending``
+holds it as a row of the project's own (key ``check-liberty``), which the
+sign-off does not judge. ``make pd-checks``, and
 so ``make signoff``, end with that error after the sign-off has passed.
 
 Reproduction
