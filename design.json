@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.941176,
-      "target_ns": 0.941176
+      "period_ns": 0.833333,
+      "target_ns": 0.833333
     },
     {
       "port": "clk_mir",

@@ -8,8 +8,8 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
   set constraints_dir $::env(CONSTRAINTS_DIR)
 }
 
-# Create the core clock, 1062.5 MHz from the system PLL
-create_clock -name clk_core -period 941.176 [get_ports clk_core]
+# Create the core clock, 1200 MHz from the system PLL
+create_clock -name clk_core -period 833.333 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -44,13 +44,13 @@ source [file join $constraints_dir boundary.sdc]
 # Load the port budget helper
 source /opt/signoff/sdc.tcl
 
-# Constrain the frame-buffer streams on clk_core, 424 ps outside (45% of the period)
+# Constrain the frame-buffer streams on clk_core, 375 ps outside (45% of the period)
 set stream_inputs [get_ports -filter "direction == input" {fbi_* fbo_* fbr_*}]
 set stream_outputs [get_ports -filter "direction == output" {fbi_* fbo_* fbr_*}]
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 424 $stream_inputs
+set_input_delay {*}$outside -max 375 $stream_inputs
 set_input_delay {*}$outside -min 0 $stream_inputs
-set_output_delay {*}$outside -max 424 $stream_outputs
+set_output_delay {*}$outside -max 375 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # Constrain the mirror output on clk_mir, 583 ps outside (35% of the period)

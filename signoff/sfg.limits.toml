@@ -1,4 +1,5 @@
 # Saddleback-SFG limits, from the specification
+# speed grade of release 3.0, clk_core at 1,200 MHz
 
 kind = "block"
 kit = "asap7"
@@ -22,7 +23,7 @@ fakeregfile_128x64 = 1.5
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.94118
+period_ns = 0.83333
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -54,20 +55,20 @@ uncertainty_ns = [0.008, 0.300]
 [[timing.port]]
 name = "fbi_*"
 modes = ["func"]
-input_ns = [0.0, 0.424]
-output_ns = [0.0, 0.424]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = "fbo_*"
 modes = ["func"]
-input_ns = [0.0, 0.424]
-output_ns = [0.0, 0.424]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = "fbr_*"
 modes = ["func"]
-input_ns = [0.0, 0.424]
-output_ns = [0.0, 0.424]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 
 # mirror output, 35% of the mirror period
 [[timing.port]]
@@ -91,9 +92,7 @@ output_ns = [0.0, 5.0]
 # one pixel per core cycle through the filter, at most one bubble in four lines
 [[goal]]
 figure = "bench_filter_mpix_per_s"
-min = 1062.4
+min = 1199.9
 
-# outline fixed at RTL freeze from 52% starting utilization, 1.30:1
-[[goal]]
-figure = "die_area_um2"
-max = 61830
+# the die of this grade follows from 52% starting utilization at its RTL
+# freeze, about 1.3:1, and stands as a goal in the level's configuration
