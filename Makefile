@@ -226,6 +226,9 @@ PATHS_RUN ?= commit $(shell git rev-parse --short HEAD)
 PATHS_COUNT := 10
 PATHS_SESSIONS := func_slow func_fast shift_slow shift_fast
 PATHS_SDC_DIR ?= constraints
+# Budget the classes at another clk_core period: PERIOD_PS:STREAM_DELAY_PS as timed and as budgeted
+PATHS_BUDGET_NOW ?=
+PATHS_BUDGET_AT ?=
 
 .PHONY: worst-paths worst-paths-cases
 
@@ -244,7 +247,8 @@ $(PATHS_DIR)/%.tsv: $(PATHS_DIR)/inputs.sha256
 
 worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).tsv)
 	python3 scripts/worst_paths.py --paths $(PATHS_DIR) --signoff $(PATHS_SIGNOFF) --def $(PATHS_DEF) \
-	  --run "$(PATHS_RUN)" --count $(PATHS_COUNT) --record runs/worst_paths.rst
+	  --run "$(PATHS_RUN)" --count $(PATHS_COUNT) --record runs/worst_paths.rst \
+	  $(if $(PATHS_BUDGET_NOW),--budget-now $(PATHS_BUDGET_NOW) --budget-at $(PATHS_BUDGET_AT))
 
 # The tables' script on broken copies of its inputs, each of which it must refuse
 PATHS_CASES := $(PATHS_DIR)/cases

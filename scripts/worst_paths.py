@@ -211,7 +211,11 @@ def main():
     parser.add_argument("--run", required=True, help="run and commit that the figures come from")
     parser.add_argument("--count", type=int, default=10, help="paths listed per clock")
     parser.add_argument("--record", required=True, help="run record whose generated blocks are rewritten")
+    parser.add_argument("--budget-now", help="PERIOD_PS:STREAM_DELAY_PS of clk_core as the layout was timed")
+    parser.add_argument("--budget-at", help="PERIOD_PS:STREAM_DELAY_PS of clk_core to budget the classes at")
     args = parser.parse_args()
+    if bool(args.budget_now) != bool(args.budget_at):
+        parser.error("--budget-now and --budget-at go together")
 
     try:
         return run(args)
@@ -356,6 +360,9 @@ def run(args):
             excerpts.append("")
     blocks["excerpts"] = excerpts[:-1]
 
+    if args.budget_now:
+        blocks["budget"] = budget(args, analyses[("setup", "func", "SS")])
+
     # Leave the record as it was when a group of the sign-off has no path here
     if failed:
         for problem in failed:
@@ -365,6 +372,47 @@ def run(args):
     write_record(args.record, blocks)
     print("worst_paths: wrote %s" % args.record)
     return 0
+
+
+def read_budget(text):
+    try:
+        period, delay = (float(field) for field in text.split(":"))
+    except ValueError:
+        raise Fail("a budget is PERIOD_PS:STREAM_DELAY_PS, not %s" % text)
+    return period, delay
+
+
+def budget(args, paths):
+    """Worst setup slack of each class and place on clk_core, as timed and at another period"""
+    period_now, delay_now = read_budget(args.budget_now)
+    period_at, delay_at = read_budget(args.budget_at)
+    internal_loss = period_now - period_at
+    stream_loss = internal_loss - (delay_now - delay_at)
+    rows = []
+    groups = {}
+    for path in paths:
+        if "clk_core" not in (path["clock"], path["launch_clock"]):
+            continue
+        streams = (is_port(path, "start") and re.match(STREAM_PORTS, path["start"])) or \
+                  (is_port(path, "end") and re.match(STREAM_PORTS, path["end"]))
+        scan = (is_port(path, "start") and re.match(SCAN_PORTS, path["start"])) or \
+               (is_port(path, "end") and re.match(SCAN_PORTS, path["end"]))
+        loss = stream_loss if streams else internal_loss / 2 if scan else internal_loss
+        name = path["class"] + (", " + path["detail"] if path["detail"] else "")
+        groups.setdefault(name, []).append((path["slack_ps"], path["slack_ps"] - loss, path))
+    if not groups:
+        raise Fail("no clk_core setup path to budget")
+    for name, items in sorted(groups.items(), key=lambda item: min(entry[1] for entry in item[1])):
+        now, at, path = min(items, key=lambda entry: entry[1])
+        short = sum(1 for entry in items if entry[1] < 0)
+        rows.append([name, str(len(items)), ps(now), ps(at), str(short),
+                     "``%s`` to ``%s``" % (path["start"], path["end_pin"])])
+    lines = ["Setup of every endpoint in ``func`` at SS that ``clk_core`` launches or captures, timed at"
+             " %.3f ps, and the same paths at %.3f ps: %.1f ps less for a register path or a crossing bounded"
+             " by the core period, %.1f ps less for a stream port path, whose external delay goes from"
+             " %.0f to %.0f ps, and half the period's change for a scan port path, whose idle budget is half"
+             " the period." % (period_now, period_at, internal_loss, stream_loss, delay_now, delay_at), ""]
+    return lines + table(["Class, place", "Endpoints", "Slack (ps)", "At %.1f ps" % period_at, "Short", "Worst path"], rows)
 
 
 def write_record(name, blocks):
