@@ -64,7 +64,21 @@ module timing_gen (
   logic [31:0] inc;
   logic [47:0] phase;
   logic [32:0] low_sum;
+  logic [15:0] high_ones;
+  logic [15:0] high_next;
   logic        quarter_carry;
+
+  // Mark the bits of a word whose lower bits are all set
+  function automatic logic [15:0] ones_below(input logic [14:0] word);
+    logic [15:0] ones;
+
+    ones = {word, 1'b1};
+    for (int span = 1; span < 16; span *= 2) begin
+      for (int bit_index = 15; bit_index >= span; bit_index--)
+        ones[bit_index] = ones[bit_index] & ones[bit_index - span];
+    end
+    return ones;
+  endfunction
 
   // Saturate a 33-bit sum to the signed 32-bit range
   function automatic logic [31:0] saturate(input logic [32:0] value);
@@ -227,17 +241,21 @@ module timing_gen (
       inc <= inc_nom;
   end
 
-  // Advance the phase as a 32-bit add and a 16-bit increment.
-  // The carry into bit 46 is the start token, found from the low carry so
-  // that it adds nothing to the accumulator path.
-  assign low_sum       = {1'b0, phase[31:0]} + {1'b0, inc};
-  assign quarter_carry = low_sum[32] & (&phase[45:32]);
+  // Add the increment to the lower phase word
+  assign low_sum = {1'b0, phase[31:0]} + {1'b0, inc};
+
+  // Step the top word on the carry. The bits that flip are known from the
+  // start of the cycle, so the late carry meets one gate and no incrementer.
+  // The carry into bit 46 is the start token.
+  assign high_ones     = ones_below(phase[46:32]);
+  assign high_next     = phase[47:32] ^ (high_ones & {16{low_sum[32]}});
+  assign quarter_carry = low_sum[32] & high_ones[14];
 
   always_ff @(posedge clk_core) begin
     if (rst_core)
       phase <= '0;
     else
-      phase <= {phase[47:32] + {15'd0, low_sum[32]}, low_sum[31:0]};
+      phase <= {high_next, low_sum[31:0]};
   end
 
   // Flag the start token

@@ -84,6 +84,7 @@ module timing_gen_tb;
     .act_pos     (act_pos),
     .clk_core    (clk_core),
     .rst_core    (rst_core),
+    .scan_en     (1'b0),
     .loop_load   (loop_load),
     .cfg_loop_en (cfg_loop_en),
     .cfg_kp      (cfg_kp),
