@@ -27,8 +27,8 @@ Clocks and ports
      - Period
      - Relation
    * - ``clk_core``
-     - 1062.5 MHz
-     - 941.18 ps
+     - 1200 MHz
+     - 833.33 ps
      - system PLL
    * - ``clk_mir``
      - 600 MHz
@@ -44,6 +44,11 @@ Clocks and ports
      - asynchronous to all others
 
 Every port is sampled or driven on the rising edge of its clock.
+
+The core clock above is the 1200 MHz speed grade of release 3.0. Release 2.0
+is the 1062.5 MHz grade (941.18 ps) and behaves the same at every port, cycle
+for cycle. The frame-buffer streams (``fbi_``, ``fbo_``, ``fbr_``) leave 45% of
+the core period outside the block in both grades (375 ps and 424 ps).
 
 .. list-table:: Ports
    :header-rows: 1
@@ -231,7 +236,7 @@ Throughput
 With ``fbi_valid`` and ``fbo_ready`` held at 1, the filter takes exactly one
 pixel per core cycle inside a frame, line ends included.
 The testbench measures this over four consecutive whole lines as the figure
-``filter_mpix_per_s``, which must be at least 1062.4.
+``filter_mpix_per_s``, which must be at least 1199.9 at the 833.33 ps period.
 
 
 Filter

@@ -30,17 +30,18 @@ built = "$handoff/sfg_*.sdc"
 committed = "views/skew_schedule.csv"
 built = "$handoff/skew_schedule.csv"
 
-# Release 2.0 goals: logic power on the workload run (28.4 mW in releases 1.0
-# and 1.1), cell area (7,984.4 um2 in release 1.1) and the die of the outline
-# that flow/outline.py derived from release 2.0's synthesis
+# Release 3.0 goals at 1200 MHz: logic power on the workload run at the
+# grade's period (release 2.0's 24.5 mW at the same energy per core cycle),
+# cell area (release 2.0's 7,350 um2 and about 5% for the grade) and the die
+# of the outline that flow/outline.py derived from release 3.0's synthesis
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 24.5
+max = 27.7
 
 [[goal]]
 figure = "cell_area_um2"
-max = 7350
+max = 7700
 
 [[goal]]
 figure = "die_area_um2"
@@ -48,13 +49,15 @@ max = 60060
 
 # Extra benches beside the locked bench: cases for the registers behind the
 # clock gates of release 2.0 (loop settings, coefficient banks, output skid,
-# fetch and input streams). They count for coverage and mutants, not at a release.
+# fetch and input streams), and the filter's bubbles at the grade's period,
+# which the locked bench judges by a fixed rate. They count for coverage and
+# mutants, not at a release.
 [[extra_bench]]
 top = "sfg_extra_tb"
 files = ["tests/extra/sfg_extra_tb.sv"]
 inc = ["tests/extra"]
 timescale = "1ns/1ps"
-plusargs = ["+test=loop", "+test=gain", "+test=banks +seed=1", "+test=streams +seed=1"]
+plusargs = ["+test=loop", "+test=gain", "+test=banks +seed=1", "+test=streams +seed=1", "+test=rate"]
 
 # Cases for mutants that other draws left: the cut count past 15, the PI
 # integrator's sum, the shadow registers across an APB reset, and INC_MIN's

@@ -27,6 +27,7 @@ localparam int READY_ALWAYS  = 0;
 localparam int READY_HOLD    = 1;
 localparam int READY_RANDOM  = 2;
 localparam int READY_PATTERN = 3;
+localparam int READY_WINDOW  = 4;
 
 // fbo_ready stall lengths and open lengths of the pattern mode
 localparam int PATTERN_LOW[14]  = '{1, 1, 2, 1, 3, 1, 4, 6, 1, 9, 2, 13, 1, 20};
@@ -51,6 +52,18 @@ int    pattern_left = 0;
 bit    pattern_low = 1'b0;
 bit    fbo_held = 1'b0;
 logic [132:0] fbo_held_beat = '0;
+
+// fbo_ready window: open for the first window_open cycles of every window_length
+int     window_length = 32;
+int     window_open = 10;
+longint window_anchor = 0;
+
+// Measured frame: the core cycle of each line's first input transfer
+int     rate_frame = 0;
+int     rate_shift = -1;
+int     rate_row = -1;
+longint rate_start[int];
+longint rate_gaps = 0;
 
 // Identity kernel: 1.0 on the centre tap
 function automatic coef_set identity_coefs();
@@ -199,6 +212,27 @@ function automatic void make_frame(int width, int height, int rows, coef_set cs)
       end
 endfunction
 
+// Note the line starts of the measured frame. A cycle of lines 2 to 5 with fbi_valid low
+// is counted too, because the bubble count holds only while the input is backed up.
+function automatic void rate_watch(bit transfer);
+  if (rate_frame == 0)
+    return;
+  if (rate_row >= 2 && rate_row < 6 && fbi_valid !== 1'b1)
+    rate_gaps++;
+  if (!transfer || in_q.size() == 0 || in_q[0].frame != rate_frame)
+    return;
+
+  // Start the fbo_ready window rate_shift cycles before the first transfer
+  if (in_q[0].sof && rate_shift >= 0) begin
+    window_anchor = core_cycle - rate_shift;
+    ready_mode = READY_WINDOW;
+  end
+  if (in_q[0].row != rate_row) begin
+    rate_row = in_q[0].row;
+    rate_start[rate_row] = core_cycle;
+  end
+endfunction
+
 task automatic fbi_step();
   bit transfer;
 
@@ -207,6 +241,7 @@ task automatic fbi_step();
     next_fbi_valid = 1'b0;
     return;
   end
+  rate_watch(transfer);
   if (transfer) begin
     void'(in_q.pop_front());
     beats_in++;
@@ -253,6 +288,8 @@ function automatic bit ready_choice();
       pattern_left--;
       return !pattern_low;
     end
+    READY_WINDOW:
+      return ((core_cycle + 1 - window_anchor) % window_length) < window_open;
     default:
       return 1'b1;
   endcase

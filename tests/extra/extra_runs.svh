@@ -276,3 +276,93 @@ task automatic run_streams();
   $display("sfg_extra_tb: cycles with a beat waiting for ready: %0d input, %0d output, %0d fetch",
            fbi_waits, fbo_waits, fetch_waits);
 endtask
+
+// Send one 8-row frame and count the filter's bubbles over input lines 2 to 5. With
+// fbi_valid held, the writer's input slice stays full and takes a beat only as the filter
+// frees one, so the cycles between the first transfers of lines 2 and 6, less the pixels
+// of four lines, are the cycles in which the filter took no pixel.
+task automatic measure_lines(int width, coef_set cs, int shift, string what, output int bubbles,
+                             output longint cycles);
+  string lines;
+
+  rate_frame = frames_made + 1;
+  rate_shift = shift;
+  rate_row = -1;
+  rate_start.delete();
+  rate_gaps = 0;
+  make_frame(width, 8, 8, cs);
+  wait_frames(rate_frame, 20.0 * width * 8 * core_period + 4000.0, what);
+  ready_mode = READY_ALWAYS;
+  rate_frame = 0;
+  core_cycles(8);
+
+  if (!rate_start.exists(2) || !rate_start.exists(6))
+    abort($sformatf("%s: line starts of the measured frame not seen", what));
+  if (rate_gaps != 0)
+    abort($sformatf("%s: fbi_valid low in %0d cycles of the window", what, rate_gaps));
+  cycles = rate_start[6] - rate_start[2];
+  bubbles = int'(cycles) - 4 * width;
+  if (bubbles < 0)
+    abort($sformatf("%s: %0d cycles for %0d pixels", what, cycles, 4 * width));
+
+  // List the bubbles by line
+  if (bubbles != 0) begin
+    lines = "";
+    for (int row = 2; row < 6; row++)
+      lines = {lines, $sformatf(" %0d", rate_start[row + 1] - rate_start[row] - width)};
+    $display("sfg_extra_tb: %s: bubbles by line%s", what, lines);
+  end
+endtask
+
+// Filter acceptance at the core period: at most one bubble in four 3840-pixel lines with
+// fbo_ready held, none in four 512-pixel lines with fbo_ready high 10 cycles in 32
+task automatic run_rate();
+  coef_set cs;
+  int bubbles;
+  int total;
+  longint cycles;
+  longint slowest;
+  real rate;
+  string what;
+
+  power_up();
+  read_id();
+  in_pct = 100;
+  ready_mode = READY_ALWAYS;
+
+  // Workload window
+  write_reg(ADDR_WIDTH, 3840);
+  write_reg(ADDR_HEIGHT, 8);
+  cs = new();
+  write_random_coefs(cs);
+  commit();
+  $display("sfg_extra_tb: 3840 x 8 frame, fbo_ready held");
+  measure_lines(3840, cs, -1, "workload window", bubbles, cycles);
+  rate = 1000.0 * 15360.0 / (real'(cycles) * core_period);
+  $display("FIGURE workload_bubbles %0d", bubbles);
+  $display("FIGURE workload_mpix_per_s %0.2f", rate);
+  if (bubbles > 1)
+    fail($sformatf("workload window: %0d bubbles in four 3840-pixel lines, at most 1 allowed",
+                   bubbles));
+
+  // Rewrite window, once for each phase of fbo_ready against the frame's first transfer
+  write_reg(ADDR_WIDTH, 512);
+  commit();
+  $display("sfg_extra_tb: 512 x 8 frames, fbo_ready high 10 cycles in 32 at each of 32 phases");
+  total = 0;
+  slowest = 0;
+  for (int shift = 0; shift < 32; shift++) begin
+    what = $sformatf("rewrite window, phase %0d", shift);
+    measure_lines(512, cs, shift, what, bubbles, cycles);
+    total += bubbles;
+    if (cycles > slowest)
+      slowest = cycles;
+    if (bubbles > 0)
+      fail($sformatf("%s: %0d bubbles in four 512-pixel lines, none allowed", what, bubbles));
+  end
+  rate = 1000.0 * 2048.0 / (real'(slowest) * core_period);
+  $display("FIGURE rewrite_bubbles %0d", total);
+  $display("FIGURE rewrite_mpix_per_s %0.2f", rate);
+  $display("sfg_extra_tb: %0d frames, %0d input beats, %0d output beats, %0d output waits",
+           frames_made, beats_in, beats_out, fbo_waits);
+endtask

@@ -63,7 +63,7 @@ module sfg_extra_tb;
   // Run options
   string   test_name = "loop";
   int      seed = 1;
-  realtime core_period = 0.941176;
+  realtime core_period = 0.833333;
   realtime mir_period = 1.666667;
   realtime apb_period = 10.0;
   realtime act_period = 40.0;
@@ -245,6 +245,7 @@ module sfg_extra_tb;
       "gain":    run_gain();
       "banks":   run_banks();
       "streams": run_streams();
+      "rate":    run_rate();
       default:   abort($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin

@@ -62,7 +62,7 @@ module sfg_survivors_tb;
 
   // Run options
   string   test_name = "registers";
-  realtime core_period = 0.941176;
+  realtime core_period = 0.833333;
   realtime mir_period = 1.666667;
   realtime apb_period = 10.0;
   realtime act_period = 40.0;

@@ -1,9 +1,10 @@
 # Lockstep simulation against earlier releases
 
 # The working tree's RTL runs beside the RTL of an earlier commit, whose modules
-# take the prefix prev_. Every log must end with LOCKSTEP PASS against release
-# 1.1, and with LOCKSTEP FAIL against release 1.0, whose filter rounds halves up.
-LOCKSTEP_PREVIOUS ?= 135d3ec
+# take the prefix prev_, at the 1200 MHz core clock. Every log must end with
+# LOCKSTEP PASS against release 2.0, and with LOCKSTEP FAIL against release 1.0,
+# whose filter rounds halves up.
+LOCKSTEP_PREVIOUS ?= d80af6d
 LOCKSTEP_CASE_COMMIT ?= ac4d0cf
 LOCKSTEP_SEEDS ?= 1 2 3
 LOCKSTEP_CYCLES ?= 3500000

@@ -6,7 +6,7 @@ module lockstep_tb;
 
   parameter int NCOEF = 13;
 
-  localparam int CORE_PERIOD = 941;
+  localparam int CORE_PERIOD = 833;
   localparam int MIR_PERIOD = 1667;
   localparam int APB_PERIOD = 10000;
   localparam int ACT_PERIOD = 40000;
@@ -160,7 +160,7 @@ module lockstep_tb;
     fetch_random = new(64'(seed) * 64'h1000_0001 + 4);
     act_random = new(64'(seed) * 64'h1000_0001 + 5);
     scan_random = new(64'(seed) * 64'h1000_0001 + 6);
-    $display("lockstep: seed %0d, %0d core cycles, release 2.0 against %s", seed, run_cycles, previous_name);
+    $display("lockstep: seed %0d, %0d core cycles, working tree against %s", seed, run_cycles, previous_name);
   end
 
   longint core_first_edge, mir_first_edge, apb_first_edge, act_first_edge;
@@ -272,7 +272,7 @@ module lockstep_tb;
 
   task automatic report(string port, string clock, logic [127:0] now_value, logic [127:0] old_value);
     string values;
-    values = $sformatf("release 2.0 %0h, %s %0h", now_value, previous_name, old_value);
+    values = $sformatf("working tree %0h, %s %0h", now_value, previous_name, old_value);
     mismatches++;
     if (first_mismatch < 0)
       first_mismatch = $time;

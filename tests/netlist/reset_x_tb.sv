@@ -4,7 +4,7 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD = 0.941176;
+  localparam real CORE_PERIOD = 0.833333;
   localparam real MIR_PERIOD = 1.666667;
   localparam real APB_PERIOD = 10.0;
   localparam real ACT_PERIOD = 40.0;
