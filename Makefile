@@ -210,6 +210,9 @@ check-cases: $(SIM_CELLS)
 	  $(CHECK_DIR)/broken/keepout_covered.lef || exit 1; \
 	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/keepout_covered.lef --def $(FINAL_DEF) \
 	  --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT) | grep 'FAIL keep-out' || failed="$$failed abstract-keepout"; \
+	sed '/^  OBS$$/{n;s/LAYER M3 ;/LAYER V3 ;/}' $(CHECK_DIR)/broken/keepout_covered.lef > $(CHECK_DIR)/broken/keepout_cut.lef; \
+	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/keepout_cut.lef --def $(FINAL_DEF) \
+	  --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT) | grep 'FAIL keep-out V3' || failed="$$failed abstract-cut"; \
 	python3 tests/views/break_views.py change-arc $(HANDOFF_DIR)/sfg_slow.lib $(CHECK_DIR)/broken/arc_changed.lib || exit 1; \
 	python3 scripts/check_liberty.py --lib $(CHECK_DIR)/broken/arc_changed.lib --reference $(CHECK_DIR)/liberty/ports_slow.tsv \
 	  | grep 'FAIL fbi clk_core setup_ps' || failed="$$failed liberty"; \

@@ -12,6 +12,9 @@ METALS = ["M%d" % number for number in range(1, 10)]
 KEEPOUT_FREE = ["M1", "M2", "M3", "M4", "M5"]
 KEEPOUT_SHAPES_ONLY = ["M6", "M7"]
 
+# Cuts of the signal routing, each with the metals below and above it
+CUTS = {"V%d" % number: ("M%d" % number, "M%d" % (number + 1)) for number in range(1, 7)}
+
 
 class Results:
     def __init__(self):
@@ -108,7 +111,7 @@ def read_def_pins_text(path):
 
 
 def read_def_shapes(path, tech_lef):
-    """Pin shapes by name and the drawn metal of each layer, through KLayout's DEF reader"""
+    """Pin shapes by name and the drawn metal and cuts of each layer, through KLayout's DEF reader"""
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = [tech_lef]
@@ -120,7 +123,7 @@ def read_def_shapes(path, tech_lef):
     layout.read(path, options)
     top = layout.top_cell()
     pins = {}
-    metal = {name: db.Region() for name in METALS}
+    metal = {name: db.Region() for name in METALS + list(CUTS)}
     for index in layout.layer_indexes():
         name = layout.get_info(index).name
         base, _, purpose = name.partition(".")
@@ -207,7 +210,7 @@ def main():
     keepout = db.Region(db.Box(die[2] - round(args.keepout[0] * dbu), die[3] - round(args.keepout[1] * dbu),
                                die[2], die[3]))
     obs = {layer: region(tuple(value + offset for value, offset in zip(box, shift))
-                         for box in macro["obs"].get(layer, [])) for layer in METALS}
+                         for box in macro["obs"].get(layer, [])) for layer in METALS + list(CUTS)}
     pins_by_layer = {layer: [tuple(value + offset for value, offset in zip(box, shift))
                              for pin in lef_pins.values() for name, box in pin["shapes"] if name == layer]
                      for layer in METALS}
@@ -253,6 +256,23 @@ def main():
         if not pin_region.is_empty():
             results.check("pin bands %s" % layer, exposed.is_empty(),
                           "other metal obstructed" if exposed.is_empty() else "metal exposed, " + describe(exposed, dbu))
+
+    # Cuts: free in the keep-out between two free metals, and elsewhere obstructed
+    # exactly where either metal is, and at each of the block's own cuts
+    for layer, (below, above) in CUTS.items():
+        if below in KEEPOUT_FREE and above in KEEPOUT_FREE:
+            found = obs[layer] & keepout
+            results.check("keep-out %s" % layer, found.is_empty(),
+                          "free" if found.is_empty() else "obstructed, " + describe(found, dbu))
+        if metal[layer].is_empty():
+            results.check("cover %s" % layer, obs[layer].is_empty(), "no cuts and no obstruction"
+                          if obs[layer].is_empty() else "obstructed without cuts")
+            continue
+        expected = obs[below] + obs[above] + metal[layer]
+        found = obs[layer] ^ expected
+        results.check("cover %s" % layer, found.is_empty(), "obstructed as %s and %s, and at %d cuts"
+                      % (below, above, metal[layer].count()) if found.is_empty()
+                      else "differs from %s and %s, %s" % (below, above, describe(found, dbu)))
 
     print("check_abstract: %s, %d checks failed" % ("FAIL" if results.failed else "PASS", results.failed))
     sys.exit(1 if results.failed else 0)

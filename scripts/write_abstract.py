@@ -9,6 +9,11 @@ import klayout.db as db
 
 METALS = ["M%d" % number for number in range(1, 10)]
 
+# Cuts of the signal routing (M1 to M7), each with the metals below and above it.
+# V7 and V8 get none, since M8 is obstructed whole and no chip via can land there.
+CUTS = {"V%d" % number: ("M%d" % number, "M%d" % (number + 1)) for number in range(1, 7)}
+LAYERS = sorted(METALS + list(CUTS), key=lambda name: (int(name[1:]), name))
+
 # The chip places its PLL in the keep-out and routes to it below M6. Above
 # that, the block's own shapes there stay obstructed.
 KEEPOUT_FREE = ["M1", "M2", "M3", "M4", "M5"]
@@ -172,7 +177,7 @@ def read_pitches(tech_lef):
 
 
 def read_metal(def_path, lef_files):
-    """Every drawn shape of the layout on each metal, cells and macros included"""
+    """Every drawn shape of the layout on each metal and cut, cells and macros included"""
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = lef_files
@@ -183,7 +188,7 @@ def read_metal(def_path, lef_files):
     layout = db.Layout()
     layout.read(def_path, options)
     top = layout.top_cell()
-    metal = {name: db.Region() for name in METALS}
+    metal = {name: db.Region() for name in LAYERS}
     for index in layout.layer_indexes():
         name = layout.get_info(index).name
         base = name.split(".")[0]
@@ -203,7 +208,7 @@ def connected(shapes, seed):
 
 
 def obstructions(layout, metal, pitches, keepout):
-    """Obstruction of each metal that the block uses, as a merged region"""
+    """Obstruction of each metal and cut that the block uses, as a merged region"""
     outline = db.Region(db.Box(*layout.die))
     keepout_region = db.Region(db.Box(*keepout))
     result = {}
@@ -231,6 +236,15 @@ def obstructions(layout, metal, pitches, keepout):
         result[layer] = (cover + (in_gaps - own)).merged()
         print("write_abstract: %s, %d pins, %.1f um2 of %.1f obstructed"
               % (layer, len(pins), result[layer].area() / layout.dbu ** 2, outline.area() / layout.dbu ** 2))
+
+    # Obstruct each cut wherever either of its metals is obstructed, and at each of the
+    # block's own cuts, since cut spacing holds between the vias of one net too
+    for layer, (below, above) in CUTS.items():
+        if metal[layer].is_empty():
+            continue
+        result[layer] = (result.get(below, db.Region()) + result.get(above, db.Region()) + metal[layer]).merged()
+        print("write_abstract: %s, %.1f um2 of %.1f obstructed"
+              % (layer, result[layer].area() / layout.dbu ** 2, outline.area() / layout.dbu ** 2))
     return result
 
 
@@ -265,7 +279,7 @@ def write_lef(path, layout, obstruction):
         lines += ["    END", "  END %s" % pin.name]
 
     lines.append("  OBS")
-    for layer in METALS:
+    for layer in LAYERS:
         if layer not in obstruction:
             continue
         lines.append("      LAYER %s ;" % layer)
@@ -306,7 +320,7 @@ def main():
     except (LayoutError, OSError, RuntimeError) as error:
         sys.exit("write_abstract: %s" % error)
     print("write_abstract: wrote %s, %d pins, obstructions on %s"
-          % (args.output, len(layout.pins), " ".join(sorted(obstruction))))
+          % (args.output, len(layout.pins), " ".join(layer for layer in LAYERS if layer in obstruction)))
 
 
 if __name__ == "__main__":
