@@ -46,9 +46,15 @@ Clocks and ports
 Every port is sampled or driven on the rising edge of its clock.
 
 The core clock above is the 1200 MHz speed grade of release 3.0. Release 2.0
-is the 1062.5 MHz grade (941.18 ps) and behaves the same at every port, cycle
-for cycle. The frame-buffer streams (``fbi_``, ``fbo_``, ``fbr_``) leave 45% of
-the core period outside the block in both grades (375 ps and 424 ps).
+is the 1062.5 MHz grade (941.18 ps). Both transfer the same beats in the same
+order on every stream. The filter of release 3.0 takes one more core cycle,
+so after the same inputs a beat on ``fbo_`` can leave one or more core cycles
+later than in release 2.0, and ``fbi_ready`` can rise later at a frame end or
+fall later while ``fbo_ready`` is low. A configuration change that takes
+effect at the output frame boundary, and the status that reports it, can come
+correspondingly later. The frame-buffer streams (``fbi_``, ``fbo_``,
+``fbr_``) leave 45% of the core period outside the block in both grades
+(375 ps and 424 ps).
 
 .. list-table:: Ports
    :header-rows: 1
@@ -549,7 +555,7 @@ a read then returns 0, and a write changes nothing.
    * - 0x02C
      - ``INC_NOM``
      - shadow
-     - bits 31:0, reset 0x01E51423 (one turn per 120 Hz frame)
+     - bits 31:0, reset 0x01E51423 (one turn per 120 Hz frame at 1062.5 MHz, which is 135.5 Hz at 1200 MHz, so software sets 0x01AD7F2A for 120 Hz at 1200 MHz)
    * - 0x030
      - ``INC_MIN``
      - shadow

@@ -38,7 +38,8 @@ quarter-turn crossings are the start tokens.
 The output rows trail the live row by two, so the writer runs two flush rows
 after the last input row of each frame. A 4K frame therefore takes 2162 row
 times, and 120 frames a second need 3840 x 2162 x 120 = 996.2 Mpix/s. The
-filter runs at 1062.5 Mpix/s, a margin of 6.7%. This holds only if the window
+filter runs at 1200 Mpix/s in release 3.0's speed grade, a margin of 20%
+(1062.5 Mpix/s and 6.7% in release 2.0's). This holds only if the window
 crosses from one line to the next without a bubble.
 
 
@@ -112,7 +113,7 @@ is issued again.
 
 A ping-pong half holds 128 beats (512 pixels). The mirror side empties a half
 in 256 mirror clocks (427 ns), and the fetch side can refill it in 128 core
-cycles (120 ns). The frame buffer can therefore take about 300 ns to answer
+cycles (107 ns). The frame buffer can therefore take about 320 ns to answer
 before the mirror output has to wait. Each beat is stored with its
 ``fbr_eol`` mark and bit 120, so the mirror side finds line and subframe ends
 without knowing the geometry.
@@ -132,11 +133,15 @@ Clocks, resets and modes
 Clock      Frequency    Period      Setup        Hold         Source
                                     uncertainty  uncertainty
 ========== ============ =========== ============ ============ ==============================
-clk_core   1062.5 MHz   941.18 ps   30 ps        8 ps         system PLL
+clk_core   1200 MHz     833.33 ps   30 ps        8 ps         system PLL
 clk_mir    600 MHz      1666.67 ps  50 ps        8 ps         PHY PLL, asynchronous
 clk_apb    100 MHz      10 ns       300 ps       8 ps         asynchronous
 clk_act    25 MHz       40 ns       1 ns         8 ps         sense converter, asynchronous
 ========== ============ =========== ============ ============ ==============================
+
+Release 2.0 runs clk_core at 1062.5 MHz (941.18 ps) and release 3.0 at
+1200 MHz. Every figure in this plan is given for 1200 MHz unless it names
+release 2.0.
 
 The SDC clock names equal the port names. Each domain has an active-low reset
 that passes through a ``reset_sync`` in its own domain for assertion as well as
@@ -287,14 +292,14 @@ acts on the branches below the point where launch and capture part. With the
 trunk shared and about 160 ps in each branch, it costs about 16 ps.
 
 ============================================================ ==========
-clk_core period                                              941.2 ps
+clk_core period                                              833.3 ps
 Setup uncertainty                                            -30.0 ps
 OCV on the clock branches                                    -16 ps
-Left for clock-to-output, logic and setup                    895 ps
+Left for clock-to-output, logic and setup                    787 ps
 ============================================================ ==========
 
-The data path is derated as well, so 895 ps of derated delay are about 852 ps
-at the slow library's own figures.
+The data path is derated as well, so 787 ps of derated delay are about 750 ps
+at the slow library's own figures (852 ps in release 2.0's grade).
 
 Line-store read path
 ~~~~~~~~~~~~~~~~~~~~
@@ -304,17 +309,21 @@ select in one cycle. This latency is fixed, because the live row reaches the
 window unstored and stalls with the stream.
 
 ============================================================ ==========
-Core cycle after uncertainty and OCV                         895 ps
+Core cycle after uncertainty and OCV                         787 ps
 Macro clock to ``rd_out`` (218 ps typical, +10%)             -240 ps
 4:1 select and wire from the far pair                        -50 ps
 Window register setup (scan flop, slow corner)               -30 ps
 Skew outside the schedule, capture early                     -80 ps
-Left (estimate)                                              495 ps
+Left (estimate)                                              387 ps
 ============================================================ ==========
 
 The path closes with room before any advance from the skew schedule. The
 margin rests on the typical-only macro model, so it is kept rather than
-spent. A macro twice as slow as its model at the slow corner would still fit.
+spent. The estimate leaves out the wire and buffers from the far macros and
+the select's fan-out, which the routed layout shows: on release 2.0's layout
+the read from the macros keeps 140 ps at 833.33 ps and the read from the
+select registers 86 ps (section Speed grade of release 3.0). A macro about
+1.5 times as slow as its derated model would still fit.
 
 The NCO's 48-bit accumulate is the other one-cycle loop. The specification
 allows eight core cycles for a new increment to take effect, so the PI
@@ -330,18 +339,19 @@ register on a port path must stay within 30 ps of that mean.
 Interface                       Period     External   Setup        Left
                                            delay      uncertainty
 =============================== ========== ========== ============ ==========
-``fbi_``, ``fbo_``, ``fbr_``    941.2 ps   424 ps     30 ps        487 ps
+``fbi_``, ``fbo_``, ``fbr_``    833.3 ps   375 ps     30 ps        428 ps
 ``mir_`` outputs                1666.7 ps  583 ps     50 ps        1034 ps
 ``act_`` inputs                 40 ns      16 ns      1 ns         23 ns
 ``apb_``                        10 ns      5 ns       0.3 ns       4.7 ns
 Functional ports in ``shift``   10 ns      5 ns       0.3 ns       4.7 ns
 =============================== ========== ========== ============ ==========
 
-On a stream input the 487 ps pay for the wire from the west edge (under
+On a stream input the 428 ps pay for the wire from the west edge (under
 40 um), the fan-out of valid or ready as the load enable of the two-entry
-slice (about 264 flops through three buffer stages, about 100 ps), the slice's
-input mux, the setup and the 30 ps register offset. About 300 ps are left.
-On a stream output, clock-to-output and the short wire leave about 380 ps.
+slice (about 264 flops through three buffer stages, about 100 ps, where the
+writer's entry gate and the fetch slots' gates do not take it over), the slice's
+input mux, the setup and the 30 ps register offset. About 240 ps are left.
+On a stream output, clock-to-output and the short wire leave about 320 ps.
 The mirror outputs leave about 900 ps, since their registers stand at the
 east edge.
 
@@ -463,7 +473,8 @@ Register                          Gates Enable                                En
 
 The 52 gates take about 3,800 flops off the free-running tree, save an
 estimated 4.9 mW of flop power and the enable multiplexers in front of them,
-and cost about 0.1 mW of their own. Logic power should fall to about 23.5 mW.
+and cost about 0.1 mW of their own. Logic power should fall to about 23.5 mW
+at 1062.5 MHz.
 The enable shares are estimates from the stream rates of the workload; the
 sign-off's activity gives each gate's enable share at its ``ENA`` pin, and
 ``runs/power_area.rst`` records them.
@@ -497,14 +508,14 @@ except three that start at a stream port: ``fbi_valid`` (the writer's
 entries), ``fbr_valid`` (the fetch slots) and ``fbo_ready`` (the skid):
 
 ============================================================ ==========
-clk_core period                                              941.2 ps
+clk_core period                                              833.3 ps
 Setup uncertainty                                            -30 ps
-External delay of ``fbi_valid`` or ``fbr_valid``             -424 ps
+External delay of ``fbi_valid`` or ``fbr_valid``             -375 ps
 Latency of the tree below the gate                           -90 ps
 Gate setup (ICGx1, slow corner)                              -25 ps
 Port register offset from the mean arrival                   -30 ps
 OCV on the gate's clock branch                               -10 ps
-Left for the input wire, the AND with the registered state   332 ps
+Left for the input wire, the AND with the registered state   273 ps
 ============================================================ ==========
 
 These enables are the same gate checks in the sign-off's timing as any other
@@ -547,6 +558,123 @@ gated clock paths, since the flow leaves ``scan_en`` free. What the resets
 do in capture is the test program's choice; with the core reset held, the
 bank and loop settings load their reset values in every capture.
 
+
+Speed grade of release 3.0
+--------------------------
+
+Release 3.0 runs ``clk_core`` at 1200 MHz (833.33 ps) with the same 30 ps
+setup and 8 ps hold uncertainty. The frame-buffer stream budgets scale to
+375 ps (45% of the period), and every other clock, budget and target of the
+specification stays as it is. Because every budget scales with the period, a
+layout that meets this grade's timing also meets release 2.0's. The area and
+power goals are the grade's own and are not release 2.0's.
+
+Budget by class
+~~~~~~~~~~~~~~~
+
+The classes were budgeted on release 2.0's routed layout (flow run 27) with
+the sign-off's parasitics at SS (``runs/worst_paths.rst``, section Budget at
+1200 MHz). A register path loses 107.8 ps and a stream port path 58.8 ps,
+since its external delay falls from 424 to 375 ps.
+
+=============================== ========== ============ ============ =========================
+Class                           Endpoints  Slack at     Slack at     Action
+                                           941.18 ps    833.33 ps
+=============================== ========== ============ ============ =========================
+Filter products                 1,372      +32.9 ps     -75.0 ps     RTL: one compression tree
+Filter compression tree         150        +51.3 ps     -56.5 ps     RTL: one compression tree
+Filter rounding stage           37         +113.2 ps    +5.3 ps      RTL: fraction added early
+NCO and loop                    374        +72.8 ps     -35.1 ps     RTL: top word by mask
+Crossings into the core         2,060      +123.0 ps    +15.1 ps     layout
+Stream port registers           644        +75.5 ps     +16.6 ps     layout
+Line-store writer               358        +140.5 ps    +32.7 ps     layout
+Readout fetch side              314        +151.5 ps    +43.7 ps     layout
+Window shift registers          972        +177.8 ps    +69.9 ps     layout
+Read through the 4:1 select     414        +194.1 ps    +86.2 ps     none
+Read from the macros            546        +248.0 ps    +140.2 ps    none
+Macro inputs                    2,364      +349.1 ps    +241.3 ps    none
+=============================== ========== ============ ============ =========================
+
+Only the filter and the NCO are short. Every other class keeps positive
+slack on release 2.0's cells, and the layout flow sizes them for the new
+period. The read through the 4:1 select and the NCO's add stay one cycle, as
+the specification fixes them.
+
+Filter pipeline
+~~~~~~~~~~~~~~~
+
+Release 2.0 multiplies each operand in two halves (bits 5 to 0 and 10 to 6),
+registers 26 products per colour (1,365 flops), compresses them to a sum and a
+carry (156 flops) and adds, rounds and saturates in the third stage. Each
+multiplier ends in its own carry-propagate adder, and the products stage and
+the tree stage each hold a full chain of 3:2 levels.
+
+Release 3.0 drops the multipliers. Each colour's partial products, one row
+of 12 bits for each operand bit and coefficient (130 rows at ``NCOEF`` 13,
+sign bits inverted and the offsets folded into the rounding constant), feed
+one column compression tree of full and half adders, which is worked out at
+elaboration from the column heights. A half adder is used only where a
+column would otherwise be too high for the levels left. The tree is cut
+after its fourth and eighth levels, where the bit count has fallen from about
+1,560 per colour to 324 and 87. The third stage finishes the tree and adds the
+ten fraction columns, keeping their carry and whether they are zero (the tie).
+The fourth adds the upper 16 columns with that carry, rounds a tie to even
+and saturates.
+
+================================ ============= =============
+Stage                            Release 2.0   Release 3.0
+================================ ============= =============
+Taps and coefficients to         products      4 tree levels
+Next                             tree to sum   4 tree levels
+                                 and carry
+Next                             add, round,   tree, fraction
+                                 saturate      add
+Last                             none          upper add, round,
+                                               saturate
+Pipeline flops (data)            1,551         1,356
+Latency, taps to ``px_valid``    3 cycles      4 cycles
+================================ ============= =============
+
+The filter's latency is one cycle longer, so ``INFLIGHT`` in ``front_pkg``
+grows from 5 to 6. The packer reserves two entries for every eight pixels in
+flight, rounded up, which is still two, so the FIFO and its room rule do not
+change. Every port behaves as before. A subframe beat leaves ``fbo_data`` one
+core cycle later after the same input, and when ``fbo_ready`` stalls the
+stream, ``fbi_ready`` can fall one cycle later. The order and content of every
+transfer are unchanged, and the readout and timing generator are cycle for
+cycle the same as in release 2.0 (``make lockstep``). A change of geometry or
+coefficients takes effect at the output frame boundary, which also comes a
+cycle later, so with ``clk_apb`` at 12 core cycles the commit's acknowledge
+can reach the register file one ``clk_apb`` cycle later, and ``COMMIT_DONE``,
+``IRQ_STATUS`` and ``apb_irq`` with it. A framing error counted one cycle
+later can likewise show one ``clk_apb`` cycle later in ``COUNTS``.
+
+The reset value of ``INC_NOM`` (0x01E51423) is one turn per 120 Hz frame at
+1062.5 MHz and stays as it is, so after reset the tokens run at 135.5 Hz at
+1200 MHz until software writes 0x01AD7F2A (specification, Registers). The
+value is kept because a changed reset value would move every token of a
+release 3.0 part against release 2.0.
+
+NCO and loop
+~~~~~~~~~~~~
+
+The phase is a 48-bit accumulator whose top 16 bits waited for the carry of
+the lower 32-bit add before an incrementer. In release 3.0 the bits of the top
+word that flip on a carry are those below which the word is all ones, and
+that mask comes from the register at the start of the cycle. The late carry
+then meets one AND and one XOR. The token is the same carry ANDed with the
+mask bit of bit 46. Synthesis rebuilds the lower add and the integrator's add
+in its own way, so these keep their plain form.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The cell area goal rises from 7,350 to 7,700 um2 for the sizing that the
+grade needs. The new filter has about 190 fewer pipeline flops than release
+2.0's, and a first layout of the grade came out at 6,823 um2 of cells against
+7,131 um2 for release 2.0's RTL at 1200 MHz (section Speed grade of the run
+record). Logic power scales with the clock for the same energy per cycle,
+which gives the goal of 27.7 mW (24.5 mW at 1062.5 MHz).
 
 Power grid
 ----------
@@ -648,16 +776,23 @@ rounding       Filter sums that land exactly on a tie, with q even and
 
 The workload run prints ``FIGURE filter_mpix_per_s N``, the pixels accepted by
 the filter over four whole consecutive lines inside a frame (15,360 pixels)
-divided by the elapsed core time. Without a bubble it reads 1062.50. One
-bubble gives 1062.43 and two give 1062.36, so the limit of 1062.4 allows
-exactly one bubble in the four lines.
+divided by the elapsed core time. At 833.33 ps without a bubble it reads
+1200.00. One bubble gives 1199.92 and two give 1199.84, so the limit of
+1199.9 allows exactly one bubble in the four lines, as 1062.4 did at
+941.18 ps. The testbench's own check stays at 1062.4 and allows about 1,990
+bubbles at the new period, so only the sign-off's limit on the figure holds
+the rate to one bubble.
 
 The rewrite run measures the same rate over four 512-pixel lines while
 ``fbo_ready`` is high for 10 cycles in every 32. This rule comes from the
 packer's sizing and not from the specification. The packer holds eight beats
 and keeps two for the pixels in flight, so 22 cycles without ``fbo_ready``,
 five and a half beats, must pass without a bubble. Over 2,048 pixels one
-bubble reads 1061.98, so the limit of 1062.4 allows none.
+bubble reads 1061.98 at 941.18 ps, so the limit of 1062.4 allows none. At
+833.33 ps the same limit allows about 260 bubbles, because it is a rate and
+was not scaled with the period. The extra testbench repeats the case at the
+grade's period and counts bubbles instead (section Speed grade of release
+3.0).
 
 Reset timing
 ~~~~~~~~~~~~
@@ -755,7 +890,8 @@ only 2 or 3 ``clk_act`` cycles old, about 100 phase units at an increment near
 2^32, so its error lies about 100 below the good samples' error of 64. With
 ``KP`` = 15 and ``INC_NOM`` = ``INC_MAX`` - (48 << 15), every good sample holds
 the increment at ``INC_MAX``, and a sample with an error below 48 lowers it, the
-false one by at least 69 << 15. A token 1.9 quarter turns after the reset is
+false one by at least 69 << 15 (80 << 15 at 833.33 ps, where the sample is
+at least 96 core cycles old). A token 1.9 quarter turns after the reset is
 then at least 16 core cycles late. The testbench plans a show at every token
 up to the first one that far after the reset, and the seven-clock start of
 that show judges it. The six positions of the older row keep the increment at
@@ -782,12 +918,12 @@ seen the reset as ``COMMIT_DONE`` is set. The crossings run measures when
 enabled, one ``clk_apb`` period before the rise, since ``apb_irq`` is driven
 on the edge after ``IRQ_STATUS`` changes. It then judges each case as follows.
 
-* Set 3 ``clk_core`` and 3 ``clk_apb`` periods (32.8 ns) or more after the reset
+* Set 3 ``clk_core`` and 3 ``clk_apb`` periods (32.5 ns at 833.33 ps) or more after the reset
   pin fell, the commit must be in force: a frame sent after ``COMMIT_DONE`` is
   filtered with the committed set.
 * Set sooner, ``COMMIT_DONE`` means that the core found the commit complete,
   because a commit taken again completes only after the reset, which lasts
-  at least 45.5 ns. ``CTRL`` must then read 0, and the first row of a 32-pixel
+  at least 48 ``clk_core`` and 4 ``clk_apb`` cycles (40 ns at 833.33 ps). ``CTRL`` must then read 0, and the first row of a 32-pixel
   frame must count one framing error, which shows the reset geometry of 3840
   pixels. The testbench then commits again through a core reset and checks a
   frame.
@@ -800,11 +936,12 @@ interrupt enabled shows after the bit was cleared counts against it. An APB
 reset withdraws the allowance, since ``COMMIT_DONE`` is not set for a commit
 that such a reset meets.
 
-In the crossings run, resets 2 to 37 ns after the ``COMMIT`` write
-saw ``COMMIT_DONE`` 103 to 108 ns after the pin fell, with the commit in
-force. Resets 42 to 57 ns after the write saw it 18 to 3 ns after the pin
-fell, and the core at its reset values. Resets 62 and 67 ns after the write
-came after ``COMMIT_DONE``. No case fell near the 32.8 ns edge of the window.
+In the crossings run at 833.33 ps (sign-off of flow run 30), resets 2 to
+37 ns after the ``COMMIT`` write saw ``COMMIT_DONE`` 98 to 103 ns after the pin
+fell, with the commit in force. Resets 42 to 57 ns after the write saw it 18
+to 3 ns after the pin fell, and the core at its reset values. Resets 62 and
+67 ns after the write came after ``COMMIT_DONE``. No case fell near the
+32.5 ns edge of the window.
 
 No listed run fails, so the testbench has no misses run.
 
