@@ -132,6 +132,7 @@ module front_tb #(
   lsw u_lsw (
     .clk                    (clk),
     .rst                    (rst),
+    .scan_en                (1'b0),
     .fbi_valid              (fbi_valid),
     .fbi_ready              (fbi_ready),
     .fbi_data               (fbi_data),
@@ -260,6 +261,7 @@ module front_tb #(
   ) u_filter (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .frame_load      (frame_load),
     .cfg_coef        (cfg_coef),
     .centre_phase    ({centre_odd_row, centre_odd_col}),
