@@ -355,16 +355,20 @@ has 290 such gates, none on the 50 earliest paths of any input port at any
 corner (flow run 27), so that allowance is gone and every port's hold is
 held to the same tolerance.
 
-On flow run 27 the check fails at one figure: the setup of ``fbi_valid`` in
-the slow view is 130.57 ps, against 140.23 ps in OpenSTA with the
-constraints' 5% derates and 112.81 ps without them. Its worst path runs
-330 ps through the writer's count logic to ``u_lsw.ready``, three arcs of
-it (103 ps) in full adders (``FAx1``). OpenSTA with the early derate, 0.95,
-on the full adders alone gives 130.40 ps, so the view's writer derates
-those arcs as early on a late path; the router's own timer gives OpenSTA's
-140.2 ps on the same layout. The view is 9.7 ps optimistic there,
-0.3 ps beyond the tolerance; the typical and fast views pass. This stays an
-open item.
+On flow run 27 the check failed at one figure: the setup of ``fbi_valid`` in
+the slow view was 130.57 ps, against 140.23 ps in OpenSTA. Its worst path
+runs through the kit's full adders (``FAx1``), whose carry output ``CON``
+also drives the sum ``SN`` inside the cell. The view's writer follows no arc
+that starts at an output pin, so it took the direct ``CI`` to ``SN`` arc
+(27.87 ps on one of them) where OpenSTA takes ``CI`` through ``CON`` to ``SN``
+(20.92 + 16.12 ps), and the view came out 9.7 ps short. An early derate on
+those cells, the late derate on both edges, and a view written from two
+sessions, one per derate, were tried and changed nothing or made it worse,
+because the derates were already right. ``scripts/write_timing_view.tcl``
+now gives each direct arc of such a cell the delay through the output pin
+where that is longer, or shorter for the early delay, before the view is
+written. On release 2.0's layout all three views then pass, the slow view at
+140.20 ps against 140.23 ps.
 
 You can expect these figures from flow run 22:
 

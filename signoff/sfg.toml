@@ -45,7 +45,7 @@ max = 7700
 
 [[goal]]
 figure = "die_area_um2"
-max = 60060
+max = 59460
 
 # Extra benches beside the locked bench: cases for the registers behind the
 # clock gates of release 2.0 (loop settings, coefficient banks, output skid,
