@@ -8,6 +8,10 @@ ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 0
 ECO_ROUNDS = 3
 
+# Slew margin in percent under the kit's limit, for the difference between
+# this stage's extraction and the sign-off's
+ECO_SLEW_MARGIN = 3
+
 # Threads of the stage's session, pinned so that the reroute repeats
 ECO_CORES = 4
 
@@ -49,7 +53,7 @@ $(FLOW_DIR)/eco.def: $(FLOW_DIR)/stamps/eco
 	fi; \
 	$(FLOW_MAKE) run NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  SFG_ECO_SPEF_SLOW=$${parasitics:+$$parasitics/SS.spef} SFG_ECO_SPEF_FAST=$${parasitics:+$$parasitics/FF.spef} \
-	  SFG_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SFG_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SFG_ECO_ROUNDS=$(ECO_ROUNDS) \
+	  SFG_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SFG_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SFG_ECO_ROUNDS=$(ECO_ROUNDS) SFG_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  SFG_ECO_PATCH=$(if $(ECO_PATCH_TCL),$(abspath $(ECO_PATCH_TCL))) \
 	  SFG_ECO_EXTRACTOR='$(ECO_EXTRACTOR)' SFG_ECO_EXTRACT_TCL=$(CURDIR)/flow/eco_extract.tcl
 	if [ -f $(FLOW_RESULTS)/5_4_eco.odb ]; then \

@@ -54,7 +54,17 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(SFG_SDC)
 read_sdc -mode shift [file join $::env(CONSTRAINTS_DIR) shift.sdc]
 set_mode func
-note "timing with $source"
+
+# Hold slews a few percent under the kit's 320 ps limit. On flow run 33 this
+# session read the scan enable's last stage under the limit, where the
+# sign-off read 322 ps on 87 pins.
+set slew_limit [expr {320.0 * (1.0 - $::env(SFG_ECO_SLEW_MARGIN) / 100.0)}]
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $slew_limit [current_design]
+}
+set_mode func
+note "timing with $source, slews held to [format %.1f $slew_limit] ps"
 
 # Count what is left to repair, and give each scene's figures
 proc measure {tag} {
