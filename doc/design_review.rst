@@ -18,6 +18,12 @@ gave G1 to G10 (faults, risks and questions). Their rows name the run of
 release 2.0 that answers each: flow run 27 (commit 1971611), its sign-off
 and ``make pd-checks`` (``runs/power_area.rst``).
 
+Release 3.0 is the 1200 MHz grade (plan, section Speed grade of release
+3.0). A review of the plan's new section against the requirements gave H1 to
+H6. Their rows name the runs of release 3.0 that cover each: flow run 33, its
+record sign-off, ``make lockstep`` and the bench runs at 833.33 ps
+(``runs/speed_grade.rst``).
+
 Where a later fix replaced an earlier one, both rows say so. The decisions
 from the second review are in force: reset assertion is synchronized as well
 as release, the readout finds line and subframe ends from marks stored with
@@ -342,3 +348,57 @@ core reset.
      - Sign-off ``power`` on flow run 27: logic power 20.17 mW, clock tree
        4.10 mW (5.55 mW in release 1.1); the gates' ``ENA`` shares in
        ``runs/power_area.rst``
+   * - H1
+     - The filter's extra cycle shows at the ports: after the same inputs a
+       beat leaves ``fbo_data`` a cycle later than in release 2.0, and at a
+       frame end ``fbi_ready`` rises a cycle later, while the specification
+       said that both grades behave the same at every port, cycle for cycle.
+     - high
+     - The specification now says that both grades transfer the same beats
+       in the same order and that ``fbo_`` and ``fbi_ready`` may lag by
+       core cycles; the plan lists the lagging ports.
+     - ``make lockstep`` against release 2.0: ``fbi_`` and ``fbo_``
+       compared transfer by transfer, every other output cycle by cycle
+   * - H2
+     - The output frame boundary comes a cycle later, so a commit's
+       acknowledge or a framing error can reach the register file one
+       ``clk_apb`` cycle later (``clk_apb`` is 12 core cycles), and the
+       register file is not cycle for cycle the same as release 2.0.
+     - medium
+     - The plan says so and keeps the cycle-for-cycle claim for the readout
+       and the timing generator only.
+     - ``make lockstep`` (APB read data judged as ``runs/speed_grade.rst``
+       states); ``+test=crossings`` at 833.33 ps
+   * - H3
+     - ``INC_NOM``'s reset value, 0x01E51423, is one turn per 120 Hz frame at
+       1062.5 MHz; at 1200 MHz the tokens run at 135.5 Hz after reset.
+     - medium
+     - The value stays, since it is the register's reset value in both
+       grades and the testbench expects it; the specification gives the
+       value for 120 Hz at 1200 MHz (0x01AD7F2A) for software to write.
+     - ``+test=loop`` and ``+test=frames`` at 833.33 ps (the bench reads the
+       reset value)
+   * - H4
+     - The plan's read-path estimate (387 ps left, a macro twice as slow
+       would fit) is 250 ps more optimistic than the routed layout, where the
+       read from the macros keeps 140 ps at 833.33 ps.
+     - medium
+     - The plan restates the margin from the layout, about 1.5 times the
+       derated macro.
+     - ``runs/worst_paths.rst`` on the release's sign-off: the read from the
+       macros and from the select registers
+   * - H5
+     - Figures of the plan still at 941.18 ps: the fetch refill (120 ns),
+       the commit window (32.8 ns), the core reset (45.5 ns), the false
+       sample's step (69 << 15) and the crossings run's results.
+     - low
+     - Recomputed at 833.33 ps (107 ns, 32.5 ns, 40 ns, 80 << 15); the
+       crossings run's results are from the sign-off of flow run 30.
+     - ``+test=crossings`` at 833.33 ps: the window printed as 32.5 ns
+   * - H6
+     - A layout that meets release 3.0's goals need not meet release 2.0's
+       area and power goals, although the plan said that it meets release
+       2.0's figures.
+     - low
+     - The claim is limited to timing; the goals are each grade's own.
+     - Wording only
