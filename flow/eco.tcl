@@ -66,6 +66,25 @@ foreach mode {func shift} {
 set_mode func
 note "timing with $source, slews held to [format %.1f $slew_limit] ps"
 
+# Run a script with scan_en free in both modes. The sign-off judges the slew
+# of the scan enable's net, which both modes hold constant by case analysis,
+# and the timer gives a constant net no slew: on flow run 34 it read none of
+# the 87 pins that the sign-off read at 322 ps.
+proc with_scan_enable_free {script} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode func
+  set result [uplevel 1 $script]
+  set_mode func
+  set_case_analysis 0 [get_ports scan_en]
+  set_mode shift
+  set_case_analysis 1 [get_ports scan_en]
+  set_mode func
+  return $result
+}
+
 # Count what is left to repair, and give each scene's figures
 proc measure {tag} {
   foreach scene $::scenes {
@@ -74,7 +93,8 @@ proc measure {tag} {
       [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
   set counts [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    [with_scan_enable_free { sta::max_slew_violation_count }] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
   note [format "%s %d setup and %d hold endpoints fail, %d slew, %d capacitance and %d fanout limits broken" \
     $tag {*}$counts]
   return [tcl::mathop::+ {*}$counts]
@@ -153,7 +173,7 @@ for {set round 1} {$round <= $rounds && ($left > 0 || ($round == 1 && $patch ne 
   # Repair limits, setup and hold by sizing and buffering
   set_dont_touch $clock_nets
   set_dont_touch $clock_cells
-  repair_design
+  with_scan_enable_free { repair_design }
   repair_timing -setup -setup_margin $::env(SFG_ECO_SETUP_MARGIN) -sequence "sizeup,vt_swap,buffer" \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
   repair_timing -hold -hold_margin $::env(SFG_ECO_HOLD_MARGIN)
