@@ -1,9 +1,19 @@
 # Lockstep simulation against earlier releases
 
 # The working tree's RTL runs beside the RTL of an earlier commit, whose modules
-# take the prefix prev_, at the 1200 MHz core clock. Every log must end with
-# LOCKSTEP PASS against release 2.0, and with LOCKSTEP FAIL against release 1.0,
-# whose filter rounds halves up.
+# take the prefix prev_, at the 1200 MHz core clock. The working tree's filter
+# takes a cycle more than release 2.0's, so the frame input and subframe output
+# streams are compared beat by beat in transfer order, in every field. Each
+# release has its own fbi_ driver and fbo_ready driver, fed from one sequence
+# of beats and one pattern of refusals, and an fbi_ driver two beats ahead of
+# the other waits for it. Neither release may send more than twelve fbo_ beats
+# ahead of the other, and both streams must drain to the same count at the
+# end. Every other output (fbr_ready, mir_*, apb_*, scan_out) is compared
+# cycle by cycle. A framing error that the two releases count a few cycles
+# apart may show in COUNTS[7:0], IRQ_STATUS[0] and apb_irq, and nowhere else.
+#
+# Every log must end with LOCKSTEP PASS against release 2.0, and with
+# LOCKSTEP FAIL against release 1.0, whose filter rounds halves up.
 LOCKSTEP_PREVIOUS ?= d80af6d
 LOCKSTEP_CASE_COMMIT ?= ac4d0cf
 LOCKSTEP_SEEDS ?= 1 2 3
@@ -35,7 +45,7 @@ define lockstep_runs
 	  $(LOCKSTEP_DIR)/$(2)/obj/lockstep +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) +previous=$(1) \
 	    +verilator+quiet 2>&1 | sed '/^- .*: Verilog \$$finish$$/d' > $(LOCKSTEP_DIR)/$(2)/seed$$seed.log; \
 	  grep '^LOCKSTEP MISMATCH' $(LOCKSTEP_DIR)/$(2)/seed$$seed.log | head -n 3; \
-	  tail -n 7 $(LOCKSTEP_DIR)/$(2)/seed$$seed.log; \
+	  tail -n 10 $(LOCKSTEP_DIR)/$(2)/seed$$seed.log; \
 	done
 endef
 

@@ -73,12 +73,19 @@ module lockstep_tb;
     endfunction
   endclass
 
-  // Clocks, resets and inputs
+  // Index of each release in the per-release arrays
+  localparam int NEW = 0;
+  localparam int OLD = 1;
+
+  // Clocks, resets and inputs. Each release has its own frame input driver,
+  // because the releases may take the same beat in different cycles.
   logic clk_core = 0, clk_mir = 0, clk_apb = 0, clk_act = 0;
   logic rst_core_n = 0, rst_mir_n = 0, rst_apb_n = 0, rst_act_n = 0;
-  logic fbi_valid = 0, fbi_sof = 0, fbi_eol = 0;
-  logic [127:0] fbi_data = '0;
-  logic fbo_ready = 0;
+  logic fbi_valid [2] = '{0, 0};
+  logic fbi_sof [2] = '{0, 0};
+  logic fbi_eol [2] = '{0, 0};
+  logic [127:0] fbi_data [2] = '{'0, '0};
+  logic fbo_ready [2] = '{0, 0};
   logic fbr_valid = 0, fbr_sof = 0, fbr_eol = 0;
   logic [127:0] fbr_data = '0;
   logic [1:0] fbr_sub = '0;
@@ -91,7 +98,7 @@ module lockstep_tb;
   logic [15:0] scan_in = '0;
 
   // Outputs of each release
-  logic new_fbi_ready, old_fbi_ready;
+  logic fbi_ready [2];
   logic new_fbo_valid, old_fbo_valid;
   logic [127:0] new_fbo_data, old_fbo_data;
   logic [1:0] new_fbo_sub, old_fbo_sub;
@@ -112,8 +119,9 @@ module lockstep_tb;
   sfg #(.NCOEF(NCOEF)) u_new (
     .clk_core, .clk_mir, .clk_apb, .clk_act,
     .rst_core_n, .rst_mir_n, .rst_apb_n, .rst_act_n,
-    .fbi_valid, .fbi_ready(new_fbi_ready), .fbi_data, .fbi_sof, .fbi_eol,
-    .fbo_valid(new_fbo_valid), .fbo_ready, .fbo_data(new_fbo_data), .fbo_sub(new_fbo_sub),
+    .fbi_valid(fbi_valid[NEW]), .fbi_ready(fbi_ready[NEW]), .fbi_data(fbi_data[NEW]), .fbi_sof(fbi_sof[NEW]),
+    .fbi_eol(fbi_eol[NEW]),
+    .fbo_valid(new_fbo_valid), .fbo_ready(fbo_ready[NEW]), .fbo_data(new_fbo_data), .fbo_sub(new_fbo_sub),
     .fbo_sof(new_fbo_sof), .fbo_eol(new_fbo_eol),
     .fbr_valid, .fbr_ready(new_fbr_ready), .fbr_data, .fbr_sub, .fbr_sof, .fbr_eol,
     .mir_valid(new_mir_valid), .mir_data(new_mir_data), .mir_sol(new_mir_sol), .mir_sof(new_mir_sof),
@@ -128,8 +136,9 @@ module lockstep_tb;
   prev_sfg #(.NCOEF(NCOEF)) u_previous (
     .clk_core, .clk_mir, .clk_apb, .clk_act,
     .rst_core_n, .rst_mir_n, .rst_apb_n, .rst_act_n,
-    .fbi_valid, .fbi_ready(old_fbi_ready), .fbi_data, .fbi_sof, .fbi_eol,
-    .fbo_valid(old_fbo_valid), .fbo_ready, .fbo_data(old_fbo_data), .fbo_sub(old_fbo_sub),
+    .fbi_valid(fbi_valid[OLD]), .fbi_ready(fbi_ready[OLD]), .fbi_data(fbi_data[OLD]), .fbi_sof(fbi_sof[OLD]),
+    .fbi_eol(fbi_eol[OLD]),
+    .fbo_valid(old_fbo_valid), .fbo_ready(fbo_ready[OLD]), .fbo_data(old_fbo_data), .fbo_sub(old_fbo_sub),
     .fbo_sof(old_fbo_sof), .fbo_eol(old_fbo_eol),
     .fbr_valid, .fbr_ready(old_fbr_ready), .fbr_data, .fbr_sub, .fbr_sof, .fbr_eol,
     .mir_valid(old_mir_valid), .mir_data(old_mir_data), .mir_sol(old_mir_sol), .mir_sof(old_mir_sof),
@@ -243,14 +252,14 @@ module lockstep_tb;
   bit commit_hold = 1;
   bit core_reset_low = 0;
   int frames_begun = 0;
-  int frames_started_out = 0;
+  int frames_started_out [2] = '{0, 0};
   int cur_width = 3840;
   int cur_height = 2160;
   logic [31:0] cur_inc_nom = 32'h01E5_1423;
 
   // Event counts
   longint core_cycles = 0, mir_cycles = 0, apb_cycles = 0, act_cycles = 0;
-  longint beats_in = 0, beats_out = 0, frames_out = 0;
+  longint frames_out = 0;
   longint fetch_beats = 0, fetch_stalls = 0, fetch_idle = 0, output_stalls = 0;
   longint mir_pairs = 0, subframes_shown = 0, samples = 0, irq_cycles = 0;
   longint commits_done = 0, commits_written = 0;
@@ -260,7 +269,9 @@ module lockstep_tb;
   bit broken = 0;
 
   // Outputs seen just before each edge, for the stimulus
-  logic s_fbi_ready = 0, s_fbr_ready = 0;
+  logic s_fbi_ready [2] = '{0, 0};
+  logic s_fbo_valid [2] = '{0, 0};
+  logic s_fbr_ready = 0;
   logic s_apb_pready = 0, s_apb_pslverr = 0;
   logic [31:0] s_apb_prdata = '0;
 
@@ -287,35 +298,142 @@ module lockstep_tb;
   `define LOCKSTEP_COMPARE(port, clock) \
     if (new_``port !== old_``port) report(`"port`", clock, 128'(new_``port), 128'(old_``port));
 
-  // Core clock: fbi_ready, fbo_*, fbr_ready and scan chains 0 to 12
+  // Stream beats in transfer order
+  localparam int INPUT = 0;
+  localparam int OUTPUT = 1;
+
+  // Beats that one release may send ahead of the other: on fbi_ the lead
+  // that its driver allows, and on fbo_ that lead and what the other release
+  // can still hold in its packer (eight entries, the output register and the
+  // skid register). A core reset cuts both streams wherever they stand.
+  localparam int INPUT_LEAD = 2;
+  localparam int OUTPUT_LEAD = INPUT_LEAD + 10;
+
+  // A beat that the other release has not sent after this many core cycles
+  // counts as a stream stalled for good. At the end, the streams count as
+  // drained after a quiet spell longer than any spell of fbo_ready low.
+  localparam longint STALL_CYCLES = 20000;
+  localparam longint DRAINED_CYCLES = 2000;
+  longint last_output = 0;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [1:0] sub;
+    logic sof;
+    logic eol;
+  } beat_t;
+
+  string stream_name [2] = '{"fbi", "fbo"};
+  beat_t waiting [2][2][$];
+  longint waiting_since [2][2][$];
+  longint transfers [2][2] = '{'{0, 0}, '{0, 0}};
+  longint compared [2] = '{0, 0};
+  longint most_apart [2] = '{0, 0};
+  longint cut_at_resets [2] = '{0, 0};
+  bit stalled [2] = '{0, 0};
+
+  task automatic compare_beats(int stream, longint number, beat_t now_beat, beat_t old_beat);
+    string clock;
+    clock = $sformatf("clk_core, beat %0d", number);
+    if (now_beat.data !== old_beat.data)
+      report({stream_name[stream], "_data"}, clock, now_beat.data, old_beat.data);
+    if (now_beat.sub !== old_beat.sub)
+      report({stream_name[stream], "_sub"}, clock, 128'(now_beat.sub), 128'(old_beat.sub));
+    if (now_beat.sof !== old_beat.sof)
+      report({stream_name[stream], "_sof"}, clock, 128'(now_beat.sof), 128'(old_beat.sof));
+    if (now_beat.eol !== old_beat.eol)
+      report({stream_name[stream], "_eol"}, clock, 128'(now_beat.eol), 128'(old_beat.eol));
+  endtask
+
+  // Pair a transfer with the other release's transfer of the same number, or
+  // keep it until that release gets there
+  task automatic transfer(int stream, int side, beat_t beat);
+    int other;
+    beat_t earlier;
+    other = side == NEW ? OLD : NEW;
+    transfers[stream][side]++;
+    if (waiting[stream][other].size() > 0) begin
+      earlier = waiting[stream][other].pop_front();
+      void'(waiting_since[stream][other].pop_front());
+      compared[stream]++;
+      if (side == NEW)
+        compare_beats(stream, compared[stream], beat, earlier);
+      else
+        compare_beats(stream, compared[stream], earlier, beat);
+    end else begin
+      waiting[stream][side].push_back(beat);
+      waiting_since[stream][side].push_back(longint'($time));
+      if (longint'(waiting[stream][side].size()) > most_apart[stream])
+        most_apart[stream] = longint'(waiting[stream][side].size());
+      if (waiting[stream][side].size() > (stream == INPUT ? INPUT_LEAD : OUTPUT_LEAD))
+        report({stream_name[stream], " beats apart"}, "clk_core", 128'(transfers[stream][NEW]),
+               128'(transfers[stream][OLD]));
+    end
+  endtask
+
+  // Fail a stream whose waiting beat the other release has not matched in time
+  task automatic check_stall(int stream);
+    for (int side = 0; side < 2; side++) begin
+      if (!stalled[stream] && waiting_since[stream][side].size() > 0
+          && $time - waiting_since[stream][side][0] > STALL_CYCLES * CORE_PERIOD) begin
+        stalled[stream] = 1;
+        report({stream_name[stream], " stalled"}, "clk_core", 128'(transfers[stream][NEW]),
+               128'(transfers[stream][OLD]));
+      end
+    end
+  endtask
+
+  // Drop the beats that a core reset cut off, once both releases are in reset
+  task automatic cut_streams();
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int side = 0; side < 2; side++) begin
+        cut_at_resets[stream] += longint'(waiting[stream][side].size());
+        waiting[stream][side].delete();
+        waiting_since[stream][side].delete();
+      end
+    end
+  endtask
+
+  // Core clock: stream transfers, fbr_ready and scan chains 0 to 12
   initial begin
     forever begin
       @(posedge clk_core);
       #(CORE_PERIOD - SAMPLE);
-      s_fbi_ready = new_fbi_ready;
+      s_fbi_ready[NEW] = fbi_ready[NEW];
+      s_fbi_ready[OLD] = fbi_ready[OLD];
+      s_fbo_valid[NEW] = new_fbo_valid;
+      s_fbo_valid[OLD] = old_fbo_valid;
       s_fbr_ready = new_fbr_ready;
       if (comparing) begin
         core_cycles++;
-        `LOCKSTEP_COMPARE(fbi_ready, "clk_core")
-        `LOCKSTEP_COMPARE(fbo_valid, "clk_core")
-        `LOCKSTEP_COMPARE(fbo_data, "clk_core")
-        `LOCKSTEP_COMPARE(fbo_sub, "clk_core")
-        `LOCKSTEP_COMPARE(fbo_sof, "clk_core")
-        `LOCKSTEP_COMPARE(fbo_eol, "clk_core")
         `LOCKSTEP_COMPARE(fbr_ready, "clk_core")
         if (new_scan_out[12:0] !== old_scan_out[12:0])
           report("scan_out[12:0]", "clk_core", 128'(new_scan_out[12:0]), 128'(old_scan_out[12:0]));
       end
-      if (fbi_valid && new_fbi_ready)
-        beats_in++;
-      if (new_fbo_valid && fbo_ready) begin
-        beats_out++;
+
+      // Record the transfers of both streams
+      if (fbi_valid[NEW] && fbi_ready[NEW])
+        transfer(INPUT, NEW, '{fbi_data[NEW], 2'd0, fbi_sof[NEW], fbi_eol[NEW]});
+      if (fbi_valid[OLD] && fbi_ready[OLD])
+        transfer(INPUT, OLD, '{fbi_data[OLD], 2'd0, fbi_sof[OLD], fbi_eol[OLD]});
+      if ((new_fbo_valid && fbo_ready[NEW]) || (old_fbo_valid && fbo_ready[OLD]))
+        last_output = $time;
+      if (new_fbo_valid && fbo_ready[NEW]) begin
+        transfer(OUTPUT, NEW, '{new_fbo_data, new_fbo_sub, new_fbo_sof, new_fbo_eol});
         if (new_fbo_sof && new_fbo_sub == 2'd0)
-          frames_started_out++;
+          frames_started_out[NEW]++;
         if (new_fbo_data[120] && new_fbo_sub == 2'd3)
           frames_out++;
       end
-      if (new_fbo_valid && !fbo_ready)
+      if (old_fbo_valid && fbo_ready[OLD]) begin
+        transfer(OUTPUT, OLD, '{old_fbo_data, old_fbo_sub, old_fbo_sof, old_fbo_eol});
+        if (old_fbo_sof && old_fbo_sub == 2'd0)
+          frames_started_out[OLD]++;
+      end
+      check_stall(INPUT);
+      check_stall(OUTPUT);
+
+      if (new_fbo_valid && !fbo_ready[NEW])
         output_stalls++;
       if (fbr_valid && new_fbr_ready)
         fetch_beats++;
@@ -350,6 +468,39 @@ module lockstep_tb;
     end
   end
 
+  // A framing error is counted where a release takes or drops a beat, which
+  // the releases may do some core cycles apart, so one register file can see
+  // it an APB cycle or two before the other. The bench therefore reads the
+  // synchronized count and the interrupt status of both register files. The
+  // counts may differ by at most FRAMING_APART, the beats that one release can
+  // have taken ahead of the other (its lead and the two-entry input slice),
+  // and for at most FRAMING_APART_CYCLES in a row. Bit 0 of the interrupt
+  // status may part only right after the counts did. Only these differences
+  // excuse a read of COUNTS[7:0] or IRQ_STATUS[0], and apb_irq.
+  localparam int FRAMING_APART = 4;
+  localparam int FRAMING_APART_CYCLES = 20;
+  logic [7:0] framing_count [2] = '{'0, '0};
+  bit framing_apart [3] = '{0, 0, 0};
+  int framing_apart_cycles = 0;
+  logic [4:0] irq_apart = '0, irq_apart_before = '0;
+  logic [9:0] loaded_word = '0;
+  bit loaded_framing_apart = 0;
+  logic [4:0] loaded_irq_apart = '0;
+  longint framing_excused = 0;
+
+  function automatic logic [7:0] binary(logic [7:0] gray);
+    for (int b = 6; b >= 0; b--)
+      gray[b] = gray[b] ^ gray[b + 1];
+    return gray;
+  endfunction
+
+  // Excuse a read that differs only in what the framing errors apart explain
+  function automatic bit framing_read(logic [31:0] difference);
+    if (loaded_word == REG_COUNTS[11:2] && loaded_framing_apart && difference[31:8] == '0)
+      return 1;
+    return loaded_word == REG_IRQ_STATUS[11:2] && loaded_irq_apart == 5'd1 && difference[31:1] == '0;
+  endfunction
+
   // Register clock: apb_* and scan chain 14
   initial begin
     forever begin
@@ -358,14 +509,44 @@ module lockstep_tb;
       s_apb_pready = new_apb_pready;
       s_apb_pslverr = new_apb_pslverr;
       s_apb_prdata = new_apb_prdata;
+      framing_count[NEW] = binary(u_new.u_apb.fbi_err_sync);
+      framing_count[OLD] = binary(u_previous.u_apb.fbi_err_sync);
+      framing_apart[2] = framing_apart[1];
+      framing_apart[1] = framing_apart[0];
+      framing_apart[0] = framing_count[NEW] != framing_count[OLD];
+      irq_apart_before = irq_apart;
+      irq_apart = u_new.u_apb.irq_status ^ u_previous.u_apb.irq_status;
       if (comparing) begin
         apb_cycles++;
-        `LOCKSTEP_COMPARE(apb_prdata, "clk_apb")
+        if (new_apb_prdata !== old_apb_prdata) begin
+          if (framing_read(new_apb_prdata ^ old_apb_prdata))
+            framing_excused++;
+          else
+            report("apb_prdata", "clk_apb", 128'(new_apb_prdata), 128'(old_apb_prdata));
+        end
         `LOCKSTEP_COMPARE(apb_pready, "clk_apb")
         `LOCKSTEP_COMPARE(apb_pslverr, "clk_apb")
-        `LOCKSTEP_COMPARE(apb_irq, "clk_apb")
+        if (new_apb_irq !== old_apb_irq) begin
+          if (irq_apart_before == 5'd1)
+            framing_excused++;
+          else
+            report("apb_irq", "clk_apb", 128'(new_apb_irq), 128'(old_apb_irq));
+        end
+        framing_apart_cycles = framing_apart[0] ? framing_apart_cycles + 1 : 0;
+        if (8'(framing_count[NEW] - framing_count[OLD] + FRAMING_APART) > 8'(2 * FRAMING_APART)
+            || framing_apart_cycles > FRAMING_APART_CYCLES)
+          report("framing error count", "clk_apb", 128'(framing_count[NEW]), 128'(framing_count[OLD]));
+        if (irq_apart[0] && !irq_apart_before[0] && !framing_apart[1] && !framing_apart[2])
+          report("irq_status[0]", "clk_apb", 128'(u_new.u_apb.irq_status), 128'(u_previous.u_apb.irq_status));
         if (new_scan_out[14] !== old_scan_out[14])
           report("scan_out[14]", "clk_apb", 128'(new_scan_out[14]), 128'(old_scan_out[14]));
+      end
+
+      // Note what the register files load for a read in this edge
+      if (apb_psel && !apb_penable) begin
+        loaded_word = apb_paddr[11:2];
+        loaded_framing_apart = framing_apart[0];
+        loaded_irq_apart = irq_apart;
       end
       if (new_apb_irq)
         irq_cycles++;
@@ -403,51 +584,60 @@ module lockstep_tb;
     return {colour[2], colour[1], colour[0]};
   endfunction
 
-  task automatic input_junk();
-    fbi_data = input_random.wide();
-    fbi_sof = input_random.next() % 2 == 1;
-    fbi_eol = input_random.next() % 2 == 1;
-  endtask
+  // Beats of the frame input stream, shared by both drivers. The idle
+  // cycles ahead of a beat count from the driver's own previous transfer.
+  typedef struct {
+    logic [127:0] data;
+    bit sof;
+    bit eol;
+    int gap;
+  } input_beat_t;
 
-  // Hold each beat until it transfers, with random idle cycles before it
-  task automatic send_input_beat(logic [127:0] data, bit sof, bit eol, int gap_percent, output bit aborted);
-    aborted = 0;
-    while (input_random.chance(gap_percent)) begin
-      fbi_valid = 0;
-      input_junk();
-      core_step();
-      if (core_reset_low) begin
-        aborted = 1;
-        return;
-      end
-    end
-    fbi_valid = 1;
-    fbi_data = data;
-    fbi_sof = sof;
-    fbi_eol = eol;
-    do begin
-      core_step();
-      if (core_reset_low) begin
-        fbi_valid = 0;
-        input_junk();
-        aborted = 1;
-        return;
-      end
-    end while (!s_fbi_ready);
-    fbi_valid = 0;
-    input_junk();
-  endtask
+  input_beat_t input_sequence [$];
+  longint sequence_start = 0;
+  longint sent [2] = '{0, 0};
+  int input_epoch = 0;
 
+  function automatic longint sequence_end();
+    return sequence_start + longint'(input_sequence.size());
+  endfunction
+
+  function automatic void queue_beat(logic [127:0] data, bit sof, bit eol, int gap_percent);
+    input_beat_t beat;
+    beat.data = data;
+    beat.sof = sof;
+    beat.eol = eol;
+    beat.gap = 0;
+    while (input_random.chance(gap_percent))
+      beat.gap++;
+    input_sequence.push_back(beat);
+  endfunction
+
+  // Throw away the rest of the sequence when the core is reset
+  function automatic void clear_sequence();
+    input_sequence.delete();
+    sequence_start = 0;
+    sent[NEW] = 0;
+    sent[OLD] = 0;
+    input_epoch++;
+  endfunction
+
+  // Queue a frame once either release has taken every beat so far. This runs
+  // half a drive delay early, so that a waiting driver sees the frame in the same cycle.
   initial begin : producer
-    bit aborted;
     int width, height, style, gap_percent, bad_beat, beats_per_row;
     logic [127:0] data;
     wait (started);
     forever begin
-      while (commit_hold || core_reset_low) begin
-        fbi_valid = 0;
-        input_junk();
-        core_step();
+      do begin
+        @(posedge clk_core);
+        #(DRIVE / 2);
+      end while (commit_hold || core_reset_low || (sent[NEW] < sequence_end() && sent[OLD] < sequence_end()));
+
+      // Forget the beats that both releases have taken
+      while (sequence_start < sent[NEW] && sequence_start < sent[OLD]) begin
+        input_sequence.pop_front();
+        sequence_start++;
       end
 
       // Pick the frame's data, pace and framing faults
@@ -463,16 +653,15 @@ module lockstep_tb;
       endcase
       bad_beat = input_random.chance(3) ? input_random.below(beats_per_row * height) : -1;
       frames_begun++;
-      aborted = 0;
 
-      // Send a few stray beats ahead of the frame now and then
+      // Put a few stray beats ahead of the frame now and then
       if (input_random.chance(3)) begin
-        for (int n = input_random.between(1, 3); n > 0 && !aborted; n--)
-          send_input_beat(input_random.wide(), 0, input_random.chance(50), gap_percent, aborted);
+        for (int n = input_random.between(1, 3); n > 0; n--)
+          queue_beat(input_random.wide(), 0, input_random.chance(50), gap_percent);
       end
 
-      for (int y = 0; y < height && !aborted; y++) begin
-        for (int beat = 0; beat < beats_per_row && !aborted; beat++) begin
+      for (int y = 0; y < height; y++) begin
+        for (int beat = 0; beat < beats_per_row; beat++) begin
           bit sof, eol;
           data = input_random.wide();
           for (int k = 0; k < 4; k++)
@@ -486,38 +675,151 @@ module lockstep_tb;
             else
               sof = !sof;
           end
-          send_input_beat(data, sof, eol, gap_percent, aborted);
+          queue_beat(data, sof, eol, gap_percent);
         end
       end
     end
   end
 
-  // Subframe output stream: fbo_ready in spells of different patterns, with scan_in as noise
-  initial begin : consumer
-    int mode, spell, low_left;
-    wait (started);
+  // Drive one release's fbi_ from the sequence, holding each beat until it
+  // transfers. Both drivers show the same junk while fbi_valid is low. The
+  // working tree spends a cycle more on the end of every frame, so with
+  // frames back to back it would fall further behind with each. A driver
+  // that is INPUT_LEAD beats ahead therefore holds its next beat back.
+  longint held_back [2] = '{0, 0};
+
+  function automatic void idle_input(int side, Stream junk_random);
+    fbi_valid[side] = 0;
+    fbi_data[side] = junk_random.wide();
+    fbi_sof[side] = junk_random.next() % 2 == 1;
+    fbi_eol[side] = junk_random.next() % 2 == 1;
+  endfunction
+
+  task automatic drive_input(int side);
+    Stream junk_random;
+    input_beat_t beat;
+    int epoch;
+    junk_random = new(64'(seed) * 64'h1000_0001 + 7);
     forever begin
-      mode = output_random.below(6);
-      spell = output_random.between(200, 3000);
-      low_left = 0;
-      for (int n = 0; n < spell; n++) begin
-        case (mode)
-          0: fbo_ready = 1;
-          1: fbo_ready = output_random.chance(90);
-          2: fbo_ready = output_random.chance(50);
-          3: fbo_ready = output_random.chance(15);
-          4: fbo_ready = output_random.chance(50) ? 1'b1 : fbo_ready;
-          default: begin
-            if (low_left == 0 && output_random.chance(5))
-              low_left = output_random.between(10, 400);
-            fbo_ready = low_left == 0;
-            if (low_left > 0)
-              low_left--;
-          end
-        endcase
-        scan_in = 16'(scan_random.next());
+      while (sent[side] >= sequence_end()) begin
+        idle_input(side, junk_random);
         core_step();
       end
+
+      // Wait out the beat's idle cycles, then hold it
+      epoch = input_epoch;
+      beat = input_sequence[sent[side] - sequence_start];
+      for (int n = 0; n < beat.gap && epoch == input_epoch; n++) begin
+        idle_input(side, junk_random);
+        core_step();
+      end
+      while (sent[side] - sent[side == NEW ? OLD : NEW] >= longint'(INPUT_LEAD) && epoch == input_epoch) begin
+        idle_input(side, junk_random);
+        core_step();
+        if (s_fbi_ready[side])
+          held_back[side]++;
+      end
+      if (epoch != input_epoch)
+        continue;
+      fbi_valid[side] = 1;
+      fbi_data[side] = beat.data;
+      fbi_sof[side] = beat.sof;
+      fbi_eol[side] = beat.eol;
+      do
+        core_step();
+      while (!s_fbi_ready[side] && epoch == input_epoch);
+      if (epoch == input_epoch)
+        sent[side]++;
+      idle_input(side, junk_random);
+    end
+  endtask
+
+  initial begin : new_driver
+    wait (started);
+    drive_input(NEW);
+  end
+
+  initial begin : old_driver
+    wait (started);
+    drive_input(OLD);
+  end
+
+  // Subframe output stream: fbo_ready in spells of different patterns. Each
+  // release has its own fbo_ready driver, which steps through the shared
+  // pattern only in cycles with that release's fbo_valid high, so that the
+  // same beat of either release is refused for the same number of cycles.
+  bit ready_sequence [$];
+  longint ready_start = 0;
+  longint ready_used [2] = '{0, 0};
+  bit last_ready = 0;
+
+  function automatic void queue_ready_spell();
+    int mode, spell, low_left;
+    mode = output_random.below(6);
+    spell = output_random.between(200, 3000);
+    low_left = 0;
+    for (int n = 0; n < spell; n++) begin
+      case (mode)
+        0: last_ready = 1;
+        1: last_ready = output_random.chance(90);
+        2: last_ready = output_random.chance(50);
+        3: last_ready = output_random.chance(15);
+        4: last_ready = output_random.chance(50) ? 1'b1 : last_ready;
+        default: begin
+          if (low_left == 0 && output_random.chance(5))
+            low_left = output_random.between(10, 400);
+          last_ready = low_left == 0;
+          if (low_left > 0)
+            low_left--;
+        end
+      endcase
+      ready_sequence.push_back(last_ready);
+    end
+  endfunction
+
+  function automatic bit ready_value(int side);
+    while (ready_start < ready_used[NEW] && ready_start < ready_used[OLD]) begin
+      void'(ready_sequence.pop_front());
+      ready_start++;
+    end
+    while (ready_used[side] >= ready_start + longint'(ready_sequence.size()))
+      queue_ready_spell();
+    return ready_sequence[ready_used[side] - ready_start];
+  endfunction
+
+  // Start both patterns afresh when the core is reset
+  function automatic void clear_ready();
+    ready_sequence.delete();
+    ready_start = 0;
+    ready_used[NEW] = 0;
+    ready_used[OLD] = 0;
+  endfunction
+
+  task automatic drive_output(int side);
+    forever begin
+      fbo_ready[side] = ready_value(side);
+      core_step();
+      if (s_fbo_valid[side])
+        ready_used[side]++;
+    end
+  endtask
+
+  initial begin : new_consumer
+    wait (started);
+    drive_output(NEW);
+  end
+
+  initial begin : old_consumer
+    wait (started);
+    drive_output(OLD);
+  end
+
+  // Scan inputs as noise
+  initial begin : scan_noise
+    wait (started);
+    forever begin
+      scan_in = 16'(scan_random.next());
+      core_step();
     end
   end
 
@@ -731,16 +1033,22 @@ module lockstep_tb;
     off_edge(CORE_PERIOD, core_first_edge);
     rst_core_n = 0;
     core_reset_low = 1;
+    clear_sequence();
     #(CORE_PERIOD * control_random.between(60, 300));
     off_edge(CORE_PERIOD, core_first_edge);
+    core_resets++;
+    $display("lockstep: %0t ps: core reset %0d, %0d fbi and %0d fbo beats cut", $time, core_resets,
+             waiting[INPUT][NEW].size() + waiting[INPUT][OLD].size(),
+             waiting[OUTPUT][NEW].size() + waiting[OUTPUT][OLD].size());
+    cut_streams();
+    clear_ready();
     rst_core_n = 1;
     core_reset_low = 0;
     frames_begun = 0;
-    frames_started_out = 0;
+    frames_started_out[NEW] = 0;
+    frames_started_out[OLD] = 0;
     seen_counts[0] = 0;
     seen_counts[1] = 0;
-    core_resets++;
-    $display("lockstep: %0t ps: core reset %0d", $time, core_resets);
   endtask
 
   task automatic pulse_mir_reset();
@@ -805,7 +1113,8 @@ module lockstep_tb;
   endtask
 
   // Write every shadow register and commit, once every frame under way has
-  // begun its output. A core reset while the commit is pending sends it round again.
+  // begun its output in both releases. A core reset while the commit is
+  // pending sends it round again.
   task automatic commit_config();
     logic [31:0] value;
     bit error, refused;
@@ -813,7 +1122,7 @@ module lockstep_tb;
     commit_hold = 1;
     forever begin
       waited = 0;
-      while (frames_started_out < frames_begun) begin
+      while (frames_started_out[NEW] < frames_begun || frames_started_out[OLD] < frames_begun) begin
         apb_step();
         if (++waited > 20000)
           stimulus_failure("a frame gave no output");
@@ -969,11 +1278,32 @@ module lockstep_tb;
       end
     end
 
+    commit_hold = 1;
+    drain_streams();
     repeat (20)
       apb_step();
     read_counts();
     finish_run();
   end
+
+  // Let both releases send every queued beat, so that the streams can be
+  // compared to their ends
+  task automatic drain_streams();
+    longint waited = 0;
+    while (sent[NEW] < sequence_end() || sent[OLD] < sequence_end()
+           || $time - last_output < DRAINED_CYCLES * CORE_PERIOD) begin
+      apb_step();
+      if (++waited * APB_PERIOD > STALL_CYCLES * CORE_PERIOD) begin
+        report("fbi/fbo drain", "clk_core", 128'(sent[NEW]), 128'(sent[OLD]));
+        return;
+      end
+    end
+    for (int stream = 0; stream < 2; stream++)
+      if (waiting[stream][NEW].size() + waiting[stream][OLD].size() > 0)
+        report({stream_name[stream], " beats at the end"}, "clk_core", 128'(transfers[stream][NEW]),
+               128'(transfers[stream][OLD]));
+    $display("lockstep: %0t ps: streams drained", $time);
+  endtask
 
   // Progress every tenth of the run
   initial begin : progress
@@ -981,7 +1311,7 @@ module lockstep_tb;
     for (int tenth = 1; tenth < 10; tenth++) begin
       #(end_time / 10);
       $display("lockstep: %0t ps: %0d core cycles, %0d beats in, %0d out, %0d fetched, %0d subframes shown",
-               $time, core_cycles, beats_in, beats_out, fetch_beats, subframes_shown);
+               $time, core_cycles, transfers[INPUT][NEW], transfers[OUTPUT][NEW], fetch_beats, subframes_shown);
     end
   end
 
@@ -992,8 +1322,8 @@ module lockstep_tb;
       return;
     finished = 1;
     missing = "";
-    if (beats_in == 0) missing = {missing, " input beats"};
-    if (beats_out == 0) missing = {missing, " output beats"};
+    if (compared[INPUT] == 0) missing = {missing, " input beats"};
+    if (compared[OUTPUT] == 0) missing = {missing, " output beats"};
     if (output_stalls == 0) missing = {missing, " output stalls"};
     if (fetch_beats == 0) missing = {missing, " fetch beats"};
     if (fetch_stalls == 0) missing = {missing, " fetch stalls"};
@@ -1005,8 +1335,11 @@ module lockstep_tb;
 
     $display("lockstep: compared cycles: core %0d, mir %0d, apb %0d, act %0d", core_cycles, mir_cycles,
              apb_cycles, act_cycles);
-    $display("lockstep: input beats %0d, output beats %0d, output frames %0d, output stalls (fbo_ready low) %0d",
-             beats_in, beats_out, frames_out, output_stalls);
+    for (int stream = 0; stream < 2; stream++)
+      $display("lockstep: %s beats: working tree %0d, %s %0d, %0d compared, at most %0d apart, %0d cut by core resets",
+               stream_name[stream], transfers[stream][NEW], previous_name, transfers[stream][OLD], compared[stream],
+               most_apart[stream], cut_at_resets[stream]);
+    $display("lockstep: output frames %0d, output stalls (fbo_ready low) %0d", frames_out, output_stalls);
     $display("lockstep: fetch beats %0d, fetch stalls (fbr_ready low) %0d, idle cycles with fbr_ready high %0d, fetch drops %0d",
              fetch_beats, fetch_stalls, fetch_idle, fetch_drops);
     $display("lockstep: tokens %0d (subframes shown %0d, misses %0d), cuts %0d, mirror pairs %0d",
@@ -1015,6 +1348,8 @@ module lockstep_tb;
              samples, commits_done, commits_written, framing_errors, irq_cycles);
     $display("lockstep: resets: core %0d, mirror %0d, register %0d, actuator %0d", core_resets, mir_resets,
              apb_resets, act_resets);
+    $display("lockstep: cycles with fbi_ready held back by the lead: working tree %0d, %s %0d; APB samples excused for framing errors apart %0d",
+             held_back[NEW], previous_name, held_back[OLD], framing_excused);
     if (mismatches > 0)
       $display("lockstep: %0d mismatching port samples from %0d ps, %0d of them reported", mismatches,
                first_mismatch, reports < MAX_REPORTS ? reports : MAX_REPORTS);
@@ -1022,7 +1357,7 @@ module lockstep_tb;
       $display("lockstep: the stimulus reached no%s", missing);
     if (mismatches == 0 && missing == "" && !broken)
       $display("LOCKSTEP PASS: %0d cycles compared, beats in %0d, beats out %0d, fetch beats %0d, fetch stalls %0d, output stalls %0d, tokens %0d, commits %0d",
-               core_cycles + mir_cycles + apb_cycles + act_cycles, beats_in, beats_out, fetch_beats,
+               core_cycles + mir_cycles + apb_cycles + act_cycles, compared[INPUT], compared[OUTPUT], fetch_beats,
                fetch_stalls, output_stalls, subframes_shown + token_misses, commits_done);
     else if (mismatches == 0)
       $display("LOCKSTEP FAIL: no mismatch in %0d cycles compared, but the stimulus fell short",
