@@ -370,6 +370,13 @@ where that is longer, or shorter for the early delay, before the view is
 written. On release 2.0's layout all three views then pass, the slow view at
 140.20 ps against 140.23 ps.
 
+On flow run 35 (release 3.0) the check fails at one other figure: the slow
+view asks 127.56 ps of hold at ``fbo_ready`` where the timer gives 115.97 ps
+(allowed 9.16 ps). The path runs from the port through three hold buffers,
+an ``OR2x6`` and an ``OAI322xp33`` to ``u_packer.out_beat``, with no adder,
+and a view written without the adder correction gives the same figure. The
+cause was not found, and the figure stays an open item.
+
 You can expect these figures from flow run 22:
 
 =========  ===========  ==============================  ===================

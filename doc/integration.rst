@@ -7,9 +7,12 @@ must provide and what the block assumes of its neighbours. The ports and
 registers are specified in *Saddleback-SFG interface*, and the sizes and
 budgets are derived in *Saddleback-SFG design plan*.
 
-The figures below are those of release 2.0, flow run 27 (``runs/runs.csv``),
+The figures below are those of release 3.0, flow run 35 (``runs/runs.csv``),
 and the sign-off and project checks of that layout, unless a row names
-another run. The
+another run. Release 3.0 is the 1200 MHz grade of ``clk_core`` and is not
+signed off: its sign-off is open on a race of the locked testbench's
+readout run (``runs/speed_grade.rst``). Release 2.0 is the signed-off
+1062.5 MHz grade, rebuilt from commit d80af6d with its own views. The
 release record in ``runs/`` names the commit of the released layout and the
 checksums of its GDS, netlist and SPEF.
 
@@ -17,10 +20,26 @@ checksums of its GDS, netlist and SPEF.
 Views
 -----
 
-``views/`` holds the views of release 2.0. Release 1.1 (commit c8d4c32) is
-the layout of ECO 1, which rounds the filter's ties to even; its views stay
-at that commit in ``views/eco1/``, and release 1.0's in ``views/`` at commit
-ac4d0cf.
+``views/`` holds the views of release 3.0. Release 2.0's views stay at
+commit d80af6d in ``views/``. Release 1.1 (commit c8d4c32) is the layout of
+ECO 1, which rounds the filter's ties to even; its views stay at that commit
+in ``views/eco1/``, and release 1.0's in ``views/`` at commit ac4d0cf.
+
+Changes against release 2.0. ``clk_core`` runs at 1200 MHz (833.33 ps) and
+the stream budgets are 375 ps, 45% of the period (section Port timing). The
+filter takes one more core cycle: after the same inputs a beat can leave on
+``fbo_`` one or more core cycles later, and ``fbi_ready`` can rise later at a
+frame end or fall later while ``fbo_ready`` is low. Every stream transfers the
+same beats in the same order as in release 2.0 (``make lockstep``), and the
+readout and timing generator are cycle for cycle the same. ``INC_NOM``'s
+reset value gives 135.5 Hz tokens at 1200 MHz, so software writes 0x01AD7F2A
+for 120 Hz. The outline is smaller (277.344 x 214.380 um instead of
+278.748 x 215.460 um), so every pin has moved and every view is new:
+replace them all. The pin edges, the keep-out, the supply pins' layer and
+pitch are unchanged. The grid's M8 straps moved 0.655 um, centred between the
+M6 pairs, which lowered the IR drop (section Supply and IR drop). The slow
+view now carries the delay through the full adders' carry output (section
+below), and the abstract obstructs the cut layers V1 to V6.
 
 Changes against release 1.1. The ports, their functions and timing budgets,
 the pin edges, the keep-out, the supply pins' layer and pitch and the SDC
@@ -60,17 +79,27 @@ View                        Committed     Contents
 ``make check-abstract`` compares the LEF with the final DEF, and ``make
 check-liberty`` compares each Liberty file's port timing with the timer's
 timing of the routed layout at that corner (*Saddleback-SFG project checks*).
-On release 2.0 it passes but for one figure: the slow view's setup at
-``fbi_valid`` is 130.6 ps, 9.7 ps less than the timer's 140.2 ps on the
-routed layout, since the view's writer derates three full-adder arcs of
-that path as early. Allow the larger figure for ``fbi_valid`` at SS; the
-port's budget leaves about 340 ps either way.
+On release 3.0 every figure passes but one: the slow view asks 127.6 ps of
+hold at ``fbo_ready``, 11.6 ps more than the routed layout needs (115.97 ps),
+which is on the safe side; the cause was not found. The view's writer
+follows no arc that starts at an output pin, such as the carry output that
+feeds the sum inside the kit's full adders, so the views script sets each
+such direct arc to the delay through the carry output before the view is
+written; release 2.0's slow view was 9.7 ps short at ``fbi_valid`` for that
+reason.
+
+The ASAP7 platform gives no antenna rule and no antenna data: its LEFs and
+Liberty files hold no antenna figure, and its DRC deck and design rule manual
+have no antenna rule. The abstract therefore carries none, and the chip has
+no antenna check to make at the block's pins. The abstract obstructs each
+cut layer V1 to V6 where either of its two metals is obstructed and at the
+block's own cuts, and leaves V1 to V4 free over the keep-out.
 
 
 Outline, pins and keep-out
 --------------------------
 
-The die is 278.748 x 215.460 um (60,059 um2), with the core 2.16 um inside
+The die is 277.344 x 214.380 um (59,457 um2), with the core 2.16 um inside
 it.
 The pins are placed for the neighbours that the floorplan assumes.
 
@@ -121,8 +150,8 @@ limit of 2.5% of the supply on its own grid.
 =============== ======================= ======================================
 Net             Worst static drop       Where
 =============== ======================= ======================================
-``VDD``         2.27% (15.9 mV)         ping-pong macro ``u_readout.u_pp1``
-``VSS``         1.58% (11.1 mV)         ping-pong macro ``u_readout.u_pp1``
+``VDD``         1.63% (11.4 mV)         ping-pong macro ``u_readout.u_pp3``
+``VSS``         1.32% (9.2 mV)          ping-pong macro ``u_readout.u_pp2``
 =============== ======================= ======================================
 
 The chip's drop down to the M9 straps adds to the block's. You must deliver
@@ -188,8 +217,9 @@ Budgets count from the mean clock arrival at the block's registers.
 ============================== =========== ======================================
 Interface                      Clock       Budget outside the block
 ============================== =========== ======================================
-``fbi_``, ``fbo_``, ``fbr_``   clk_core    424 ps of external delay on every
-                                           input and output (45% of the period)
+``fbi_``, ``fbo_``, ``fbr_``   clk_core    375 ps of external delay on every
+                                           input and output (45% of the period;
+                                           424 ps in release 2.0)
 ``mir_``                       clk_mir     583 ps of external delay (35%)
 ``act_``                       clk_act     16 ns of external delay
 ``apb_``                       clk_apb     5 ns of external delay
@@ -293,11 +323,11 @@ no shapes of their own.
 Power
 -----
 
-The sign-off's ``power`` check gives 156.6 mW at the typical corner on the
-testbench's workload run, at the signed-off clock periods (164.9 mW in
-release 1.1). Of this, 136.4 mW are the macros', each counted at its
+The sign-off's ``power`` check gives 164.3 mW at the typical corner on the
+testbench's workload run at 1200 MHz (156.6 mW for release 2.0 at
+1062.5 MHz). Of this, 143.9 mW are the macros', each counted at its
 Liberty power plus the specification's 4 mW (line store) or 1.5 mW
-(ping-pong), and 20.2 mW the standard cells' (28.4 mW in release 1.1):
-8.8 mW in flops and latches, 4.1 mW in the clock tree and 7.3 mW in
-combinational cells (``runs/power_area.rst``). The activity comes from a simulation without
+(ping-pong), and 20.4 mW the standard cells' (20.2 mW in release 2.0):
+9.4 mW in flops and latches, 4.5 mW in the clock tree and 6.5 mW in
+combinational cells (``runs/speed_grade.rst``). The activity comes from a simulation without
 cell delays, so glitch power is left out.

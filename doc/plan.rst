@@ -666,6 +666,16 @@ then meets one AND and one XOR. The token is the same carry ANDed with the
 mask bit of bit 46. Synthesis rebuilds the lower add and the integrator's add
 in its own way, so these keep their plain form.
 
+RTL freeze
+~~~~~~~~~~
+
+Release 3.0's RTL is frozen at commit f758ef0 (the filter; the NCO at
+05544ba). Its outline follows from its own synthesis at 52% utilization:
+6,048 um2 of cells with every flop at its scan flop's area, 169 um2 of taps
+and the same macros give a core of 273.02 x 210.06 um and a die of
+277.344 x 214.380 um (59,457 um2). A later change of the RTL needs a reason
+from a report, a review or a failing test.
+
 Area and power
 ~~~~~~~~~~~~~~
 
@@ -948,27 +958,29 @@ No listed run fails, so the testbench has no misses run.
 Measured figures
 ----------------
 
-The figures come from flow run 27 (release 2.0, commit d80af6d), with the
+The figures of release 3.0 come from flow run 35 (commit 52d595c), with the
 sign-off run recorded in ``runs/signoff.csv`` and the project's checks on
-the same layout; release 1.0's (flow run 22) are beside them.
+the same layout; release 2.0's (flow run 27, 1062.5 MHz) are beside them.
+Release 3.0's sign-off is open on the locked testbench's readout run
+(``runs/speed_grade.rst``).
 
 ============================== ================= ============== ============== =====================
-Figure                         Limit             Release 2.0    Release 1.0    Run
+Figure                         Limit             Release 3.0    Release 2.0    Run
 ============================== ================= ============== ============== =====================
-Cells after synthesis          100,000           37,779         40,521         sign-off
-Placed cells, ties included                      46,799         49,976         sign-off
-Cell area                      2.0: 7,350 um2    7,160 um2      7,971 um2      sign-off
-Logic power, workload          2.0: 24.5 mW      20.2 mW        28.4 mW        sign-off ``power``
-Utilization at the floorplan   52%               52.2%          52.0%          ``check-cells``
-clk_core setup WNS, SS         0                 +32.9 ps       +68.1 ps       sign-off ``slack``
-Hold WNS, SS and FF            0                 +36.8, +13.6   +35.8, +14 ps  sign-off ``slack``
-Insertion delay, clk_core      350 ps            271.8 ps       274.0 ps       ``check-clock-tree``
-Skew outside the schedule      80 ps             42.8 ps        21.5 ps        ``check-clock-tree``
-Schedule error, SS and FF      20 ps             1.3 ps         2.4 ps         ``check-clock-tree``
-Hold-buffer area               10% of cells      3.62%          3.80%          ``check-cells``
-SLVT share                     35% of cells      8.9%           11.7%          ``check-cells``
-Static IR drop                 2.5% per rail     2.27%          1.83%          sign-off ``ir``
-filter_mpix_per_s              1062.4 minimum    1062.5         1062.5         ``+test=workload``
+Cells after synthesis          100,000           34,003         37,779         sign-off
+Placed cells, ties included                      42,865         46,799         sign-off
+Cell area                      3.0: 7,700 um2    6,831 um2      7,160 um2      sign-off
+Logic power, workload          3.0: 27.7 mW      20.4 mW        20.2 mW        sign-off ``power``
+Utilization at the floorplan   52%               52.2%          52.2%          ``check-cells``
+clk_core setup WNS, SS         0                 +35.9 ps       +32.9 ps       sign-off ``slack``
+Hold WNS, SS and FF            0                 +38.0, +13.7   +36.8, +13.6   sign-off ``slack``
+Insertion delay, clk_core      350 ps            266.9 ps       271.8 ps       ``check-clock-tree``
+Skew outside the schedule      80 ps             23.1 ps        42.8 ps        ``check-clock-tree``
+Schedule error, SS and FF      20 ps             2.9 ps         1.3 ps         ``check-clock-tree``
+Hold-buffer area               10% of cells      3.85%          3.62%          ``check-cells``
+SLVT share                     35% of cells      1.7%           8.9%           ``check-cells``
+Static IR drop                 2.5% per rail     1.63%          2.27%          sign-off ``ir``
+filter_mpix_per_s              3.0: 1199.9       1200.0         1062.5         ``+test=workload``
 ============================== ================= ============== ============== =====================
 
 Figures that pass through the SRAM macros rest on their typical-only timing

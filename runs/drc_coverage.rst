@@ -98,3 +98,41 @@ GDS holds only the kit's abstract and the grid and signal wires above it;
 cells, 260 (77%) were judged, the band between the macro rows (rows 9 to
 12) in full. The 237 windows that no run judged were not checked by the
 deck's rules in any other way.
+
+
+Release 3.0 (flow run 35)
+-------------------------
+
+Release 3.0's outline (277.344 x 214.380 um) keeps the grid of 28 x 22
+windows. Its windows were judged in the same way: 24 seeds (1 to 24) were
+started with ``signoff run signoff/sfg.toml --only drc --seed N`` and stopped
+once their windows were written, and the seeds that add the most windows not
+yet judged were run in full on run 35's GDS, each with its own ``--out``:
+
+=========================== ============ ======== ========== ================
+Run                         New windows  Judged   Markers    Stock markers
+                                         so far   judged     (not judged)
+=========================== ============ ======== ========== ================
+Sign-off of run 35 (default 124          124      0          52,963
+draw)
+``--seed 15``               50           174      0          49,972
+``--seed 22``               40           214      0          49,637
+``--seed 20``               31           245      0          47,099
+``--seed 2``                25           270      0          50,269
+``--seed 7``                23           293      0          51,228
+``--seed 16``               17           310      0          50,563
+=========================== ============ ======== ========== ================
+
+No judged marker was found. The seven runs judged 310 of the 616 windows
+(50%). The 24 seeds probed draw 446 windows;
+seeds 24 and 11, next in gain with 18 and 16 windows, were stopped before
+they ran, to leave the machine to the release's sign-off runs. Each full run
+took 13 to 18 minutes on three threads, three at a time beside other runs.
+
+.. image:: drc_windows_r35.png
+   :width: 224
+   :alt: Windows judged (grey) and never judged (red) on release 3.0
+
+The 306 windows that no run judged were not checked by the deck's rules in
+any other way. The split between windows over the macros and windows of
+standard cells was not counted for release 3.0.

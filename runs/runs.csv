@@ -27,3 +27,11 @@ run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast
 25,9f4f2e4,make eco1,final,0,0,0,0,284.6,22.7,0,0,7966.9,3.81,11.8,eco1.rst
 26,63adfa8+full cell set,make finish,final,0,0,0,0,306.8,34.6,0,0,7482.0,7.10,7.8,power_area.rst
 27,1971611,make finish,final,0,0,0,0,284.4,29.8,0,0,7142.2,2.51,9.0,power_area.rst
+28,ddb43d1,make finish,final,0,0,0,0,289.2,28.3,0,0,7113.4,2.24,13.5,speed_grade.rst
+29,017656e,make finish,grt,0,0,0,0,306.3,31.0,1,,7082.5,1.16,16.6,speed_grade.rst
+30,017656e+filter,make finish,final,0,0,0,0,278.3,24.4,0,0,6822.6,2.59,16.0,speed_grade.rst
+31,f758ef0+outline,make finish,grt,0,0,0,0,310.4,38.1,1,,6743.2,1.58,1.9,speed_grade.rst
+32,f758ef0+outline+density 0.55,make finish,grt,0,0,0,0,316.1,23.3,2,,6749.2,1.72,3.0,speed_grade.rst
+33,812b238,make finish,final,0,0,0,0,278.4,22.8,0,0,6813.3,2.78,1.7,speed_grade.rst
+34,bdfa294,make finish,final,0,0,0,0,278.4,22.8,0,0,6813.3,2.78,1.7,speed_grade.rst
+35,52d595c,make finish,final,0,0,0,0,278.4,22.8,0,0,6813.4,2.78,1.7,speed_grade.rst
