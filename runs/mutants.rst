@@ -191,3 +191,30 @@ repeated. The verdicts of "no port shows it" rest on reading the RTL; for
 the packer flags, the frame-last flag and the drain an earlier version of
 the bench that ran stalled frames passed on each mutant, and that run is
 not kept.
+
+
+Release 3.0
+-----------
+
+The locked testbench's ``+test=readout`` run fails at 833.33 ps on a race of
+its own status check (``runs/speed_grade.rst``), and the sign-off draws
+mutants only when every run passes, so the sign-off of flow run 35 has no
+mutant figure: ``mutants`` stands open in ``signoff/pending``. The figures
+below come from ``signoff run signoff/sfg.toml --only bench,coverage,mutants``
+on a scratch copy of commit f758ef0 whose testbench repeats its ``COUNTS``
+read when an event was counted during it. They are not the sign-off's.
+
+==================================================== ================= ==================
+Run                                                  All modules       Control logic
+==================================================== ================= ==================
+Default draw, scratch copy, locked runs only         27 of 30 (90.0%)  19 of 20 (95%)
+Default draw, scratch copy, with both extra benches  28 of 30 (93.3%)  19 of 20 (95%)
+==================================================== ================= ==================
+
+The survivors with both extra benches are the two of releases 1.1 and 2.0
+(the first stage of ``u_readout.u_mirror.u_handover_sync1``, and the
+inverted write clock of ``u_pp0``) and, in the control draw,
+``u_apb.rst_apb_late`` stuck at 1; release 2.0's default draw left no
+control survivor. No survivor lies in the new filter or NCO logic. The stuck-at of
+``rst_apb_late`` was not analysed and has no extra case yet. Draws other
+than the default were not run on release 3.0.
