@@ -375,7 +375,11 @@ view asks 127.56 ps of hold at ``fbo_ready`` where the timer gives 115.97 ps
 (allowed 9.16 ps). The path runs from the port through three hold buffers,
 an ``OR2x6`` and an ``OAI322xp33`` to ``u_packer.out_beat``, with no adder,
 and a view written without the adder correction gives the same figure. The
-cause was not found, and the figure stays an open item.
+port's hold path to the skid's clock gate needs only 135 ps of required
+time and is not the cause either. Pairing the latest required time of any
+of the port's 128 endpoints with the earliest arrival of any would give
+143 ps, so the view is not that pessimistic. The cause was not found, and
+the figure stays an open item.
 
 You can expect these figures from flow run 22:
 
