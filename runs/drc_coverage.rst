@@ -121,18 +121,19 @@ draw)
 ``--seed 2``                25           270      0          50,269
 ``--seed 7``                23           293      0          51,228
 ``--seed 16``               17           310      0          50,563
+``--seed 24``               18           328      0          49,357
+``--seed 11``               15           343      0          50,727
 =========================== ============ ======== ========== ================
 
-No judged marker was found. The seven runs judged 310 of the 616 windows
-(50%). The 24 seeds probed draw 446 windows;
-seeds 24 and 11, next in gain with 18 and 16 windows, were stopped before
-they ran, to leave the machine to the release's sign-off runs. Each full run
-took 13 to 18 minutes on three threads, three at a time beside other runs.
+No judged marker was found. The nine runs judged 343 of the 616 windows
+(56%). The 24 seeds probed draw 446 windows. Seeds 24 and 11 ran after the
+release's sign-off runs, on the same GDS. Each full run took 9 to 18 minutes
+on three threads, two or three at a time beside other runs.
 
 .. image:: drc_windows_r35.png
    :width: 224
    :alt: Windows judged (grey) and never judged (red) on release 3.0
 
-The 306 windows that no run judged were not checked by the deck's rules in
+The 273 windows that no run judged were not checked by the deck's rules in
 any other way. The split between windows over the macros and windows of
 standard cells was not counted for release 3.0.

@@ -215,6 +215,9 @@ The survivors with both extra benches are the two of releases 1.1 and 2.0
 (the first stage of ``u_readout.u_mirror.u_handover_sync1``, and the
 inverted write clock of ``u_pp0``) and, in the control draw,
 ``u_apb.rst_apb_late`` stuck at 1; release 2.0's default draw left no
-control survivor. No survivor lies in the new filter or NCO logic. The stuck-at of
-``rst_apb_late`` was not analysed and has no extra case yet. Draws other
-than the default were not run on release 3.0.
+control survivor. No survivor lies in the new filter or NCO logic. By reading the RTL, the
+stuck-at of ``rst_apb_late`` resets the shadow registers on the first
+``clk_apb`` edge of an APB reset instead of the second, which only a core
+that takes a pending commit's values within that one APB cycle can show; no
+run of either testbench makes that case, and no extra case was written.
+Draws other than the default were not run on release 3.0.
