@@ -216,6 +216,12 @@ check-cases: $(SIM_CELLS)
 	python3 tests/views/break_views.py change-arc $(HANDOFF_DIR)/sfg_slow.lib $(CHECK_DIR)/broken/arc_changed.lib || exit 1; \
 	python3 scripts/check_liberty.py --lib $(CHECK_DIR)/broken/arc_changed.lib --reference $(CHECK_DIR)/liberty/ports_slow.tsv \
 	  | grep 'FAIL fbi clk_core setup_ps' || failed="$$failed liberty"; \
+	for change in 30 -30; do \
+	  python3 tests/views/break_views.py change-arc --port fbo_ready --check hold --change $$change \
+	    $(HANDOFF_DIR)/sfg_slow.lib $(CHECK_DIR)/broken/hold_changed.lib || exit 1; \
+	  python3 scripts/check_liberty.py --lib $(CHECK_DIR)/broken/hold_changed.lib --reference $(CHECK_DIR)/liberty/ports_slow.tsv \
+	    | grep 'FAIL fbo clk_core hold_ps fbo_ready' || failed="$$failed liberty-joined$$change"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "checks that passed a bad input:$$failed"; exit 1; fi; \
 	echo "every check failed on its bad input"
 

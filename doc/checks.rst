@@ -348,12 +348,18 @@ into every arc (about 25 ps) or another corner's clock-to-output lies well
 outside. The reset ports are left out, because their bound is a
 ``set_max_delay`` from the port that the view writes as a setup arc.
 
-Releases 1.0 and 1.1 had about 6,900 gates with two inputs on one net, on
-whose early arcs the view's writer and OpenSTA differ, and the check held 45
-or 46 ports a corner with a wider allowance for them. Release 2.0's netlist
-has 290 such gates, none on the 50 earliest paths of any input port at any
-corner (flow run 27), so that allowance is gone and every port's hold is
-held to the same tolerance.
+Where two inputs of a gate share a net, they switch together, and the view's
+writer shortens every early arc of that gate for it, whichever input the
+path takes, while OpenSTA times each input alone. An input port with such a
+gate on one of its 50 earliest paths is therefore held on its own: its view
+hold must lie between OpenSTA's figure, less the usual tolerance, and the
+latest hold over those paths plus the whole delay of the joined gates' arcs
+on them, plus the tolerance. The view can only ask for more hold than the
+layout there, never less, which is the safe side for the chip. The group's
+hold figure is taken over the other ports. Releases 1.0 and 1.1 had about
+6,900 such gates (45 or 46 ports a corner), release 2.0 had 290 and none on
+an early path, so the allowance was dropped for release 2.0 and brought back
+for release 3.0.
 
 On flow run 27 the check failed at one figure: the setup of ``fbi_valid`` in
 the slow view was 130.57 ps, against 140.23 ps in OpenSTA. Its worst path
@@ -370,16 +376,18 @@ where that is longer, or shorter for the early delay, before the view is
 written. On release 2.0's layout all three views then pass, the slow view at
 140.20 ps against 140.23 ps.
 
-On flow run 35 (release 3.0) the check fails at one other figure: the slow
-view asks 127.56 ps of hold at ``fbo_ready`` where the timer gives 115.97 ps
-(allowed 9.16 ps). The path runs from the port through three hold buffers,
-an ``OR2x6`` and an ``OAI322xp33`` to ``u_packer.out_beat``, with no adder,
-and a view written without the adder correction gives the same figure. The
-port's hold path to the skid's clock gate needs only 135 ps of required
-time and is not the cause either. Pairing the latest required time of any
-of the port's 128 endpoints with the earliest arrival of any would give
-143 ps, so the view is not that pessimistic. The cause was not found, and
-the figure stays an open item.
+On flow run 35 (release 3.0) the check failed at first at one other
+figure: the slow view asked 127.56 ps of hold at ``fbo_ready`` where OpenSTA
+gives 115.97 ps (allowed 9.16 ps). The worst path runs from the port through
+three hold buffers and an ``OR2x6`` into input ``C2`` of an ``OAI322xp33``
+whose ``A1`` and ``B1`` share a net, and on to ``u_packer.out_beat``. The
+view's writer timed that ``C2`` arc 10 to 11 ps faster than OpenSTA for the
+joined inputs, although ``C2`` is not one of them, and took up to 64% of an
+arc on the gate's other inputs. The earlier allowance counted only arcs that
+start at a joined input, so it would not have covered this path either. It
+now counts every arc of a gate with joined inputs. The figure needed 50% of
+the 27.96 ps of such arcs, and a copy of the view with that hold 30 ps higher
+or lower still fails (``make check-cases``).
 
 You can expect these figures from flow run 22:
 

@@ -9,6 +9,7 @@ import sys
 MOVED_PIN = "fbi_valid"
 MOVE_UM = 0.960
 CHANGED_PORT = "fbi_valid"
+CHANGED_CHECK = "setup"
 CHANGE_PS = 30.0
 
 
@@ -44,22 +45,22 @@ def cover_keepout(text, width, height):
     return text.replace("\n  OBS\n", "\n  OBS\n" + box, 1)
 
 
-def change_arc(text):
-    """Add to the setup times of one input port"""
-    start = text.find('pin("%s")' % CHANGED_PORT)
-    setup = text.find("timing_type : setup_rising;", start)
-    end = text.find("timing()", setup)
-    if start < 0 or setup < 0:
-        sys.exit("break_views: no setup arc of %s in the timing view" % CHANGED_PORT)
+def change_arc(text, port, check, change_ps):
+    """Add to the setup or hold times of one input port"""
+    start = text.find('pin("%s")' % port)
+    arc = text.find("timing_type : %s_rising;" % check, start)
+    end = text.find("timing()", arc)
+    if start < 0 or arc < 0:
+        sys.exit("break_views: no %s arc of %s in the timing view" % (check, port))
     end = len(text) if end < 0 else end
 
-    def later(match):
-        values = ",".join("%.2f" % (float(value) + CHANGE_PS) for value in match.group(1).split(","))
+    def shifted(match):
+        values = ",".join("%.2f" % (float(value) + change_ps) for value in match.group(1).split(","))
         return '"%s"' % values
 
-    changed = re.sub(r'"([-0-9.,]+)"', later, text[setup:end])
-    print("break_views: setup of %s raised by %.0f ps" % (CHANGED_PORT, CHANGE_PS))
-    return text[:setup] + changed + text[end:]
+    changed = re.sub(r'"([-0-9.,]+)"', shifted, text[arc:end])
+    print("break_views: %s of %s changed by %+.0f ps" % (check, port, change_ps))
+    return text[:arc] + changed + text[end:]
 
 
 def main():
@@ -68,6 +69,9 @@ def main():
     parser.add_argument("view", help="good view to copy")
     parser.add_argument("output", help="bad copy")
     parser.add_argument("--keepout", nargs=2, type=float, default=(30.0, 30.0), metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--port", default=CHANGED_PORT, help="input port of change-arc")
+    parser.add_argument("--check", choices=["setup", "hold"], default=CHANGED_CHECK, help="arc of change-arc")
+    parser.add_argument("--change", type=float, default=CHANGE_PS, help="ps added by change-arc")
     args = parser.parse_args()
 
     with open(args.view) as stream:
@@ -77,7 +81,7 @@ def main():
     elif args.fault == "cover-keepout":
         text = cover_keepout(text, *args.keepout)
     else:
-        text = change_arc(text)
+        text = change_arc(text, args.port, args.check, args.change)
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w") as stream:
         stream.write(text)
