@@ -79,9 +79,11 @@ View                        Committed     Contents
 ``make check-abstract`` compares the LEF with the final DEF, and ``make
 check-liberty`` compares each Liberty file's port timing with the timer's
 timing of the routed layout at that corner (*Saddleback-SFG project checks*).
-On release 3.0 every figure passes but one: the slow view asks 127.6 ps of
-hold at ``fbo_ready``, 11.6 ps more than the routed layout needs (115.97 ps),
-which is on the safe side; the cause was not found. The view's writer
+On release 3.0 every figure passes. The views ask for more hold
+than OpenSTA at ports whose early paths pass a gate with two inputs on one
+net, because the view's writer speeds up every early arc of such a gate for
+inputs that switch together. The largest case is ``fbo_ready`` in the slow
+view, 127.6 ps against OpenSTA's 116.0 ps, which is on the safe side. The view's writer
 follows no arc that starts at an output pin, such as the carry output that
 feeds the sum inside the kit's full adders, so the views script sets each
 such direct arc to the delay through the carry output before the view is
