@@ -123,17 +123,41 @@ draw)
 ``--seed 16``               17           310      0          50,563
 ``--seed 24``               18           328      0          49,357
 ``--seed 11``               15           343      0          50,727
+``--seed 25``               15           358      0          46,675
+``--seed 27``               13           371      0          49,938
+``--seed 1``                12           383      0          51,822
+``--seed 13``               12           395      0          51,299
+``--seed 19``               9            404      0          48,512
+``--seed 28``               9            413      0          50,565
+``--seed 5``                8            421      0          50,032
+``--seed 10``               7            428      0          48,565
+``--seed 14``               6            434      0          51,280
+``--seed 17``               6            440      0          50,772
+``--seed 26``               5            445      0          48,766
+``--seed 3``                5            450      0          50,091
+``--seed 30``               5            455      0          51,934
+``--seed 33``               5            460      0          49,684
 =========================== ============ ======== ========== ================
 
-No judged marker was found. The nine runs judged 343 of the 616 windows
-(56%). The 24 seeds probed draw 446 windows. Seeds 24 and 11 ran after the
-release's sign-off runs, on the same GDS. Each full run took 9 to 18 minutes
-on three threads, two or three at a time beside other runs.
+No judged marker was found. The 23 runs judged 460 of the 616 windows
+(75%). Seeds 24 and 11 ran after the release's sign-off runs, on the same
+GDS. The first nine full runs took 9 to 18 minutes each on three threads,
+two or three at a time beside other runs, and the last 14 took 25 to 32
+minutes each, four at a time.
+
+The last 14 rows were run on a newly set-up machine, on the GDS of the
+same layout rebuilt there (the same final DEF, and the same GDS content by
+``strmcmp``). The draws of the first nine runs were taken again there by
+probing: seeds 1 to 40 were started and stopped once their windows were
+written, which gives the same 343 windows as above, and the 14 seeds that
+add the most were then run in full, two to four at a time. The 40 probed
+seeds draw 486 windows in all. The other 26 are within reach of ten more
+seeds, each adding 4 windows or fewer, which were not run.
 
 .. image:: drc_windows_r35.png
    :width: 224
    :alt: Windows judged (grey) and never judged (red) on release 3.0
 
-The 273 windows that no run judged were not checked by the deck's rules in
+The 156 windows that no run judged were not checked by the deck's rules in
 any other way. The split between windows over the macros and windows of
 standard cells was not counted for release 3.0.
