@@ -49,22 +49,25 @@ max = 59460
 
 # Extra benches beside the locked bench: cases for the registers behind the
 # clock gates of release 2.0 (loop settings, coefficient banks, output skid,
-# fetch and input streams), and the filter's bubbles at the grade's period,
-# which the locked bench judges by a fixed rate. They count for coverage and
+# fetch and input streams), the filter's bubbles at the grade's period,
+# which the locked bench judges by a fixed rate, and the input writer stopped
+# by a full packer at every phase of its slot. They count for coverage and
 # mutants, not at a release.
 [[extra_bench]]
 top = "sfg_extra_tb"
 files = ["tests/extra/sfg_extra_tb.sv"]
 inc = ["tests/extra"]
 timescale = "1ns/1ps"
-plusargs = ["+test=loop", "+test=gain", "+test=banks +seed=1", "+test=streams +seed=1", "+test=rate"]
+plusargs = ["+test=loop", "+test=gain", "+test=banks +seed=1", "+test=streams +seed=1", "+test=rate",
+            "+test=stall +seed=1"]
 
 # Cases for mutants that other draws left: the cut count past 15, the PI
-# integrator's sum, the shadow registers across an APB reset, and INC_MIN's
-# refusal of 0 against every one-bit value
+# integrator's sum, the shadow registers across an APB reset, INC_MIN's
+# refusal of 0 against every one-bit value, and an APB reset that withdraws a
+# commit in the core cycles in which the writer reaches the frame boundary
 [[extra_bench]]
 top = "sfg_survivors_tb"
 files = ["tests/extra/survivors_tb.sv"]
 inc = ["tests/extra"]
 timescale = "1ns/1ps"
-plusargs = ["+test=registers", "+test=cuts", "+test=integrator"]
+plusargs = ["+test=registers", "+test=cuts", "+test=integrator", "+test=apb_reset_commit"]

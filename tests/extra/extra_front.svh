@@ -37,6 +37,8 @@ beat_t in_q[$];
 beat_t out_q[$];
 int    in_pct = 100;
 bit    in_stop = 1'b0;
+int    in_idle = 0;
+int    idle_left = 0;
 int    frames_made = 0;
 int    frames_done = 0;
 int    last_out_frame = 0;
@@ -235,6 +237,7 @@ endfunction
 
 task automatic fbi_step();
   bit transfer;
+  bit idle;
 
   transfer = fbi_valid && fbi_ready === 1'b1;
   if (!core_drive) begin
@@ -245,12 +248,18 @@ task automatic fbi_step();
   if (transfer) begin
     void'(in_q.pop_front());
     beats_in++;
+    idle_left = in_idle;
   end
   if (fbi_valid && !transfer) begin
     fbi_waits++;
     return;
   end
-  if (in_q.size() > 0 && !in_stop && chance(in_pct)) begin
+
+  // Keep fbi_valid low for in_idle cycles after each transfer
+  idle = idle_left > 0;
+  if (idle)
+    idle_left--;
+  if (in_q.size() > 0 && !in_stop && !idle && chance(in_pct)) begin
     next_fbi_valid = 1'b1;
     next_fbi_data = in_q[0].data;
     next_fbi_sof = in_q[0].sof;

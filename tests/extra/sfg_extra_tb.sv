@@ -142,6 +142,7 @@ module sfg_extra_tb;
   `include "extra_front.svh"
   `include "extra_readout.svh"
   `include "extra_runs.svh"
+  `include "extra_stall.svh"
 
   // Clocks, each edge placed from the exact period
   initial begin : core_clock
@@ -246,6 +247,7 @@ module sfg_extra_tb;
       "banks":   run_banks();
       "streams": run_streams();
       "rate":    run_rate();
+      "stall":   run_stall();
       default:   abort($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin

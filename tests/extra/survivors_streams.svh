@@ -1,4 +1,4 @@
-// Readout streams and actuator samples
+// Frame, readout and actuator streams
 
 typedef struct {
   logic [127:0] data;
@@ -16,6 +16,62 @@ class show_plan;
   int    sub;
   pair_t pairs[$];
 endclass
+
+// Frame input stream
+beat_t fbi_q[$];
+
+always @(posedge clk_core) begin
+  bit moved;
+
+  moved = fbi_valid && fbi_ready === 1'b1;
+  if (moved)
+    void'(fbi_q.pop_front());
+  if (!fbi_valid || moved) begin
+    if (fbi_q.size() > 0) begin
+      fbi_valid <= #(DRIVE_SKEW) 1'b1;
+      fbi_data <= #(DRIVE_SKEW) fbi_q[0].data;
+      fbi_sof <= #(DRIVE_SKEW) fbi_q[0].sof;
+      fbi_eol <= #(DRIVE_SKEW) fbi_q[0].eol;
+    end else if (fbi_valid) begin
+      fbi_valid <= #(DRIVE_SKEW) 1'b0;
+      fbi_sof <= #(DRIVE_SKEW) 1'b0;
+      fbi_eol <= #(DRIVE_SKEW) 1'b0;
+    end
+  end
+end
+
+// Queue a frame of random pixels
+function automatic void queue_frame(int width, int height);
+  for (int row = 0; row < height; row++) begin
+    for (int column = 0; column < width / 4; column++) begin
+      beat_t f;
+
+      f.data = '0;
+      for (int k = 0; k < 4; k++)
+        f.data[30*k +: 30] = 30'(rand32());
+      f.sub = '0;
+      f.sof = row == 0 && column == 0;
+      f.eol = column == width / 4 - 1;
+      fbi_q.push_back(f);
+    end
+  end
+endfunction
+
+// Frame output stream, counted in beats. Only fbo_valid is read, because reading
+// the sideband keeps the filter pipeline in the compiled bench and makes every
+// other run several times slower.
+int fbo_hold_at = -1;
+int out_beats = 0;
+
+always @(posedge clk_core) begin
+  if (fbo_valid === 1'b1 && fbo_ready) begin
+    out_beats++;
+    if (out_beats == fbo_hold_at) begin
+      fbo_ready <= #(DRIVE_SKEW) 1'b0;
+      fbo_hold_at = -1;
+    end
+  end
+end
 
 // Readout fetch stream
 beat_t fbr_q[$];

@@ -176,10 +176,11 @@ module sfg_survivors_tb;
     #0.001;
     $display("sfg_survivors_tb: test %s, clk_core %0.6f ns", test_name, core_period);
     case (test_name)
-      "registers":  test_registers();
-      "cuts":       test_cuts();
-      "integrator": test_integrator();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "registers":        test_registers();
+      "cuts":             test_cuts();
+      "integrator":       test_integrator();
+      "apb_reset_commit": test_apb_reset_commit();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin
       $display("BENCH PASS");
