@@ -201,23 +201,59 @@ its own status check (``runs/speed_grade.rst``), and the sign-off draws
 mutants only when every run passes, so the sign-off of flow run 35 has no
 mutant figure: ``mutants`` stands open in ``signoff/pending``. The figures
 below come from ``signoff run signoff/sfg.toml --only bench,coverage,mutants``
-on a scratch copy of commit f758ef0 whose testbench repeats its ``COUNTS``
-read when an event was counted during it. They are not the sign-off's.
+(``--only bench,mutants --seed N`` for the other draws) on a scratch copy
+whose testbench repeats its ``COUNTS`` read when an event was counted during
+it, with the project's RTL. They are not the sign-off's.
 
 ==================================================== ================= ==================
 Run                                                  All modules       Control logic
 ==================================================== ================= ==================
-Default draw, scratch copy, locked runs only         27 of 30 (90.0%)  19 of 20 (95%)
-Default draw, scratch copy, with both extra benches  28 of 30 (93.3%)  19 of 20 (95%)
+Default draw, locked runs only                       27 of 30 (90.0%)  19 of 20 (95%)
+Default draw, extra benches of commit c7b1ab5        28 of 30 (93.3%)  19 of 20 (95%)
+Default draw, extra benches of commit 74602b4        28 of 30 (93.3%)  20 of 20 (100%)
+``--seed 2``, locked runs only                       28 of 30 (93.3%)  19 of 20 (95%)
+``--seed 2``, extra benches of commit c7b1ab5        29 of 30 (96.7%)  19 of 20 (95%)
+``--seed 2``, extra benches of commit 74602b4        29 of 30 (96.7%)  20 of 20 (100%)
+``--seed 3``, locked runs only                       24 of 30 (80.0%)  18 of 20 (90%)
+``--seed 3``, extra benches of commit c7b1ab5        27 of 30 (90.0%)  18 of 20 (90%)
+``--seed 3``, extra benches of commit 74602b4        27 of 30 (90.0%)  19 of 20 (95%)
 ==================================================== ================= ==================
 
-The survivors with both extra benches are the two of releases 1.1 and 2.0
-(the first stage of ``u_readout.u_mirror.u_handover_sync1``, and the
-inverted write clock of ``u_pp0``) and, in the control draw,
-``u_apb.rst_apb_late`` stuck at 1; release 2.0's default draw left no
-control survivor. No survivor lies in the new filter or NCO logic. By reading the RTL, the
-stuck-at of ``rst_apb_late`` resets the shadow registers on the first
-``clk_apb`` edge of an APB reset instead of the second, which only a core
-that takes a pending commit's values within that one APB cycle can show; no
-run of either testbench makes that case, and no extra case was written.
-Draws other than the default were not run on release 3.0.
+The runs with the extra benches of commit c7b1ab5 were the first on this
+release, and their survivors led to two new cases in commit 74602b4:
+
+======= =============================================================== ==========================================
+Draw    Survivor                                                        Answer
+======= =============================================================== ==========================================
+default ``u_apb.rst_apb_late`` stuck at 1 (control): the shadow         Caught by ``sfg_survivors_tb``
+        registers reset in the same APB cycle as the commit request     (``apb_reset_commit``: the writer reaches
+        falls                                                           the frame boundary while the core still
+                                                                        sees the withdrawn request, and takes the
+                                                                        reset geometry)
+2       ``u_apb.rst_apb_late`` inverted in ``shadow_reset`` (control)   Caught by the same case
+3       ``u_lsw.advance`` held at 1 in ``slot_end`` (control): a slot   Caught by ``sfg_extra_tb`` (``stall``:
+        ends in every cycle that the packer stops the writer at phase   fbo_ready held low until the packer stops
+        3                                                               the writer, every output beat judged)
+default The first stage of a handover synchronizer inverted             No port shows it (release 1.0 record)
+default The inverted write clock of ``u_pp0``                           Timing only (release 1.0 record)
+2       A ping-pong read enable held at 1                               No port shows it (release 1.0 record)
+3       The first stage of a handover synchronizer inverted             No port shows it (release 1.0 record)
+3       The packer's group flags loaded on every pixel of the group     No port shows it (release 2.0 record)
+3       The window centre's frame-last flag ignoring the row            No port shows it (release 2.0 record)
+3       The register file's read load held at 1 (control)               Changes ``apb_prdata`` and
+                                                                        ``apb_pslverr`` only outside the last
+                                                                        cycle of an access (release 2.0 record)
+======= =============================================================== ==========================================
+
+Each new case passes on the project's RTL at 0.833333 and 0.941176 ns in
+both simulators, and was seen failing on its mutant planted by hand in a
+copy of the RTL (``apb_reset_commit`` at offset 0, ``stall`` from the second
+frame on). The APB reset case judges each frame's geometry by its number of
+output beats (128 for the commit's, 64 for the old one, none for the reset
+geometry), not line by line, and it aligns the reset from the port timing of
+a first, plain commit, so it relies on the two-edge path of the reset
+synchronizer; a sweep that gives only one of the two outcomes fails. The
+stall case reaches phase 3 only in live rows: the packer stops the writer at
+phase 0 in the flush rows and never at a row's last column, so there the
+mutant changes nothing that the ports show. No survivor lies in the filter
+or NCO logic that release 3.0 changed. Seed 4 was not run on release 3.0.
