@@ -40,6 +40,9 @@ signoff/sfg.toml --record``, ``make pd-checks``)                                
                                                     (a566251 and documents)           mutants, gatesim
 ``make signoff``, then ``make handoff``, with an    clean clone of a566251            SIGNOFF OPEN; every project
 empty build folder                                                                    check passed; exit 0
+``bash .ci/run`` with an empty ``HOME``             clean clone of 74602b4 (a566251,  7 passed, 0 failed (13.0 min)
+                                                    documents and two extra-bench
+                                                    runs)
 =================================================== ================================= ===============================
 
 The verdict lines::
