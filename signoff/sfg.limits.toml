@@ -94,5 +94,8 @@ output_ns = [0.0, 5.0]
 figure = "bench_filter_mpix_per_s"
 min = 1199.9
 
-# the die of this grade follows from 52% starting utilization at its RTL
-# freeze, about 1.3:1, and stands as a goal in the level's configuration
+# outline of this grade from 52% starting utilization at its RTL freeze,
+# 277.344 x 214.380 um
+[[goal]]
+figure = "die_area_um2"
+max = 59460

@@ -31,9 +31,8 @@ committed = "views/skew_schedule.csv"
 built = "$handoff/skew_schedule.csv"
 
 # Release 3.0 goals at 1200 MHz: logic power on the workload run at the
-# grade's period (release 2.0's 24.5 mW at the same energy per core cycle),
-# cell area (release 2.0's 7,350 um2 and about 5% for the grade) and the die
-# of the outline that flow/outline.py derived from release 3.0's synthesis
+# grade's period (release 2.0's 24.5 mW at the same energy per core cycle)
+# and cell area (release 2.0's 7,350 um2 and about 5% for the grade)
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
@@ -42,10 +41,6 @@ max = 27.7
 [[goal]]
 figure = "cell_area_um2"
 max = 7700
-
-[[goal]]
-figure = "die_area_um2"
-max = 59460
 
 # Extra benches beside the locked bench: cases for the registers behind the
 # clock gates of release 2.0 (loop settings, coefficient banks, output skid,

@@ -351,9 +351,15 @@ task automatic svc_status(input string where, input bit clear);
   int must;
   int may;
 
-  while ($realtime < last_any_event + settle_time())
-    @(posedge clk_apb);
-  svc_read(A_COUNTS, counts);
+  forever begin
+    realtime asked;
+    while ($realtime < last_any_event + settle_time())
+      @(posedge clk_apb);
+    asked = $realtime;
+    svc_read(A_COUNTS, counts);
+    if (last_any_event < asked)
+      break;
+  end
   for (int field = 0; field < 4; field++) begin
     seen = (counts >> (8 * field)) & 255;
     if (((seen - exp_count[field] + 256) % 256) > exp_extra[field])
