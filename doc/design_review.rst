@@ -22,7 +22,8 @@ Release 3.0 is the 1200 MHz grade (plan, section Speed grade of release
 3.0). A review of the plan's new section against the requirements gave H1 to
 H6. Their rows name the runs of release 3.0 that cover each: flow run 33, its
 record sign-off, ``make lockstep`` and the bench runs at 833.33 ps
-(``runs/speed_grade.rst``).
+(``runs/speed_grade.rst``). Release 3.0's sign-off then found a race in the
+testbench's own status check, H7, which the testbench's mend closes.
 
 Where a later fix replaced an earlier one, both rows say so. The decisions
 from the second review are in force: reset assertion is synchronized as well
@@ -402,3 +403,17 @@ core reset.
      - low
      - The claim is limited to timing; the goals are each grade's own.
      - Wording only
+   * - H7
+     - The testbench's status check waits until no event has been counted
+       for a settling time, then reads ``COUNTS`` once. At 833.33 ps the
+       drop of subframe 9 is counted while that read is in flight (bench
+       log, 109967 ns), and the design's count still has to cross into
+       ``clk_apb`` (two flops, 20 to 30 ns), so the read returns 4 against
+       the 5 expected. No design can return 5 to that read, since the
+       specification lets ``COUNTS`` lag by up to four ``clk_apb`` cycles.
+     - high (a correct design fails the release)
+     - The testbench repeats its wait and its read whenever an event was
+       counted after the read was asked.
+     - ``+test=readout`` at 833.33 ps in the sign-off's bench of release
+       3.0, and at 941.18 ps in the same compiled testbench
+       (``+period_ns=0.941176``); both pass

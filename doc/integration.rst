@@ -9,9 +9,8 @@ budgets are derived in *Saddleback-SFG design plan*.
 
 The figures below are those of release 3.0, flow run 35 (``runs/runs.csv``),
 and the sign-off and project checks of that layout, unless a row names
-another run. Release 3.0 is the 1200 MHz grade of ``clk_core`` and is not
-signed off: its sign-off is open on a race of the locked testbench's
-readout run (``runs/speed_grade.rst``). Release 2.0 is the signed-off
+another run. Release 3.0 is the 1200 MHz grade of ``clk_core``, signed off
+at commit e0ef4af. Release 2.0 is the signed-off
 1062.5 MHz grade, rebuilt from commit d80af6d with its own views. The
 release record in ``runs/`` names the commit of the released layout and the
 checksums of its GDS, netlist and SPEF.

@@ -961,8 +961,8 @@ Measured figures
 The figures of release 3.0 come from flow run 35 (commit 52d595c), with the
 sign-off run recorded in ``runs/signoff.csv`` and the project's checks on
 the same layout; release 2.0's (flow run 27, 1062.5 MHz) are beside them.
-Release 3.0's sign-off is open on the locked testbench's readout run
-(``runs/speed_grade.rst``).
+Release 3.0 is signed off at commit e0ef4af, whose testbench repeats its
+status read (``runs/release_3.0.rst``).
 
 ============================== ================= ============== ============== =====================
 Figure                         Limit             Release 3.0    Release 2.0    Run

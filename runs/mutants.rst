@@ -196,64 +196,64 @@ not kept.
 Release 3.0
 -----------
 
-The locked testbench's ``+test=readout`` run fails at 833.33 ps on a race of
-its own status check (``runs/speed_grade.rst``), and the sign-off draws
-mutants only when every run passes, so the sign-off of flow run 35 has no
-mutant figure: ``mutants`` stands open in ``signoff/pending``. The figures
-below come from ``signoff run signoff/sfg.toml --only bench,coverage,mutants``
-(``--only bench,mutants --seed N`` for the other draws) on a scratch copy
-whose testbench repeats its ``COUNTS`` read when an event was counted during
-it, with the project's RTL. They are not the sign-off's.
+Release 3.0 is signed off at commit e0ef4af, whose testbench repeats its
+``COUNTS`` read when an event was counted during it. The sign-off gives each
+draw's figure for the locked testbench alone, which binds at a release, and
+with the extra benches. The default draw is the sign-off's own (``make
+signoff`` in a clean clone of e0ef4af, and the release run there, which
+counts the locked testbench alone); seeds 2 to 4 are records, from ``signoff
+run signoff/sfg.toml --only bench,mutants --seed N -j 4`` in a work tree of
+the same commit, each with its own ``--out``.
 
-==================================================== ================= ==================
-Run                                                  All modules       Control logic
-==================================================== ================= ==================
-Default draw, locked runs only                       27 of 30 (90.0%)  19 of 20 (95%)
-Default draw, extra benches of commit c7b1ab5        28 of 30 (93.3%)  19 of 20 (95%)
-Default draw, extra benches of commit 74602b4        28 of 30 (93.3%)  20 of 20 (100%)
-``--seed 2``, locked runs only                       28 of 30 (93.3%)  19 of 20 (95%)
-``--seed 2``, extra benches of commit c7b1ab5        29 of 30 (96.7%)  19 of 20 (95%)
-``--seed 2``, extra benches of commit 74602b4        29 of 30 (96.7%)  20 of 20 (100%)
-``--seed 3``, locked runs only                       24 of 30 (80.0%)  18 of 20 (90%)
-``--seed 3``, extra benches of commit c7b1ab5        27 of 30 (90.0%)  18 of 20 (90%)
-``--seed 3``, extra benches of commit 74602b4        27 of 30 (90.0%)  19 of 20 (95%)
-==================================================== ================= ==================
+==================== ================ ================= ================= ================= =================
+Draw                 Run              All, locked       All, with the     Control, locked   Control, with
+                                      testbench alone   extra benches     testbench alone   the extra benches
+==================== ================ ================= ================= ================= =================
+default              sign-off         27 of 30 (90.0%)  28 of 30 (93.3%)  19 of 20 (95%)    20 of 20 (100%)
+``--seed 2``         record           28 of 30 (93.3%)  29 of 30 (96.7%)  19 of 20 (95%)    20 of 20 (100%)
+``--seed 3``         record           24 of 30 (80.0%)  27 of 30 (90.0%)  18 of 20 (90%)    19 of 20 (95%)
+``--seed 4``         record           28 of 30 (93.3%)  29 of 30 (96.7%)  18 of 20 (90%)    18 of 20 (90%)
+==================== ================ ================= ================= ================= =================
 
-The runs with the extra benches of commit c7b1ab5 were the first on this
-release, and their survivors led to two new cases in commit 74602b4:
+The bars are 26 of 30 and 14 of 20. The release run held the locked
+testbench alone to them in the default draw (27 and 19). Seed 3's draw
+falls under the bar of 26 for the locked testbench alone, and is a record
+only. Each draw also found one mutant equivalent, except seed 2.
+
+The survivors of each draw with the extra benches, and their answers:
 
 ======= =============================================================== ==========================================
 Draw    Survivor                                                        Answer
 ======= =============================================================== ==========================================
-default ``u_apb.rst_apb_late`` stuck at 1 (control): the shadow         Caught by ``sfg_survivors_tb``
-        registers reset in the same APB cycle as the commit request     (``apb_reset_commit``: the writer reaches
-        falls                                                           the frame boundary while the core still
-                                                                        sees the withdrawn request, and takes the
-                                                                        reset geometry)
-2       ``u_apb.rst_apb_late`` inverted in ``shadow_reset`` (control)   Caught by the same case
-3       ``u_lsw.advance`` held at 1 in ``slot_end`` (control): a slot   Caught by ``sfg_extra_tb`` (``stall``:
-        ends in every cycle that the packer stops the writer at phase   fbo_ready held low until the packer stops
-        3                                                               the writer, every output beat judged)
-default The first stage of a handover synchronizer inverted             No port shows it (release 1.0 record)
-default The inverted write clock of ``u_pp0``                           Timing only (release 1.0 record)
-2       A ping-pong read enable held at 1                               No port shows it (release 1.0 record)
-3       The first stage of a handover synchronizer inverted             No port shows it (release 1.0 record)
+default The first stage of a handover synchronizer                      No port shows it: the pulse is the
+        (``u_readout.u_mirror.u_handover_sync1``) inverted              synchronized level against its copy one
+                                                                        cycle later, so an inverted level gives
+                                                                        the same pulses from the third
+                                                                        ``clk_mir`` edge after power-up on, while
+                                                                        the mirror side is still in reset
+                                                                        (section Why the rest survive)
+default The write clock of ``u_pp0`` inverted                           Timing only: address, data and enable are
+                                                                        held through the cycle, so a write on the
+                                                                        falling edge stores the same word half a
+                                                                        cycle early (section Why the rest survive)
+2       A ping-pong read enable (``pp_read[3]``) held at 1              No port shows it: the mirror side takes
+                                                                        data only from the macro that it has
+                                                                        selected (section Why the rest survive)
+3       The handover synchronizer's first stage inverted                As in the default draw
 3       The packer's group flags loaded on every pixel of the group     No port shows it (release 2.0 record)
 3       The window centre's frame-last flag ignoring the row            No port shows it (release 2.0 record)
 3       The register file's read load held at 1 (control)               Changes ``apb_prdata`` and
                                                                         ``apb_pslverr`` only outside the last
                                                                         cycle of an access (release 2.0 record)
+4       ``u_apb.rst_apb`` held at 1 in ``shadow_reset``                 Not worked
+4       The writer's drain end without its state term (control)         Not worked
+4       ``word_sof`` held at 1 in the readout's subframe output         Not worked
+        (control)
 ======= =============================================================== ==========================================
 
-Each new case passes on the project's RTL at 0.833333 and 0.941176 ns in
-both simulators, and was seen failing on its mutant planted by hand in a
-copy of the RTL (``apb_reset_commit`` at offset 0, ``stall`` from the second
-frame on). The APB reset case judges each frame's geometry by its number of
-output beats (128 for the commit's, 64 for the old one, none for the reset
-geometry), not line by line, and it aligns the reset from the port timing of
-a first, plain commit, so it relies on the two-edge path of the reset
-synchronizer; a sweep that gives only one of the two outcomes fails. The
-stall case reaches phase 3 only in live rows: the packer stops the writer at
-phase 0 in the flush rows and never at a row's last column, so there the
-mutant changes nothing that the ports show. No survivor lies in the filter
-or NCO logic that release 3.0 changed. Seed 4 was not run on release 3.0.
+In the default draw the locked testbench alone leaves two more, which the
+extra benches catch: the packer's group opening held open
+(``sfg_extra_tb``, ``rate``) and ``u_apb.rst_apb_late`` held at 1
+(``sfg_survivors_tb``, ``apb_reset_commit``). The answers of the first
+three draws rest on reading the RTL and on the records of releases 1.0 and
+2.0; the three survivors of seed 4 were not worked and stay open.

@@ -213,12 +213,15 @@ not the locked one.
 What failed or was not checked
 ------------------------------
 
-* Release 3.0 is not signed off: the sign-off of run 35 is SIGNOFF OPEN, with
-  the locked testbench's readout run and the checks that need it open.
+* Release 3.0 was not signed off on these runs: the sign-off of run 35 is
+  SIGNOFF OPEN, with the locked testbench's readout run and the checks that
+  need it open. Once the testbench repeated its status read, the same layout
+  was signed off at commit e0ef4af (``runs/release_3.0.rst``).
 * The mutant and coverage figures above come from a changed copy of the
   testbench, not from the sign-off.
 * Runs 29, 31 and 32 stopped at global route, by the flow's rule that
   detailed routing starts only without overflow.
-* Why runs 30 and 35 end with such different SLVT shares was not followed.
+* Why runs 30 and 35 end with such different SLVT shares was not followed
+  here; release 3.1's record follows it (``runs/spares.rst``).
 * Every figure through the SRAM macros rests on their typical views with a
   10% derate.
