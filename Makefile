@@ -198,6 +198,10 @@ check-cases: $(SIM_CELLS)
 	  tests/cases/clock_arrivals_fast.tsv && failed="$$failed port-registers"; \
 	python3 tests/layout/break_def.py $(CHECK_DEF) --keepout-wire M3 -o $(CHECK_DIR)/broken/keepout_wire.def || exit 1; \
 	python3 scripts/check_keepout.py --config flow/config.mk --def $(CHECK_DIR)/broken/keepout_wire.def && failed="$$failed keepout"; \
+	python3 tests/layout/break_def.py $(FLOW_DIR)/place.def --spare-output -o $(CHECK_DIR)/broken/spare_output.def || exit 1; \
+	python3 scripts/check_floorplan.py --config flow/config.mk --outline $(SFG_OUTLINE) --sync $(FLOW_DIR)/sync_instances.txt \
+	  --floorplan $(FLOW_DIR)/floorplan.def --placed $(CHECK_DIR)/broken/spare_output.def \
+	  | grep 'FAIL spare outputs' || failed="$$failed spare-outputs"; \
 	python3 tests/netlist/break_netlist.py $(CHECK_NETLIST) --cut-chain 5 -o $(CHECK_DIR)/broken/chain_cut.v || exit 1; \
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(CHECK_DIR)/broken/chain_cut.v \
 	  CHAIN_NETLIST=$(CHECK_NETLIST) && failed="$$failed scan"; \

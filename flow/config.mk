@@ -60,9 +60,25 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/after_global_place.tcl
 export SFG_SCAN_CHAINS = clk_core 13 clk_mir 1 clk_apb 1 clk_act 1
 export SFG_SYNC_INSTANCES ?= $(PROJECT_ROOT)/build/flow/sync_instances.txt
+
+# Spare cell groups for metal-only changes (doc/plan.rst, Spare cells):
+# groups by unit, the gates of each group, its flop and tie cells, the
+# clearance from macros, core edge and keep-out, and the bin in which the
+# group seeks the least dense spot
+export SFG_SPARE_GROUPS = u_apb 8 u_packer 6 u_filter 7 u_readout 7 u_lsw 5 u_timing 5 u_window 4 \
+                          u_ls0 2 u_ls1 2 u_ls2 2 u_ls3 2
+export SFG_SPARE_KINDS = inv INVx1_ASAP7_75t_R 2 nand2 NAND2xp5_ASAP7_75t_R 2 nor2 NOR2xp33_ASAP7_75t_R 2 \
+                         aoi21 AOI21xp5_ASAP7_75t_R 1 oai21 OAI21xp5_ASAP7_75t_R 1 aoi22 AOI22xp5_ASAP7_75t_R 1 \
+                         xnor2 XNOR2xp5_ASAP7_75t_R 1 buf BUFx2_ASAP7_75t_R 1
+export SFG_SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export SFG_SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SFG_SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SFG_SPARE_CLEARANCE = 3
+export SFG_SPARE_BIN = 5
+export SFG_SPARE_SEEK = 10
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/report_place.tcl
 
 # Reports and power analysis

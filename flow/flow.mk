@@ -29,7 +29,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_DIR)/sync_instances.txt flow/config.mk \
   $(SFG_OUTLINE) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/write_floorplan.tcl
-PLACE_INPUTS = $(FLOW_DIR)/floorplan.def flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl
+PLACE_INPUTS = $(FLOW_DIR)/floorplan.def flow/config.mk flow/after_global_place.tcl flow/scan_stitch.tcl \
+  flow/spare_cells.tcl flow/report_place.tcl
 CTS_INPUTS = $(FLOW_DIR)/place.def $(FLOW_SDC_FILES) flow/cts.mk flow/cts_prepare.tcl flow/skew_schedule.tcl \
   flow/cts_repair.tcl flow/port_buffers.tcl flow/macro_paths.tcl flow/report_stage.tcl
 GRT_INPUTS = $(FLOW_DIR)/cts.def flow/route.mk flow/global_route_layers.tcl flow/report_global_route.tcl \
@@ -169,7 +170,7 @@ doc/skew_schedule.csv: $(FLOW_DIR)/schedule/arrivals_slow.tsv $(FLOW_DIR)/schedu
 
 # Figures of the run: outline, macros, pins, scan, utilization, overflow and slow-corner setup
 $(FLOW_DIR)/place.txt: $(FLOW_DIR)/place.def
-	grep -h -E "^(outline|floorplan|macros|pins|scan_swap|scan_stitch|place):|utilization|^(wns|tns) " \
+	grep -h -E "^(outline|floorplan|macros|pins|scan_swap|scan_stitch|spare_cells|place):|utilization|^(wns|tns) " \
 	  $(FLOW_LOGS)/2_1_floorplan.log $(FLOW_LOGS)/2_2_floorplan_macro.log $(FLOW_LOGS)/2_4_floorplan_pdn.log \
 	  $(FLOW_LOGS)/3_3_place_gp.log $(FLOW_LOGS)/3_5_place_dp.log > $@
 	grep -h -E "Final overflow" $(FLOW_LOGS)/3_3_place_gp.log | tail -1 >> $@

@@ -13,3 +13,8 @@ foreach layer {M2 M6} {
 # (an APB shadow and bank register cluster, then two filter edges), with
 # M4 21% used in all.
 set_global_routing_layer_adjustment M4 0.15
+
+# Reserve 20% on M3 too. With the spare cell groups of release 3.1 the
+# global route left one vertical M3 edge one track short at 25%, beside the
+# ping-pong macros, in a place where release 3.0 had none.
+set_global_routing_layer_adjustment M3 0.20

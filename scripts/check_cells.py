@@ -8,8 +8,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import (PLATFORM, RAM, REGFILE, Def, check_outline, core_box, read_lef_masters,  # noqa: E402
-                             read_make_settings)
+from check_floorplan import (PLATFORM, RAM, REGFILE, SPARE_PREFIX, Def, check_outline, core_box,  # noqa: E402
+                             read_lef_masters, read_make_settings)
 
 HOLD_AREA_LIMIT_PCT = 10.0
 SLVT_LIMIT_PCT = 35.0
@@ -65,6 +65,14 @@ def check_budgets(results, design, masters):
                   "%d of %d cells SLVT (%.1f%%), limit %.0f%%; LVT %d, RVT %d"
                   % (flavours.get("SL", 0), len(cells), slvt, SLVT_LIMIT_PCT, flavours.get("L", 0),
                      flavours.get("R", 0)))
+
+    spares = [cell for cell in cells if cell[0].startswith(SPARE_PREFIX)]
+    spare_area = sum(cell[2] for cell in spares)
+    print("check_cells: %d placed cells with %.1f um2, %d spare cells with %.1f um2 (%.2f%% of cells, %.2f%% of area), "
+          "%d cells with %.1f um2 without them" % (len(cells), area, len(spares), spare_area,
+                                                  100 * len(spares) / len(cells) if cells else 0.0,
+                                                  100 * spare_area / area if area else 0.0,
+                                                  len(cells) - len(spares), area - spare_area))
     return area
 
 

@@ -21,6 +21,7 @@ PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 READ_DATA_AT_TOP = {"N": False, "FN": False, "FS": True, "S": True}
 ROW_HEIGHT = 0.27
 REPEATER = re.compile(r"^(BUF|INV|HB\d|CKINV)")
+SPARE_PREFIX = "spare_"
 
 
 class Results:
@@ -43,7 +44,8 @@ def read_make_settings(path, settings=None):
         return re.sub(r"\$\((\w+)\)", lambda match: settings.get(match.group(1), ""), text)
 
     with open(path) as config:
-        for line in config:
+        lines = config.read().replace("\\\n", " ").splitlines()
+        for line in lines:
             line = line.split("#", 1)[0].strip()
             include = re.match(r"^-?include\s+(\S+)$", line)
             if include:
@@ -474,7 +476,9 @@ def check_scan(results, design, settings, masters, sync):
     for clock, count in zip(plan[0::2], plan[1::2]):
         chain_clocks += [clock] * int(count)
 
-    scan_flops = {name for name, component in design.components.items() if component[0].startswith("SDF")}
+    # spare flops stay off the chains and the scan enable, and check_spares holds them
+    scan_flops = {name for name, component in design.components.items()
+                  if component[0].startswith("SDF") and not name.startswith(SPARE_PREFIX)}
     plain_flops = [name for name, component in design.components.items()
                    if re.match(r"^DFF", component[0]) and not re.match(r"^DFFASR", component[0])]
     kept = [name for name in plain_flops if matching(name, reset_sync)]
@@ -529,12 +533,77 @@ def check_scan(results, design, settings, masters, sync):
 
     # Every scan enable pin reaches the scan_en port through a buffer tree
     enables = [(name, "SE") for name, component in design.components.items()
-               if component[0].startswith(("SDF", "ICG"))]
+               if component[0].startswith(("SDF", "ICG")) and not name.startswith(SPARE_PREFIX)]
     off_tree = [name for name, pin in enables if netlist.clock_port(netlist.net(name, pin)) != "scan_en"]
     tree_nets = {netlist.net(name, pin) for name, pin in enables}
     fanout = max((len(design.nets.get(net, [])) - 1 for net in tree_nets if net), default=0)
     results.check("scan enable", bool(enables) and not off_tree and fanout <= 100,
                   "%d enables on scan_en, largest fanout of a tree net %d" % (len(enables) - len(off_tree), fanout))
+
+
+def check_spares(results, design, settings, masters):
+    """Spare groups: count by unit, kinds, tied inputs, open outputs and places"""
+    netlist = Netlist(design, masters)
+    planned_groups = settings.get("SFG_SPARE_GROUPS", "").split()
+    planned_kinds = settings.get("SFG_SPARE_KINDS", "").split()
+    if not planned_groups or not planned_kinds:
+        results.check("spare plan", False, "SFG_SPARE_GROUPS or SFG_SPARE_KINDS is not set")
+        return
+    kinds = {"tielo": settings["SFG_SPARE_TIE_LOW"], "tiehi": settings["SFG_SPARE_TIE_HIGH"],
+             "flop": settings["SFG_SPARE_FLOP"]}
+    for kind, master, count in zip(planned_kinds[0::3], planned_kinds[1::3], planned_kinds[2::3]):
+        for copy in range(int(count)):
+            kinds["%s_%d" % (kind, copy)] = master
+
+    # group names as the flow gives them: spare_<unit>_<index>_<kind>
+    expected = {}
+    for unit, count in zip(planned_groups[0::2], planned_groups[1::2]):
+        short = unit[2:] if unit.startswith("u_") else unit
+        for index in range(int(count)):
+            for kind, master in kinds.items():
+                expected["%s%s_%d_%s" % (SPARE_PREFIX, short, index, kind)] = master
+    found = {name: component for name, component in design.components.items() if name.startswith(SPARE_PREFIX)}
+    missing = sorted(set(expected) - set(found))
+    extra = sorted(set(found) - set(expected))
+    wrong = sorted(name for name in set(expected) & set(found) if found[name][0] != expected[name])
+    groups = len({name.rsplit("_", 1)[0] for name in expected if name.endswith("_tielo")})
+    results.check("spare groups", not missing and not extra and not wrong,
+                  "%d groups of %d cells" % (groups, len(kinds)) if not (missing or extra or wrong) else
+                  "%d missing, %d not planned, %d of another cell, such as %s"
+                  % (len(missing), len(extra), len(wrong), (missing + extra + wrong)[0]))
+
+    untied = []
+    driven = []
+    for name, (master, _) in sorted(found.items()):
+        group = re.match(r"^(%s[a-z0-9]+_\d+)_" % SPARE_PREFIX, name)
+        low_net = netlist.net(group.group(1) + "_tielo", "L") if group else None
+        for pin, direction in masters.get(master, {}).get("pins", {}).items():
+            net = netlist.net(name, pin)
+            if direction == "OUTPUT":
+                if name.endswith("_tielo"):
+                    continue
+                if net is not None:
+                    driven.append("%s/%s" % (name, pin))
+            elif direction == "INPUT":
+                if name.endswith("_flop") and pin == "CLK":
+                    if net is None or netlist.clock_port(net) not in SOUTH_CLOCKS + ("clk_mir",):
+                        untied.append("%s/%s" % (name, pin))
+                elif net is None or net != low_net:
+                    untied.append("%s/%s" % (name, pin))
+    results.check("spare ties", not untied,
+                  "every input on its group's tie-low cell, flop clocks on a clock port" if not untied else
+                  "%d inputs not on their group's tie-low cell or a clock, such as %s" % (len(untied), untied[0]))
+    results.check("spare outputs", not driven,
+                  "every output open" if not driven else "%d outputs in use, such as %s" % (len(driven), driven[0]))
+
+    keepout = keepout_box(design, settings)
+    unplaced = [name for name, component in found.items() if not component[1]]
+    inside = [name for name, component in found.items()
+              if component[1] and component[0] in masters and overlaps(box_of(component, masters), keepout)]
+    results.check("spare places", not unplaced and not inside,
+                  "every spare placed outside the keep-out" if not (unplaced or inside) else
+                  "%d unplaced and %d in the keep-out, such as %s" % (len(unplaced), len(inside),
+                                                                     (unplaced + inside)[0]))
 
 
 def check_settings(results, settings, limits_path):
@@ -582,6 +651,7 @@ def main():
     check_pins(results, placed, settings, masters)
     check_macros(results, placed, settings, masters)
     check_scan(results, placed, settings, masters, read_sync_instances(args.sync))
+    check_spares(results, placed, settings, masters)
 
     print("%d passed, %d failed" % (results.passed, results.failed))
     return 1 if results.failed else 0
