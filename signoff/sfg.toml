@@ -58,11 +58,13 @@ plusargs = ["+test=loop", "+test=gain", "+test=banks +seed=1", "+test=streams +s
 
 # Cases for mutants that other draws left: the cut count past 15, the PI
 # integrator's sum, the shadow registers across an APB reset, INC_MIN's
-# refusal of 0 against every one-bit value, and an APB reset that withdraws a
-# commit in the core cycles in which the writer reaches the frame boundary
+# refusal of 0 against every one-bit value, an APB reset that withdraws a
+# commit in the core cycles in which the writer reaches the frame boundary, and
+# actuator samples that cross the end of a core reset as a commit turns the loop on
 [[extra_bench]]
 top = "sfg_survivors_tb"
 files = ["tests/extra/survivors_tb.sv"]
 inc = ["tests/extra"]
 timescale = "1ns/1ps"
-plusargs = ["+test=registers", "+test=cuts", "+test=integrator", "+test=apb_reset_commit"]
+plusargs = ["+test=registers", "+test=cuts", "+test=integrator", "+test=apb_reset_commit",
+            "+test=reset_loop"]

@@ -71,6 +71,7 @@ module sfg_survivors_tb;
   realtime apb_phase = 1.3;
   realtime act_phase = 2.9;
   realtime watchdog_ns = 400000.0;
+  realtime act_rise_at = 0.0;
   bit      options_read = 1'b0;
 
   // Inputs change 100 ps after the edge, because flops behind a clock gate see the
@@ -85,7 +86,7 @@ module sfg_survivors_tb;
     $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
     if (errors >= 10) begin
       $display("BENCH FAIL too many failures");
-      $finish;
+      $fatal(1, "too many failures");
     end
   endfunction
 
@@ -107,6 +108,7 @@ module sfg_survivors_tb;
   `include "survivors_apb.svh"
   `include "survivors_streams.svh"
   `include "survivors_cases.svh"
+  `include "survivors_reset_loop.svh"
 
   // Clocks, each edge placed from the exact period
   initial begin : core_clock
@@ -150,6 +152,10 @@ module sfg_survivors_tb;
       #(edge_time - $realtime);
       clk_act = ~clk_act;
       edge_time += act_period / 2.0;
+
+      // Stretch the low phase up to a planned rising edge
+      if (!clk_act && act_rise_at > edge_time)
+        edge_time = act_rise_at;
     end
   end
 
@@ -166,9 +172,10 @@ module sfg_survivors_tb;
 
   initial begin : watchdog
     wait (options_read);
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     $display("BENCH FAIL watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns);
-    $finish;
+    $fatal(1, "watchdog");
   end
 
   initial begin : main
@@ -180,12 +187,14 @@ module sfg_survivors_tb;
       "cuts":             test_cuts();
       "integrator":       test_integrator();
       "apb_reset_commit": test_apb_reset_commit();
+      "reset_loop":       test_reset_loop();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d failures", errors);
+      $fatal(1, "%0d failures", errors);
     end
     $finish;
   end
