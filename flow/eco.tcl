@@ -157,9 +157,49 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Cells beside a fault that the detailed route left. The first round moves
+# the logic cells among them by a site, so that their pins can be reached
+# again, and routes their nets anew.
+proc cells_beside {report_text} {
+  set block [ord::get_db_block]
+  set reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+  set names {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report_text] {
+    set dbu [$block getDbUnitsPerMicron]
+    set xl [expr {round($x0 * $dbu) - $reach}]
+    set yl [expr {round($y0 * $dbu) - $reach}]
+    set xh [expr {round($x1 * $dbu) + $reach}]
+    set yh [expr {round($y1 * $dbu) + $reach}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] >= $xl && [$box xMin] <= $xh && [$box yMax] >= $yl && [$box yMin] <= $yh} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+set crowded {}
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $route_report]} {
+  set file [open $route_report]
+  set route_text [read $file]
+  close $file
+  set route_violations [regexp -all -line {^\s*violation type} $route_text]
+  foreach name [cells_beside $route_text] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED" && ![$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE" &&
+        ![regexp {^(SDF|DFF|ICG|DECAP|FILL|TAP)} [[$inst getMaster] getName]]} {
+      lappend crowded $name
+    }
+  }
+  note [format "the route left %d violations, %d logic cells beside them to move" $route_violations [llength $crowded]]
+}
+
 set rounds $::env(SFG_ECO_ROUNDS)
 set changes {}
-for {set round 1} {$round <= $rounds && ($left > 0 || ($round == 1 && $patch ne ""))} {incr round} {
+for {set round 1} {$round <= $rounds && ($left > 0 || ($round == 1 && ($patch ne "" || [llength $crowded] > 0)))} {incr round} {
   remove_fillers
   global_route -start_incremental
   set before [snapshot]
@@ -194,15 +234,27 @@ for {set round 1} {$round <= $rounds && ($left > 0 || ($round == 1 && $patch ne 
   unset_dont_touch $clock_cells
   unset_dont_touch $clock_nets
 
-  # Place the new and resized cells, with every other cell locked
+  # Place the new and resized cells, with every other cell locked. Each of
+  # them keeps a free site on both sides, since a resized cell that abutted a
+  # locked flop left an end-of-line fault at its pin that no reroute cleared
+  # (flow run 42).
   set locked {}
+  set placed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        !($round == 1 && [lsearch -exact $crowded $name] >= 0)} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      lappend placed [sta::find_instance $name]
     }
+  }
+  if {[llength $placed] > 0} {
+    set_placement_padding -instances $placed -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
@@ -273,8 +325,60 @@ for {set round 1} {$round <= $rounds && ($left > 0 || ($round == 1 && $patch ne 
     error "eco: the router wrote no violation report $drc_report"
   }
   set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  set report_text [read $file]
   close $file
+  set violations [regexp -all -line {^\s*violation type} $report_text]
+
+  # Route the nets at a violation again from their guides, at most twice.
+  # The incremental route can leave an end-of-line fault beside a touched
+  # cell that a fresh route of the nets there clears.
+  for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+    set retry_nets {}
+    foreach {- kind name} [regexp -all -inline {(net|inst):(\S+)} $report_text] {
+      set plain [string map {\\ ""} $name]
+      if {$kind eq "net"} {
+        lappend retry_nets $plain
+      } else {
+        set inst [[ord::get_db_block] findInst $plain]
+        if {$inst eq "NULL"} {
+          set inst [[ord::get_db_block] findInst $name]
+        }
+        if {$inst ne "NULL"} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+              lappend retry_nets [[$iterm getNet] getName]
+            }
+          }
+        }
+      }
+    }
+    # and the nets of every cell beside a violation
+    foreach name [cells_beside $report_text] {
+      foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend retry_nets [[$iterm getNet] getName]
+        }
+      }
+    }
+    set retry_nets [lsort -unique $retry_nets]
+    foreach name $retry_nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    note [format "round %d left %d router violations, routing %d nets at them again (try %d)" \
+      $round $violations [llength $retry_nets] $retry]
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1
+    if {![file exists $drc_report]} {
+      error "eco: the router wrote no violation report $drc_report"
+    }
+    set file [open $drc_report]
+    set report_text [read $file]
+    close $file
+    set violations [regexp -all -line {^\s*violation type} $report_text]
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

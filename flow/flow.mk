@@ -46,7 +46,7 @@ place: $(FLOW_DIR)/place.def $(FLOW_DIR)/place.png $(FLOW_DIR)/place.txt
 cts: $(FLOW_DIR)/cts.def $(FLOW_DIR)/cts.txt
 grt: $(FLOW_DIR)/grt.def $(FLOW_DIR)/grt.txt
 route: $(FLOW_DIR)/route.def $(FLOW_DIR)/route.png $(FLOW_DIR)/route.txt
-finish: $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/final.png $(FLOW_DIR)/final.txt
+finish: $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/final.png $(FLOW_DIR)/spares.png $(FLOW_DIR)/final.txt
 
 # Size the outline from the synthesized netlist, once at RTL freeze
 outline: $(SYNTH_NETLIST)
@@ -182,6 +182,11 @@ $(FLOW_DIR)/route.png $(FLOW_DIR)/final.png: PICTURE_WIRES = 1
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=$(PICTURE_WIRES) QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/$*.picture.log 2>&1
+
+# Spare cell groups of the final layout, highlighted over the macros
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=0 PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/spares.picture.log 2>&1
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def

@@ -27,6 +27,10 @@ proc save_picture {} {
   gui::set_display_controls "Misc/Instances/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   gui::fit
   save_image -resolution 0.25 $::env(PICTURE_PNG)
 }

@@ -47,8 +47,9 @@ proc spare_clock_port {net} {
   return ""
 }
 
-# Sites to avoid: the keep-out and the macros with a margin, so that no group
-# lands in a macro channel or in the keep-out's corner
+# Sites to avoid, with a margin: the macros, the channels between them, which
+# carry soft placement blockages and whose tracks the macro buses need, and
+# the keep-out's corner
 set ::spare_margin [expr {round($::env(SFG_SPARE_CLEARANCE) * $dbu)}]
 set margin $::spare_margin
 set avoid {}
@@ -58,6 +59,11 @@ foreach inst [$block getInsts] {
     lappend avoid [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend avoid [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 set die [$block getDieArea]
 lassign $::env(SFG_KEEPOUT) keepout_width keepout_height

@@ -596,14 +596,17 @@ def check_spares(results, design, settings, masters):
     results.check("spare outputs", not driven,
                   "every output open" if not driven else "%d outputs in use, such as %s" % (len(driven), driven[0]))
 
+    # the keep-out and the macro channels carry placement blockages
     keepout = keepout_box(design, settings)
+    blocked = [keepout] + [box for kind, box in design.blockages if kind == "placement"]
     unplaced = [name for name, component in found.items() if not component[1]]
     inside = [name for name, component in found.items()
-              if component[1] and component[0] in masters and overlaps(box_of(component, masters), keepout)]
+              if component[1] and component[0] in masters
+              and any(overlaps(box_of(component, masters), box) for box in blocked)]
     results.check("spare places", not unplaced and not inside,
-                  "every spare placed outside the keep-out" if not (unplaced or inside) else
-                  "%d unplaced and %d in the keep-out, such as %s" % (len(unplaced), len(inside),
-                                                                     (unplaced + inside)[0]))
+                  "every spare placed, none in the keep-out or a macro channel" if not (unplaced or inside) else
+                  "%d unplaced and %d in the keep-out or a macro channel, such as %s"
+                  % (len(unplaced), len(inside), (unplaced + inside)[0]))
 
 
 def check_settings(results, settings, limits_path):
