@@ -78,3 +78,22 @@ eco-plant: $(FLOW_DIR)/route.def
 	  SFG_ECO_EXTRACTOR='$(ECO_EXTRACTOR)' SFG_ECO_EXTRACT_TCL=$(CURDIR)/flow/eco_extract.tcl
 	cp $(FLOW_RESULTS)/5_route.def $(FLOW_DIR)/route.def
 	@grep "^plant: " $(FLOW_LOGS)/eco_plant.log
+
+# Metal-only ECO on the final database of a release, for the next one. The
+# patch (METAL_ECO_PATCH) rewires spare cells and nets with odb commands and
+# frees the spares it uses with use_spares; nothing is placed, sized or
+# repaired, and the fill stays. The result goes to a folder of its own, and
+# the next release's sign-off judges it with [frozen] base_layers.
+METAL_ECO_DIR ?= $(BUILD)/metal_eco
+METAL_ECO_PATCH ?=
+
+.PHONY: metal-eco
+
+metal-eco:
+	@test -n "$(METAL_ECO_PATCH)" || { echo "metal-eco: give it METAL_ECO_PATCH"; exit 1; }
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "metal-eco: no final database, run make finish first"; exit 1; }
+	@mkdir -p $(METAL_ECO_DIR)
+	$(FLOW_MAKE) run NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco \
+	  SFG_METAL_ECO_START=$(abspath $(FLOW_RESULTS)/6_final.odb) SFG_METAL_ECO_DIR=$(abspath $(METAL_ECO_DIR)) \
+	  SFG_ECO_PATCH=$(abspath $(METAL_ECO_PATCH))
+	@grep "^metal_eco: " $(FLOW_LOGS)/metal_eco.log
