@@ -323,7 +323,7 @@ VIEW_SCRIPTS := scripts/read_layout.tcl scripts/write_parasitics.tcl scripts/wri
 
 # The views that are committed in views/, each held by the sign-off to the one built here
 VIEWS := sfg.lef $(foreach corner,$(HANDOFF_CORNERS),sfg_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),sfg_$(mode).sdc) skew_schedule.csv
+  $(foreach mode,$(HANDOFF_MODES),sfg_$(mode).sdc) skew_schedule.csv spare_groups.csv
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(VIEWS) sfg.gds sfg.v \
   $(foreach corner,$(HANDOFF_CORNERS),sfg_$(corner).spef))
 
@@ -378,6 +378,10 @@ $(HANDOFF_DIR)/skew_schedule.csv: FORCE
 	@mkdir -p $(@D)
 	@{ echo "# Copied by make handoff from $(SKEW_SCHEDULE)"; cat $(SKEW_SCHEDULE); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "wrote $@"; fi
+
+# Spare cell groups of the final layout, for metal-only changes at the chip
+$(HANDOFF_DIR)/spare_groups.csv: $(HANDOFF_DIR)/inputs.sha256 scripts/spare_groups.py scripts/check_floorplan.py
+	python3 scripts/spare_groups.py $(FINAL_DEF) -o $@
 
 $(HANDOFF_DIR)/sfg.gds: $(HANDOFF_DIR)/inputs.sha256
 	cp $(FINAL_GDS) $@

@@ -30,6 +30,10 @@ built = "$handoff/sfg_*.sdc"
 committed = "views/skew_schedule.csv"
 built = "$handoff/skew_schedule.csv"
 
+[[rebuilt]]
+committed = "views/spare_groups.csv"
+built = "$handoff/spare_groups.csv"
+
 # Release 3.0 goals at 1200 MHz: logic power on the workload run at the
 # grade's period (release 2.0's 24.5 mW at the same energy per core cycle)
 # and cell area (release 2.0's 7,350 um2 and about 5% for the grade)
