@@ -25,6 +25,13 @@ record sign-off, ``make lockstep`` and the bench runs at 833.33 ps
 (``runs/speed_grade.rst``). Release 3.0's sign-off then found a race in the
 testbench's own status check, H7, which the testbench's mend closes.
 
+Release 3.1 adds spare cell groups to the base layers (plan, section Spare
+cells). A review of that section against the requirements worked cases
+through flow run 42's layout and gave S6 to S14 (S1 to S5 are the second
+review's). Its figures are measured on that layout or estimated from
+placement, as each row says. The review's measurement scripts were not
+kept in the project.
+
 Where a later fix replaced an earlier one, both rows say so. The decisions
 from the second review are in force: reset assertion is synchronized as well
 as release, the readout finds line and subframe ends from marks stored with
@@ -417,3 +424,167 @@ core reset.
      - ``+test=readout`` at 833.33 ps in the sign-off's bench of release
        3.0, and at 941.18 ps in the same compiled testbench
        (``+period_ns=0.941176``); both pass
+   * - S6
+     - A term added to the enable of ``u_timing.tok_toggle`` through the
+       NAND2 and inverter of ``spare_timing_1``, 21 um off its path, leaves
+       -35 ps of setup at SS, and a term added at ``u_timing.corr[26]``
+       leaves -100 ps (estimates). A compare bit at
+       ``u_readout.u_fetch.pending[2]`` through the XNOR2 of
+       ``spare_ls1_0``, routed and extracted, takes the register from +53.7
+       to -39.7 ps. Two spare gates 15 to 25 um off the path cost 81 to
+       144 ps at SS and one inverter 7 um off cost 31 ps, while 332
+       registers have under 100 ps (57 in u_timing, 138 in u_filter, 123 in
+       u_packer). The section asks for a timed check only at the line
+       stores and the mirror side, where the worked fixes kept +75 ps or
+       more (the word registers of S9 aside).
+     - high
+     - The plan (section Spare cells, Timing of a change) now requires
+       every change to be timed on its routed and extracted wires at SS
+       and FF in every unit, and says that a register under about 150 ps
+       of setup slack at SS (859 in flow run 42) needs new base layers.
+       LVT gates of x1 drive (16.8 um2 more for all groups) would gain 7 to
+       66 ps on the short fixes and 107 to 143 ps on the two long ones
+       (estimate); they help the line stores but not the loop and fetch
+       registers, and were not adopted.
+     - Flow run 42's final DEF and SPEF, with 13 fixes timed at SS and FF
+       on wires estimated from placement and 4 of them routed on a copy of
+       the database and extracted with the platform's rules (review
+       measurements). Later, the sign-off ``slack`` of the ECO
+   * - S7
+     - An ECO script puts ``spare_packer_3_inv_0`` into the D net of
+       ``u_packer.out_valid``. The connect and the disconnect are refused
+       while the gate or its tie net ``spare_packer_3_low`` carries
+       dont_touch, and the section does not say that the tie nets carry it.
+       With both cleared, ``make eco`` with ``ECO_PATCH_TCL`` still runs
+       sizing, Vt swaps, buffering, hold buffers, one-site moves beside
+       router faults and filler placement. On flow run 42 that stage added
+       4 buffers, resized 6 cells and moved 5, and 87 fill cells changed.
+       A patch that leaves any endpoint failing, such as the compare bit of
+       S6 at -39.7 ps, is repaired the same way, so the base layers change
+       and the ``[frozen]`` base_layers item fails.
+     - high
+     - A metal-only stage, ``make metal-eco``, sources the patch on the
+       final database, frees the spares that it names (``use_spares``
+       clears dont_touch on the cells and their tie net and sets it again),
+       routes only the nets whose pins changed, and places, sizes and
+       repairs nothing. The plan names it and bars the normal ECO stage for
+       such a change. Routed this way on a copy of the database, four fixes
+       took about 1 s with no router violation and left all 163,136
+       components in place.
+     - dont_touch probe and incremental route of four fixes on a copy of
+       flow run 42's database (review measurements); ``5_4_eco.log``
+       of run 42 against its ``route.def``; ``make metal-eco`` with
+       ``tests/cases/metal_eco_demo.tcl`` on run 42, then the sign-off's
+       ``frozen`` check (base_layers, pins, outline, clock_tree) against
+       run 42's final DEF: passed, 0 cells added, removed, resized or
+       moved, 4 nets rerouted (``runs/spares.rst``)
+   * - S8
+     - Release 1.1's round half to even, the block's earlier functional
+       ECO, needed 31 gates at each colour's LSB flop, 19 of them
+       XOR2. Within 30 um of ``u_filter.px_data[0]``, ``[10]`` and ``[20]``
+       lie 6, 4 and 3 groups with one XNOR2 each, so that change could not
+       be made in metal on release 3.1. The section says that a group holds
+       what the usual small fixes need, but gives no size beyond which a
+       change can't use the groups.
+     - medium
+     - The plan states what one group serves (about eleven gates with one
+       XNOR2, and one flop), that two or three groups nearby can be
+       combined, and that a larger change needs new base layers as ECO 1
+       did. The groups were not enlarged near the filter's outputs.
+     - Groups counted around the three LSB flops in the final DEF of flow
+       run 42 (review measurements); ``runs/eco1.rst``
+   * - S9
+     - The clustering spends groups on outlying registers. ``spare_lsw_2``
+       serves 2 registers, ``spare_ls1_1`` 9, ``spare_ls3_1`` 10,
+       ``spare_ls2_0`` 16 and ``spare_readout_2`` 19, while
+       ``spare_filter_5`` serves 796. The word registers in the bottom
+       row's channels are left 80 um from any group (``u_ls2.word[93]``),
+       and a term added there through ``spare_ls2_1`` adds 172 um of wire
+       and leaves -160 ps at SS (estimate, not routed). For a flop only a
+       group on the same clock counts, and the 124 clk_mir registers lie up
+       to 53 um from ``spare_readout_6``, the only clk_mir flop. The table's
+       figures for u_ls0 and u_ls1 (62.9 and 37.1 um) match neither the
+       run's report (68.4 and 45.6 um) nor the final layout (71.7 and
+       44.5 um), and the report measures at global placement.
+     - medium
+     - Open. The plan's table now takes its distances from the final
+       layout (``make handoff`` prints them) and states the outliers and the
+       one ``clk_mir`` flop. A clustering seeded from the densest register
+       bins, with small groups given to the units that need more and the
+       line stores' groups at the channel mouths, was not run: it would move
+       every group and need a new closure of the layout.
+     - ``spare_cells.txt`` and the final DEF of flow run 42 (review
+       measurements)
+   * - S10
+     - ``spare_ls2_0``, ``spare_ls1_1`` and ``spare_ls3_1`` stand 1.9, 2.1
+       and 2.7 um from a line-store macro, against the section's 3 um. The
+       margin is applied to the chosen register's centre, the group's rows
+       then spread about 0.9 um to each side, and the floorplan check tests
+       only overlap with the keep-out and the blockages. The rest was worked
+       and holds. No group lies in the keep-out or a channel, the nearest is
+       17.3 um below the keep-out, and the address registers just under the
+       keep-out reach ``spare_ls1_1`` to the south (+188 ps at SS,
+       estimate). 51 registers lie in channels, and the routed fix at
+       ``u_ls1.address[0]`` ran 33 um of each of its two nets through its
+       channel (M5 for the new net, M2 and M3 for the old one), with no
+       wire below M6 in the keep-out.
+     - low
+     - The plan words the margin as one for the group's site and says that
+       a cell can stand 2 um from a macro. The floorplan check tests the
+       keep-out and the placement blockages, not the margin.
+     - Final DEF of flow run 42 and the routed trial (review
+       measurements); ``make check-keepout`` on the ECO's layout
+   * - S11
+     - A risk, not shown on a layout. The spare flop has only QN. A flag
+       delayed by a cycle whose flop must hold the RTL register's value, not
+       its complement, needs an inverter before D as well as after QN, which
+       takes both inverters of the group, and a complemented register may not
+       pair in the register-by-register equivalence. A used flop stays off the
+       chains with SE and SI tied, so the cone that it feeds has an unscanned
+       source. Restitching it in metal changes the length and inversion of a
+       chain.
+     - low
+     - The plan's table counts an inverter with the flop, says when both
+       are needed, and that a used flop stays off the chains with its reason
+       in the record, or its chain's new length and inversion are given.
+     - The sign-off's equiv and rtl checks and ``make check-scan`` on the
+       ECO's netlist
+   * - S12
+     - Names carry a copy number on every gate kind
+       (``spare_apb_3_aoi21_0``, ``spare_apb_3_buf_0``), not only where a
+       group holds two. The LVT SDFHx1 is not the flop of every register,
+       since three scan flops have another size or Vt and the eight reset
+       synchronizer flops are DFFHQN. u_timing gets a group for every 81
+       registers and u_lsw one for every 97, against the stated 100 to 300.
+     - low
+     - The three sentences are reworded in the plan.
+     - Final DEF of flow run 42 (review measurements)
+   * - S13
+     - Worked and found to hold. Groups sit in denser spots than the average
+       (a median of 0.49 against 0.27 over 10 x 10 um windows, seven groups
+       above the design's 90th percentile, ``spare_apb_2`` at 0.75), and
+       global route still ends with no overflow at 7 to 20% usage. Five
+       outputs of each group, the flop's QN included, were put on 250 new
+       nets and routed with the 50 tie nets on a copy of the database. The
+       router began with 37 faults on M2 and ended with none in its third
+       pass, moved 2 neighbouring nets and left all cells in place, so the
+       M1 pins between the rails can be reached from M2.
+     - none
+     - None needed, since each spare pin was reached.
+     - ``5_1_grt.log`` of flow run 42 and the routing trial on a copy of its
+       database (review measurements)
+   * - S14
+     - Worked and found to hold. Each spare flop arrives within -9.9 to
+       +7.9 ps of its group's registers at SS and -5.2 to +6.2 ps at FF,
+       inside the 29.9 ps skew. The mirror-side fix through
+       ``spare_readout_6_flop`` kept +28.6 ps of hold at FF and +809 ps of
+       setup to ``mir_sol`` (estimates). The cost is 50 sinks and three leaf
+       buffers that drive only spare flops over 63, 74 and 34 um of wire,
+       about 83 uW at TT. A flop with its clock tied off would save that,
+       but a change that used it would add a sink to a leaf, which the
+       ``[frozen]`` clock_tree item reports, and its arrival and hold would
+       have to be timed anew.
+     - none
+     - None needed. The plan gives the cost.
+     - Clock arrivals of flow run 42 at SS and FF on its SPEF (review
+       measurements); ``make check-clock-tree``

@@ -711,6 +711,152 @@ every macro and not only over the band. The cells' power is taken from the
 activity of the workload run and added to the macro load when it is measured.
 
 
+Spare cells
+-----------
+
+From release 3.1 the base layers carry groups of spare cells, so that a
+later functional change can be made in the metal layers alone. The spares
+are created after global placement (``flow/spare_cells.tcl``), so the outline
+and the floorplan utilization stay those of the frozen netlist (52%).
+
+Contents of a group
+~~~~~~~~~~~~~~~~~~~
+
+A group holds the cells that the usual small fixes need. Gates are RVT,
+which is the flavour of most of the design's logic (28,239 of 42,865 placed
+cells in release 3.0). The flop is the LVT scan flop SDFHx1, which holds all
+but 11 of the design's registers.
+
+============ ========================= ====== ==============================================
+Kind         Cell                      Count  Fix that it serves
+============ ========================= ====== ==============================================
+``inv``      ``INVx1_ASAP7_75t_R``     2      An inverted select, enable or flag
+``nand2``    ``NAND2xp5_ASAP7_75t_R``  2      A term added to an enable or a condition
+``nor2``     ``NOR2xp33_ASAP7_75t_R``  2      A term added to a clear or a stall
+``aoi21``    ``AOI21xp5_ASAP7_75t_R``  1      A term added to an AND-OR condition
+``oai21``    ``OAI21xp5_ASAP7_75t_R``  1      The same in the other polarity
+``aoi22``    ``AOI22xp5_ASAP7_75t_R``  1      A 2:1 select, with an ``inv``
+``xnor2``    ``XNOR2xp5_ASAP7_75t_R``  1      A compare bit
+``buf``      ``BUFx2_ASAP7_75t_R``     1      A repeater on a long spare net
+``flop``     ``SDFHx1_ASAP7_75t_L``    1      A flag delayed by a cycle, with an ``inv``
+                                              after its ``QN``
+``tielo``    ``TIELOx1_ASAP7_75t_R``   1      Holds every input of the group at 0
+``tiehi``    ``TIEHIx1_ASAP7_75t_R``   1      A 1 for an input that a change needs
+============ ========================= ====== ==============================================
+
+Every input of a group, the flop's ``D``, ``SI`` and ``SE`` included, is
+tied to the group's ``tielo`` cell, and every output is left open. The gates,
+the tie cells and each group's tie net carry dont_touch, so repair never
+resizes or removes them. The flop does not, because the tree builder stops
+at a flop with dont_touch. Gates are named
+``spare_<unit>_<group>_<kind>_<copy>`` (``spare_apb_3_nand2_1``), and the
+flop and tie cells ``spare_<unit>_<group>_<kind>`` (``spare_apb_3_flop``), so
+an ECO script finds a group's cells with ``get_cells spare_apb_3_*``.
+``views/spare_groups.csv`` lists each group with its box and clock.
+
+One group serves a change of up to about eleven gates with one compare bit
+and one delayed flag, and two or three groups nearby can be combined. A
+larger change needs new base layers, as ECO 1 of release 1.1 did, which
+took 31 gates for each colour, 19 of them XOR2.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+Groups go where fixes are likely. The control and register logic of the
+timing generator, register file, readout, writer and packer gets one group
+for every 80 to 270 registers, and the filter's arithmetic one for every
+530. The window and the line stores' select and address registers get a few
+groups each.
+
+============== ========== ====== ================== ========================
+Unit           Registers  Groups Registers a group  Farthest register from
+                                                    a group (final layout)
+============== ========== ====== ================== ========================
+``u_timing``   406        5      81                 12.8 um
+``u_apb``      2,154      8      269                18.5 um
+``u_readout``  702        7      100                40.3 um
+``u_lsw``      484        5      97                 12.8 um
+``u_packer``   1,239      6      207                13.3 um
+``u_window``   967        4      242                19.8 um
+``u_filter``   3,724      7      532                22.5 um
+``u_ls0``      138        2      69                 71.7 um
+``u_ls1``      138        2      69                 44.5 um
+``u_ls2``      138        2      69                 79.7 um
+``u_ls3``      138        2      69                 40.9 um
+All            10,228     50     205
+============== ========== ====== ================== ========================
+
+The distances are those of flow run 42's final layout, from each register
+to the centre of the nearest group of any unit, as ``make handoff`` prints
+them (``scripts/spare_groups.py``). The flow clusters each unit's registers
+at their global placement into the unit's number of groups (k-means, started
+from registers spread along the unit's longer side). Each group then takes
+the place of one of its registers near the cluster's mean: among those
+within 10 um, the one whose 5 um bin holds the fewest cells, one group to a
+bin. That site lies at least 3 um from a macro, the core edge, the keep-out
+and the soft placement blockage of a macro channel, so no group sits in a
+channel, whose tracks the line-store buses need, or in the keep-out.
+Detailed placement then spreads the group's cells about 1 um round the
+site, so a cell can stand 2 um from a macro.
+
+The clustering spends some groups on outlying registers: five groups serve
+fewer than 20 registers each, while ``spare_filter_5`` serves 796. The line
+stores' address and word registers sit beside their macros along both rows,
+up to 80 um from a group, and the readout's mirror side lies along the east
+edge, 40 um from a group, with one ``clk_mir`` flop among all the groups.
+
+Timing of a change
+~~~~~~~~~~~~~~~~~~
+
+A spare gate in a register's D path costs about 30 ps for one inverter 7 um
+off the path and 80 to 140 ps for two gates 15 to 25 um off it, at the slow
+corner (estimates of the review, *Saddleback-SFG design review*, S6). In
+flow run 42, 859 registers have less than 150 ps of setup slack at SS,
+among them the NCO and loop registers and the fetch slots. A change at such
+a register will rarely fit in metal and needs new base layers. Every change
+must be timed on its routed and extracted wires at SS and FF, in every unit,
+before it is accepted.
+
+A metal-only change is made with ``make metal-eco METAL_ECO_PATCH=FILE`` on
+the final database of the release. The patch rewires spare cells and nets
+with database commands and frees the spares that it uses with
+``use_spares``, which clears their dont_touch and their tie net's. The stage
+routes only the nets whose pins changed. It places, sizes and repairs
+nothing, and keeps the fill, so the release that follows can be signed off
+with ``[frozen]`` and ``base_layers`` against this one. The post-route ECO
+stage of the normal flow repairs and moves cells, so it must not be used
+for such a change.
+
+The 50 groups hold 700 cells of 60.5 um2, 1.6% of the placed cells and 0.9%
+of the cell area of release 3.1 (flow run 42). With repair and the clock
+tree, the final layout fills 53.7% of the core, against 53.5% for release
+3.0.
+
+Clock and scan of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop is clocked. Its ``CLK`` joins the root net of the clock that
+most of its group's registers use, before the clock tree is built, so the
+tree builder balances it with the other sinks (40 on ``clk_core``, 8 on
+``clk_apb`` and one each on ``clk_mir`` and ``clk_act``). A change that uses
+the flop then moves only data wires, and the flop's arrival is known from
+the release's own timing. This costs 50 sinks (0.5% of the tree's 10,286
+flop sinks) and three leaf buffers that drive only spare flops, about
+83 uW at the typical corner (estimate). A flop with its clock tied off
+would save that, but a change would have to add a sink to a leaf of the
+tree in metal, which the ``[frozen]`` check's ``clock_tree`` item reports,
+and would need new hold and skew figures.
+
+The spare flop has only ``QN``. A delayed flag that must hold the RTL
+register's value takes an inverter after ``QN``, or one before ``D`` and
+one after ``QN`` where the polarity of both sides matters, which uses both
+inverters of a group. The spare flops stay off the scan chains, so the 16
+chains keep their count and lengths. Their inputs are tied, so their faults
+cannot be tested and they add nothing to test coverage. A change that puts a
+spare flop to use leaves it off the chains, with the reason in its record,
+unless it also restitches a chain, whose new length and inversion the
+layout records must then give.
+
 Test
 ----
 
@@ -731,7 +877,8 @@ scan load takes about 2,100 shift cycles (21 us at 100 MHz). Reset
 synchronizers are left out of the chains, and no chain ends on a
 synchronizer's first stage. The ASAP7 scan flop has only QN, so a chain may
 invert, and its length and inversion are given in the layout records. Clock
-gates take ``scan_en`` on their test enable.
+gates take ``scan_en`` on their test enable. The spare flops stay off the
+chains (section Spare cells).
 
 
 Verification
@@ -919,8 +1066,22 @@ edge on the synchronizer's two stages and on the capture for either entry
 edge. The loop stages after the capture are left out, since each step costs a
 quarter turn of simulated time and the bench runs must stay within their time
 budget. A false sample that crosses in the first core cycle after the reset is
-not seen either. ``KP`` and ``KI`` are still 0 when its terms are formed, so it
-moves the increment by at most 2^17, which no token edge shows within the run.
+not seen by this row either. ``KP`` and ``KI`` are still 0 when its terms are
+formed, so it moves the increment by at most 2^17, which no token edge shows
+within the run.
+
+The extra testbench's ``reset_loop`` run covers that case. It ends a core
+reset with a sample at each stage of its crossing, from two core edges after
+the exit to four before it and one before the reset, and lets a commit turn
+the loop on (``KP`` = ``KI`` = 15) 2 to 5 core cycles after the exit, which
+are the earliest cycles that a pending commit reaches. Every sample from
+before the reset carries an error of -32768. About 3,800 core cycles later a
+probe sample 0x7FFF ahead of the phase raises the increment to ``INC_MAX``
+and brings token 1 inside a window that the run computes. A stale correction
+left by a sample from before the reset would make the phase lag, wrap the
+probe's error negative and hold the increment at ``INC_MIN``, so token 1
+would not come. Release 3.0's RTL passes, and a planted fault that clears the
+sample synchronizer's reference flop on a core reset fails.
 
 A core reset can find a commit complete when the register file has not yet
 seen the reset as ``COMMIT_DONE`` is set. The crossings run measures when
