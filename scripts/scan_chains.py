@@ -73,8 +73,13 @@ def main():
     except (OSError, ValueError) as error:
         print("scan_chains: FAIL cannot run: %s" % error)
         return 1
-    scan_flops = {name for name, (master, _) in netlist.instances.items() if master.startswith("SDF")}
-    print("scan_chains: %d instances, %d scan flops" % (len(netlist.instances), len(scan_flops)))
+    # Spare flops stay off the chains; the floorplan check holds their ties
+    scan_flops = {name for name, (master, _) in netlist.instances.items()
+                  if master.startswith("SDF") and not name.startswith("spare_")}
+    spares = sum(1 for name, (master, _) in netlist.instances.items()
+                 if master.startswith("SDF") and name.startswith("spare_"))
+    print("scan_chains: %d instances, %d scan flops, %d spare flops left out"
+          % (len(netlist.instances), len(scan_flops), spares))
 
     chains = []
     failed = 0
