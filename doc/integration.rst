@@ -311,6 +311,34 @@ A full load takes 2,154 shift cycles, set by chain 14, which holds the shadow
 coefficients.
 
 
+Spare cells
+-----------
+
+The base layers of release 3.1 hold 50 groups of spare cells for a later
+change in metal alone, 700 cells of 60.5 um2 in all. Each group has two
+inverters, two NAND2, two NOR2, an AOI21, an OAI21, an AOI22, an XNOR2 and a
+buffer (RVT), a scan flop SDFHx1 (LVT), and tie-low and tie-high cells.
+Every input is on the group's tie-low cell through the net
+``spare_<unit>_<group>_low``, and every output is open. The flop's clock
+pin is on the clock that most of the group's registers use, so the block's
+trees balance it; it stays off the scan chains.
+
+``views/spare_groups.csv`` lists each group: its name
+(``spare_<unit>_<group>``, as ``spare_apb_3``), the unit that it serves, the
+flop's clock, the box of its cells in um and the kinds of its cells. Cell
+names add the kind and a copy number (``spare_apb_3_nand2_1``,
+``spare_apb_3_flop``). The groups lie by their units' registers: 8 by the
+register file, 7 by the readout, 7 by the filter, 6 by the packer, 5 each by
+the writer and the timing generator, 4 by the window and 2 by each line
+store. None lies in the keep-out or in a channel between line-store macros.
+
+A change with them is made inside the block with ``make metal-eco`` on its
+final database and signed off against this release with the sign-off's
+frozen check (*Saddleback-SFG design plan*, Spare cells). Such a change
+keeps every cell in place, so the block's LEF stays valid, but its timing
+views and SDC views must be rebuilt and replaced.
+
+
 SRAM macros
 -----------
 

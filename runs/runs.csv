@@ -35,3 +35,10 @@ run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast
 33,812b238,make finish,final,0,0,0,0,278.4,22.8,0,0,6813.3,2.78,1.7,speed_grade.rst
 34,bdfa294,make finish,final,0,0,0,0,278.4,22.8,0,0,6813.3,2.78,1.7,speed_grade.rst
 35,52d595c,make finish,final,0,0,0,0,278.4,22.8,0,0,6813.4,2.78,1.7,speed_grade.rst
+36,before aaa223d,make finish,grt,0,0,0,0,305.6,34.2,1,,6802.1,1.74,1.9,spares.rst
+37,before aaa223d,make finish,grt,0,0,0,0,307.9,30.9,2,,6820.9,1.61,3.3,spares.rst
+38,before aaa223d,make finish,grt,0,0,0,0,308.0,34.8,1,,6771.8,1.28,1.8,spares.rst
+39,aaa223d,make finish,final,0,0,0,0,288.1,28.1,0,0,6881.7,2.67,1.7,spares.rst
+40,017656e,make grt,grt,0,0,0,0,306.3,31.0,1,,7082.5,1.16,16.6,spares.rst
+41,017656e+f758ef0 filter,make grt,grt,0,0,0,0,307.7,28.7,0,,6744.8,2.11,3.3,spares.rst
+42,9b21430,make finish,final,0,0,0,0,283.6,29.9,0,0,6903.7,3.05,4.3,spares.rst

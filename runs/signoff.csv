@@ -1,19 +1,19 @@
 name,figure,value
 sfg,bench_filter_mpix_per_s,1200
-sfg,cell_area_um2,6830.64
+sfg,cell_area_um2,6925.34
 sfg,core_area_um2,57351.4
 sfg,die_area_um2,59457
 sfg,excepted_endpoints,8310
 sfg,exceptions,24
-sfg,hold_slack_ns,0.013735
-sfg,logic_power_mw,20.4266
+sfg,hold_slack_ns,0.013778
+sfg,logic_power_mw,20.8874
 sfg,max_delays_ns,52.5
 sfg,period_ns,0.833333
-sfg,power_mw,164.283
-sfg,setup_slack_ns,0.035948
+sfg,power_mw,164.744
+sfg,setup_slack_ns,0.027843
 sfg,synth_cells,34003
 sfg,timed_endpoints,46635
-sfg,wire_length_um,507039
+sfg,wire_length_um,508378
 sfg-eco1,bench_filter_mpix_per_s,1062.5
 sfg-eco1,cell_area_um2,7984.43
 sfg-eco1,core_area_um2,59677
