@@ -123,7 +123,23 @@ buffers of the skew schedule (``sched_*``) and of setup repair are not hold
 buffers. The SLVT share is the number of ``_SL`` cells over all standard
 cells. The outline rules read the floorplan DEF (``2_floorplan.def``), where
 every flop is already a scan flop, and ``flow/outline.mk``, and the final
-utilization is printed for information.
+utilization is printed for information, with the placed cells and cell area
+with and without the spare cells (``spare_*``).
+
+
+Floorplan and spare cells
+-------------------------
+
+``scripts/check_floorplan.py`` (``make ci-floorplan``, which CI runs on the
+placed design) holds the floorplan DEF and the placed DEF to the plan: the
+outline and utilization, the keep-out, pin sides and layers, the macros'
+places and orientations, the scan chains and enables, and the routing
+layers of ``flow/config.mk``. For the spare cells it checks that every group
+of ``SFG_SPARE_GROUPS`` holds exactly the cells of ``SFG_SPARE_KINDS`` with
+its flop and tie cells, that every input is on the group's tie-low cell and
+the flop's clock on a clock port, that every output is open, and that no
+spare cell is unplaced or overlaps the keep-out or a placement blockage (the
+macro channels). The spare flops are left out of its scan rules.
 
 
 Scan shift
@@ -132,7 +148,7 @@ Scan shift
 ``scripts/scan_chains.py`` traces each chain in the final netlist from
 ``scan_in[i]`` through buffers, inverters and ``SI`` pins to ``scan_out[i]``.
 It fails on a chain that branches, ends elsewhere or visits a flop twice, and
-on a scan flop that is on no chain. It writes the length of each chain and
+on a scan flop that is on no chain, spare flops (``spare_*``) aside. It writes the length of each chain and
 whether its output is inverted (every ``SDFH`` stage inverts, since the cell
 has only ``QN``) into an include for the testbench.
 
@@ -197,6 +213,9 @@ Final DEF copy with a planted M3 wire            A signal wire on M3 in the midd
 Netlist copy with chain 5 cut                    The middle flop of chain 5 has its ``SI`` tied
 (``tests/netlist/break_netlist.py``)             low, and chain 5 fails in simulation
 Netlist copy with ``rst_apb_n`` cut              ``apb_pslverr`` and ``apb_irq`` stay unknown
+Placed DEF copy with a spare output in use       ``spare_apb_0_inv_0/Y`` on its group's tie net,
+(``tests/layout/break_def.py --spare-output``)   which the floorplan check's spare outputs rule
+                                                 finds
 Abstract copy with ``fbi_valid`` moved           The pin 0.96 um north of its place in the DEF
 (``tests/views/break_views.py``)
 Abstract copy with M3 obstructed over the        An obstruction in the keep-out below M6
@@ -272,6 +291,7 @@ File                                    Content
 ``sfg.v``                               Final netlist with the stitched chains
 ``sfg_func.sdc``, ``sfg_shift.sdc``     Constraints of both modes at the ports
 ``skew_schedule.csv``                   Skew schedule
+``spare_groups.csv``                    Spare groups: box, unit, clock and cells
 ======================================= ==========================================
 
 OpenROAD extracts the routed wires once, with the kit's rules and via

@@ -7,10 +7,11 @@ must provide and what the block assumes of its neighbours. The ports and
 registers are specified in *Saddleback-SFG interface*, and the sizes and
 budgets are derived in *Saddleback-SFG design plan*.
 
-The figures below are those of release 3.0, flow run 35 (``runs/runs.csv``),
+The figures below are those of release 3.1, flow run 42 (``runs/runs.csv``),
 and the sign-off and project checks of that layout, unless a row names
-another run. Release 3.0 is the 1200 MHz grade of ``clk_core``, signed off
-at commit e0ef4af. Release 2.0 is the signed-off
+another run. Release 3.1 is release 3.0, the 1200 MHz grade of ``clk_core``,
+with spare cells in its base layers (section Spare cells). Release 3.0 is
+signed off at commit e0ef4af. Release 2.0 is the signed-off
 1062.5 MHz grade, rebuilt from commit d80af6d with its own views. The
 release record in ``runs/`` names the commit of the released layout and the
 checksums of its GDS, netlist and SPEF.
@@ -19,12 +20,22 @@ checksums of its GDS, netlist and SPEF.
 Views
 -----
 
-``views/`` holds the views of release 3.0. Release 2.0's views stay at
+``views/`` holds the views of release 3.1. Release 3.0's views stay at
+commit e0ef4af in ``views/``, and release 2.0's at
 commit d80af6d in ``views/``. Release 1.1 (commit c8d4c32) is the layout of
 ECO 1, which rounds the filter's ties to even; its views stay at that commit
 in ``views/eco1/``, and release 1.0's in ``views/`` at commit ac4d0cf.
 
-Changes against release 2.0. ``clk_core`` runs at 1200 MHz (833.33 ps) and
+Changes against release 3.0. The ports, their functions and timing budgets,
+the outline, the pin places, the keep-out and the supply pins are
+unchanged, and so are the RTL and the SDC views. The layout was placed and
+routed anew with 50 spare cell groups (section Spare cells), so the LEF's
+obstructions and the Liberty views' figures changed: replace the LEF and
+the timing views. ``views/spare_groups.csv`` is new. The worst setup slack
+at SS is +27.8 ps (+35.9 ps in release 3.0) and the worst hold slack at FF
++13.8 ps (+13.7 ps).
+
+Changes of release 3.0 against release 2.0. ``clk_core`` runs at 1200 MHz (833.33 ps) and
 the stream budgets are 375 ps, 45% of the period (section Port timing). The
 filter takes one more core cycle: after the same inputs a beat can leave on
 ``fbo_`` one or more core cycles later, and ``fbi_ready`` can rise later at a
@@ -172,22 +183,22 @@ clock tree check.
 =========== =========== ============== ================== ================== ===========
 Clock       Frequency   Entry pin      Insertion SS (ps)  Insertion FF (ps)  Flops
 =========== =========== ============== ================== ================== ===========
-clk_core    1062.5 MHz  south, M5,     258.5 mean,        162.8 mean,        8,123
-                        x = 132.1 um   271.8 latest       170.3 latest
-clk_mir     600 MHz     east, M4,      85.9 mean,         51.0 mean,         126
-                        y = 95.0 um    87.3 latest        54.1 latest
-clk_apb     100 MHz     south, M5,     227.8 mean,        138.8 mean,        2,156
-                        x = 189.0 um   235.4 latest       145.5 latest
-clk_act     25 MHz      south, M5,     29.4 mean,         17.5 mean,         19
-                        x = 261.5 um   29.6 latest        17.7 latest
+clk_core    1200 MHz    south, M5,     259.7 mean,        162.1 mean,        7,975
+                        x = 130.7 um   273.2 latest       171.6 latest
+clk_mir     600 MHz     east, M4,      101.1 mean,        60.8 mean,         127
+                        y = 94.4 um    102.8 latest       62.1 latest
+clk_apb     100 MHz     south, M5,     228.7 mean,        138.1 mean,        2,164
+                        x = 187.6 um   235.0 latest       143.5 latest
+clk_act     25 MHz      south, M5,     29.4 mean,         17.5 mean,         20
+                        x = 260.1 um   29.6 latest        17.7 latest
 =========== =========== ============== ================== ================== ===========
 
-The ``clk_core`` flops arrive within 28.1 ps of each other at SS and 22.2 ps
-at FF, the 3,776 flops behind the clock gates of release 2.0 included. The
-skew schedule clocks 15 of the 16 line-store macros and the write clocks of
-the 4 ping-pong macros earlier than the flops, by 31 to 51 ps at SS and 14
-to 31 ps at FF (``views/skew_schedule.csv``); the sixteenth is advanced by
-29.5 ps, under the schedule's 30 ps. This is inside the
+The flop counts include the 50 spare flops. The ``clk_core`` flops arrive
+within 28.6 ps of each other at SS and 20.9 ps at FF outside the skew
+schedule, the flops behind the clock gates included. The
+skew schedule clocks the 16 line-store macros and the write clocks of the
+4 ping-pong macros earlier than the flops, by 43 to 51 ps at SS and 22 to
+32 ps at FF (``views/skew_schedule.csv``). This is inside the
 block and needs nothing from the chip's tree. The chip's tree should deliver
 each clock to its pin with the skew that the chip's own paths into and out
 of the block allow. The block's port budgets count from the mean arrival of
@@ -295,9 +306,8 @@ random pattern through every chain in simulation.
 =========== ========== ============== =========== ====================
 Chains      Clock      Length each    Inverted    Pins
 =========== ========== ============== =========== ====================
-0 to 12     clk_core   624 or 625     1, 2, 4, 5, ``scan_in[0..12]``,
-                                      7, 8, 10,   ``scan_out[0..12]``
-                                      11, 12
+0 to 12     clk_core   610 or 611     4, 8 and 12 ``scan_in[0..12]``,
+                                                  ``scan_out[0..12]``
 13          clk_mir    124            no          ``scan_in[13]``,
                                                   ``scan_out[13]``
 14          clk_apb    2,154          no          ``scan_in[14]``,
@@ -306,7 +316,8 @@ Chains      Clock      Length each    Inverted    Pins
                                                   ``scan_out[15]``
 =========== ========== ============== =========== ====================
 
-Chains 0, 3, 6 and 9 are 624 flops long and the other ``clk_core`` chains 625.
+Chains 4, 8 and 12 are 611 flops long and the other ``clk_core`` chains 610
+(``make check-scan`` on flow run 42). The 50 spare flops are on no chain.
 A full load takes 2,154 shift cycles, set by chain 14, which holds the shadow
 coefficients.
 
@@ -352,11 +363,11 @@ no shapes of their own.
 Power
 -----
 
-The sign-off's ``power`` check gives 164.3 mW at the typical corner on the
-testbench's workload run at 1200 MHz (156.6 mW for release 2.0 at
-1062.5 MHz). Of this, 143.9 mW are the macros', each counted at its
-Liberty power plus the specification's 4 mW (line store) or 1.5 mW
-(ping-pong), and 20.4 mW the standard cells' (20.2 mW in release 2.0):
-9.4 mW in flops and latches, 4.5 mW in the clock tree and 6.5 mW in
-combinational cells (``runs/speed_grade.rst``). The activity comes from a simulation without
+The sign-off's ``power`` check gives 164.7 mW at the typical corner on the
+testbench's workload run at 1200 MHz (164.3 mW for release 3.0). Of this,
+143.9 mW are the macros', each counted at its Liberty power plus the
+specification's 4 mW (line store) or 1.5 mW (ping-pong), and 20.9 mW the
+standard cells' (20.4 mW in release 3.0): 9.4 mW in flops and latches,
+4.8 mW in the clock tree and 6.6 mW in combinational cells, with 0.06 mW
+in the spare cells (``runs/spares.rst``). The activity comes from a simulation without
 cell delays, so glitch power is left out.

@@ -161,3 +161,40 @@ seeds, each adding 4 windows or fewer, which were not run.
 The 156 windows that no run judged were not checked by the deck's rules in
 any other way. The split between windows over the macros and windows of
 standard cells was not counted for release 3.0.
+
+
+Release 3.1 (flow run 42)
+-------------------------
+
+Release 3.1 was placed and routed anew with its spare cells, so no window of
+release 3.0's draws carries over. Its windows were judged in the same way,
+with the seeds that had added the most windows on release 3.0, each run
+alone on run 42's GDS with its own ``--out``
+(``signoff run signoff/sfg.toml --only drc --seed N -j 2``):
+
+=========================== ============ ======== ========== ================
+Run                         New windows  Judged   Markers    Stock markers
+                                         so far   judged     (not judged)
+=========================== ============ ======== ========== ================
+Sign-off of run 42 (default 124          124      0          55,164
+draw)
+``--seed 15``               50           174      0          52,688
+``--seed 22``               42           216      0          51,660
+``--seed 20``               29           245      0          50,106
+``--seed 2``                24           269      0          52,969
+``--seed 7``                22           291      0          52,960
+``--seed 16``               17           308      0          52,517
+=========================== ============ ======== ========== ================
+
+No judged marker was found. The seven runs judged 308 of the 616 windows
+(50%), and 308 were judged by none. Each seeded run took 41 to 46 minutes on
+two threads, two at a time beside the release's sign-off runs, so fewer
+seeds were run than for release 3.0.
+
+.. image:: drc_windows_r42.png
+   :width: 224
+   :alt: Windows judged (grey) and never judged (red) on release 3.1
+
+The windows that no run judged were not checked by the deck's rules in any
+other way. Release 3.0's 23 draws judged 460 windows of its own layout,
+which differs from release 3.1's in the placement of every cell.

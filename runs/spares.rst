@@ -81,6 +81,31 @@ routes their nets again::
     eco: the route left 2 violations, 1 logic cells beside them to move
     eco: round 1 touched 14 cells and routed 23 nets again, 0 router violations
 
+A metal-only change
+-------------------
+
+The review found that the normal post-route ECO stage would repair, move
+and refill cells around a patch, which a metal-only change must not do
+(*Saddleback-SFG design review*, S7). ``make metal-eco`` sources a patch on
+the final database, routes only the nets whose pins changed and keeps every
+cell and the fill. The demonstration patch ``tests/cases/metal_eco_demo.tcl``
+puts the two inverters of ``spare_packer_3`` in series into the D net of
+``u_packer.out_valid``, which keeps the function::
+
+    make metal-eco METAL_ECO_PATCH=tests/cases/metal_eco_demo.tcl METAL_ECO_DIR=...
+    metal_eco: 4 nets routed again, 163136 cells before and 163136 after, 0 router violations
+
+It took 14 s. The sign-off's ``frozen`` check then compared the patched DEF
+with run 42's final DEF, from a scratch copy of ``signoff/sfg.toml`` with
+``files.def`` pointed at the patched DEF and a ``[frozen]`` table
+(``keep = ["base_layers", "pins", "outline", "clock_tree"]``)::
+
+    PASS  frozen       4 of 4 items passed, 104 s
+    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4
+
+The patched layout was not timed or signed off further; it is a
+demonstration, not a release.
+
 Cost and timing against release 3.0
 -----------------------------------
 
