@@ -36,6 +36,7 @@ empty build folder                                  lock                        
 DEF                                                                                   or moved
 ``--only drc --seed N -j 2``, N = 15, 22, 20, 2,    work tree, flow run 42            0 judged markers
 7, 16                                                                                 (``runs/drc_coverage.rst``)
+``bash .ci/run`` with an empty ``HOME``             clean clone of b4523af            7 passed, 0 failed (22.7 min)
 =================================================== ================================= ===============================
 
 The verdict lines::
@@ -119,3 +120,6 @@ Not checked
   three survivors of mutant seed 4 on release 3.0's RTL were not worked.
 * The SRAM macros have typical timing views only, so every figure through
   them is an estimate with a 10% derate.
+* CI took 22.7 minutes against its aim of 20. Its sign-off step (bench,
+  coverage and mutants) took 19 minutes, since the ``reset_loop`` run adds
+  about 10 s to every mutant's run of the extra benches.
