@@ -530,7 +530,7 @@ a read then returns 0, and a write changes nothing.
      - ``IRQ_STATUS``
      - W1C
      - bit 0 input framing error, bit 1 fetch drop, bit 2 token miss, bit 3
-       subframe cut, bit 4 commit done
+       subframe cut, bit 4 commit done, bit 5 write refused
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -571,7 +571,13 @@ a read then returns 0, and a write changes nothing.
        phase p, colour c (0 blue, 1 green, 2 red) and coefficient j < ``NCOEF``;
        reset 1024 (1.0) for j = 6 and 0 otherwise
 
-Unused bits read 0 and ignore writes.
+Unused bits read 0 and ignore writes, bits 31:6 of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` among them.
+
+Release 3.2 adds ``WRITE_REFUSED`` and its enable. ``ID`` is the same as in
+release 3.1, so software tells the two apart by writing 1 to ``IRQ_ENABLE``
+bit 5 and reading it back: release 3.2 returns 1 and release 3.1 returns 0.
+
 A shadow register read returns the value last written to it, not the one in
 force.
 
@@ -583,6 +589,12 @@ A write is refused with ``apb_pslverr`` = 1, and changes nothing, when:
 * it writes ``WIDTH`` outside 16 to 4096 or not a multiple of 8, ``HEIGHT``
   outside 4 to 4094 or odd, or ``INC_MIN`` = 0 (the geometry checks apply to
   bits 12:0, and the ``INC_MIN`` check to all 32 bits).
+
+A write to an address that is not listed is refused in the same way.
+Every write that completes with ``apb_pslverr`` = 1, whatever the reason,
+also sets ``WRITE_REFUSED`` (``IRQ_STATUS`` bit 5), so that software behind a
+bridge that drops the slave error still learns of the loss.
+A read that completes with ``apb_pslverr`` = 1 leaves it unchanged.
 
 ``INC_MIN`` greater than ``INC_MAX`` is allowed; ``inc`` is then ``INC_MIN``.
 
@@ -598,7 +610,17 @@ An ``IRQ_STATUS`` bit is set when its count changes.
 A count returns to 0 when its own domain is reset, and that change sets no
 status bit.
 ``COMMIT_DONE`` is set when a pending commit completes.
+``rst_apb_n`` clears ``WRITE_REFUSED`` and its enable, like every other
+status and enable bit. The core, mirror and actuator resets leave both
+unchanged, since no refusal comes from those domains.
+``WRITE_REFUSED`` is set at the end of the cycle in which a refused write
+completes.
 When a status bit is set and cleared by a write in the same cycle, it stays set.
+That can't happen to ``WRITE_REFUSED``, because one access completes at a time.
+The earliest write that can clear it is the next access, which completes two
+``clk_apb`` cycles after the refused one (its setup and access phases), and
+it clears the bit.
+A read of ``IRQ_STATUS`` in the next access returns the bit set.
 ``apb_irq`` is a register: it follows ``IRQ_STATUS & IRQ_ENABLE`` one
 ``clk_apb`` cycle later.
 

@@ -527,7 +527,8 @@ IRQ_FETCH_DROP = 1
 IRQ_TOKEN_MISS = 2
 IRQ_CUT = 3
 IRQ_COMMIT_DONE = 4
-IRQ_MASK = 0x1F
+IRQ_WRITE_REFUSED = 5
+IRQ_MASK = 0x3F
 
 SHADOW_RESET = {
     WIDTH: 3840,
@@ -631,6 +632,8 @@ class Registers:
         data &= 0xFFFFFFFF
         refused = self._write(address, data)
         self.irq_status |= events & IRQ_MASK
+        if refused:
+            self.irq_status |= 1 << IRQ_WRITE_REFUSED
         return refused
 
     def _write(self, address, data):

@@ -92,6 +92,7 @@ module apb_regs #(
   logic        height_bad;
   logic        inc_min_bad;
   logic        write_refused;
+  logic        refusal_done;
   logic        access_error;
   logic        load;
   logic        loaded;
@@ -129,10 +130,10 @@ module apb_regs #(
   logic [7:0]  drop_last;
   logic [7:0]  miss_last;
   logic [7:0]  cut_last;
-  logic [4:0]  irq_set;
-  logic [4:0]  irq_clear;
-  logic [4:0]  irq_status;
-  logic [4:0]  irq_enable;
+  logic [5:0]  irq_set;
+  logic [5:0]  irq_clear;
+  logic [5:0]  irq_status;
+  logic [5:0]  irq_enable;
 
   // Convert a Gray count to binary
   function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
@@ -190,8 +191,8 @@ module apb_regs #(
       hit_id:         read_value = ID_VALUE;
       hit_ctrl:       read_value = {31'd0, pending};
       hit_status:     read_value = {31'd0, pending};
-      hit_irq_status: read_value = {27'd0, irq_status};
-      hit_irq_enable: read_value = {27'd0, irq_enable};
+      hit_irq_status: read_value = {26'd0, irq_status};
+      hit_irq_enable: read_value = {26'd0, irq_enable};
       hit_counts:     read_value = {gray_to_binary(cut_sync), gray_to_binary(miss_sync),
                                     gray_to_binary(drop_sync), gray_to_binary(fbi_err_sync)};
       hit_width:      read_value = {19'd0, width};
@@ -211,6 +212,7 @@ module apb_regs #(
   // alone, since the APB budgets leave no time for a path from the inputs.
   assign load         = apb_psel & ~loaded;
   assign write_strobe = apb_psel & apb_penable & loaded & apb_pwrite & ~apb_pslverr & ~rst_apb;
+  assign refusal_done = apb_psel & apb_penable & loaded & apb_pwrite & apb_pslverr & ~rst_apb;
 
   always_ff @(posedge clk_apb) begin
     if (rst_apb) begin
@@ -384,8 +386,9 @@ module apb_regs #(
   assign irq_set[2] = (miss_sync != miss_last) & ~mir_reset_seen;
   assign irq_set[3] = (cut_sync != cut_last) & ~mir_reset_seen;
   assign irq_set[4] = commit_done;
+  assign irq_set[5] = refusal_done;
 
-  assign irq_clear = (write_strobe && hit_irq_status) ? apb_pwdata[4:0] : 5'd0;
+  assign irq_clear = (write_strobe && hit_irq_status) ? apb_pwdata[5:0] : 6'd0;
 
   always_ff @(posedge clk_apb) begin
     if (rst_apb) begin
@@ -395,7 +398,7 @@ module apb_regs #(
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
       if (write_strobe && hit_irq_enable)
-        irq_enable <= apb_pwdata[4:0];
+        irq_enable <= apb_pwdata[5:0];
       apb_irq <= |(irq_status & irq_enable);
     end
   end

@@ -485,7 +485,7 @@ def test_register_refusals():
     assert (in_force["width"], in_force["height"]) == (4096, 4094)
     assert in_force["coef"][1, 2, 3] == -2048
     assert registers.read(model.CTRL) == (0, False)
-    assert registers.read(model.IRQ_STATUS) == (0x10, False)
+    assert registers.read(model.IRQ_STATUS) == (0x30, False)
     assert registers.irq
     assert not registers.write(model.WIDTH, 1920)
 
@@ -502,6 +502,146 @@ def test_status_set_and_clear_in_one_cycle():
     registers.reset_domain("mir")
     assert registers.read(model.COUNTS) == (0, False)
     assert registers.read(model.IRQ_STATUS) == (0x08, False)
+
+
+WRITE_REFUSED = 1 << model.IRQ_WRITE_REFUSED
+
+# (setup writes, refused write) for every reason a write is refused
+REFUSALS = {
+    "ID": ([], (model.ID, 0)),
+    "STATUS": ([], (model.STATUS, 1)),
+    "COUNTS": ([], (model.COUNTS, 0xFFFFFFFF)),
+    "unlisted below the bank": ([], (0x038, 0)),
+    "unlisted top": ([], (0xFFC, 1)),
+    "COEF j at NCOEF": ([], (model.coef_address(2, 1, 11), 1)),
+    "COEF past the bank": ([], (model.coef_address(3, 2, 15) + 4, 1)),
+    "WIDTH misaligned": ([], (model.WIDTH, 20)),
+    "WIDTH above 4096": ([], (model.WIDTH, 4104)),
+    "HEIGHT odd": ([], (model.HEIGHT, 5)),
+    "HEIGHT below 4": ([], (model.HEIGHT, 2)),
+    "INC_MIN zero": ([], (model.INC_MIN, 0)),
+    "shadow while pending": ([(model.CTRL, 1)], (model.INC_NOM, 5)),
+    "COEF while pending": ([(model.CTRL, 1)], (model.coef_address(0, 0, 0), 5)),
+    "COMMIT while pending": ([(model.CTRL, 1)], (model.CTRL, 1)),
+}
+
+
+@pytest.mark.parametrize("reason", list(REFUSALS))
+def test_every_refusal_sets_write_refused(reason):
+    setup, (address, data) = REFUSALS[reason]
+    registers = model.Registers(ncoef=11)
+
+    # accepted set-up writes leave the bit clear
+    for setup_address, setup_data in setup:
+        assert not registers.write(setup_address, setup_data)
+    assert registers.read(model.IRQ_STATUS) == (0, False)
+
+    assert registers.write(address, data)
+    assert registers.read(model.IRQ_STATUS) == (WRITE_REFUSED, False)
+
+    # a second refusal leaves it set, and one clear removes it
+    assert registers.write(address, data)
+    assert not registers.write(model.IRQ_STATUS, WRITE_REFUSED)
+    assert registers.read(model.IRQ_STATUS) == (0, False)
+
+
+def test_accepted_writes_leave_write_refused():
+    registers = model.Registers(ncoef=7)
+    writes = [
+        (model.WIDTH, 16), (model.WIDTH, 4096), (model.HEIGHT, 4), (model.HEIGHT, 4094),
+        (model.HEIGHT, 0x2000 | 4),
+        (model.LOOP, 0xFFFFFFFF), (model.INC_NOM, 0), (model.INC_MIN, 1), (model.INC_MAX, 0),
+        (model.coef_address(3, 2, 6), 0xFFFFFFFF), (model.CTRL, 0), (model.IRQ_ENABLE, 0),
+        (model.IRQ_STATUS, 0xFFFFFFFF), (model.CTRL, 1), (model.CTRL, 0), (model.IRQ_ENABLE, 0x1F),
+    ]
+    for address, data in writes:
+        assert not registers.write(address, data), hex(address)
+        assert registers.read(model.IRQ_STATUS)[0] & WRITE_REFUSED == 0, hex(address)
+    assert not registers.irq
+
+
+def test_erroring_read_leaves_write_refused():
+    registers = model.Registers(ncoef=7)
+    assert not registers.write(model.IRQ_ENABLE, WRITE_REFUSED)
+    for address in (0x018, 0x01C, 0x038, model.coef_address(1, 1, 7), 0x400, 0xFFC):
+        assert registers.read(address) == (0, True), hex(address)
+    assert registers.read(model.IRQ_STATUS) == (0, False)
+    assert not registers.irq
+
+
+def test_write_refused_is_write_one_to_clear():
+    registers = model.Registers()
+    registers.count(model.IRQ_FRAMING)
+    assert registers.write(model.ID, 0)
+    assert registers.read(model.IRQ_STATUS) == (0x21, False)
+
+    # other bits and the unused bits 31:6 leave it set
+    assert not registers.write(model.IRQ_STATUS, 0x1F)
+    assert registers.read(model.IRQ_STATUS) == (WRITE_REFUSED, False)
+    assert not registers.write(model.IRQ_STATUS, 0xFFFFFFC0)
+    assert registers.read(model.IRQ_STATUS) == (WRITE_REFUSED, False)
+    assert not registers.write(model.IRQ_STATUS, 0)
+    assert registers.read(model.IRQ_STATUS) == (WRITE_REFUSED, False)
+
+    # a clear leaves the other bits alone
+    registers.count(model.IRQ_CUT)
+    assert not registers.write(model.IRQ_STATUS, WRITE_REFUSED)
+    assert registers.read(model.IRQ_STATUS) == (1 << model.IRQ_CUT, False)
+
+    # the next refusal sets it again
+    assert registers.write(model.WIDTH, 0)
+    assert registers.read(model.IRQ_STATUS) == (WRITE_REFUSED | 1 << model.IRQ_CUT, False)
+
+
+def test_write_refused_enable():
+    registers = model.Registers()
+
+    # bits 31:6 of the enable read 0, and bit 5 reads back
+    assert not registers.write(model.IRQ_ENABLE, 0xFFFFFFFF)
+    assert registers.read(model.IRQ_ENABLE) == (0x3F, False)
+    assert not registers.write(model.IRQ_ENABLE, WRITE_REFUSED)
+    assert registers.read(model.IRQ_ENABLE) == (WRITE_REFUSED, False)
+    assert not registers.irq
+
+    # the enabled bit raises the interrupt and its clear lowers it
+    assert registers.write(model.HEIGHT, 7)
+    assert registers.irq
+    assert not registers.write(model.IRQ_STATUS, WRITE_REFUSED)
+    assert not registers.irq
+
+    # without its enable the bit raises nothing
+    assert not registers.write(model.IRQ_ENABLE, 0x1F)
+    assert registers.write(model.HEIGHT, 7)
+    assert registers.read(model.IRQ_STATUS) == (WRITE_REFUSED, False)
+    assert not registers.irq
+    assert not registers.write(model.IRQ_ENABLE, 0x3F)
+    assert registers.irq
+
+
+@pytest.mark.parametrize("domain", ["core", "mir", "act"])
+def test_other_resets_keep_write_refused(domain):
+    registers = model.Registers()
+    assert not registers.write(model.IRQ_ENABLE, WRITE_REFUSED)
+    assert registers.write(model.COUNTS, 0)
+    registers.reset_domain(domain)
+    assert registers.read(model.IRQ_STATUS) == (WRITE_REFUSED, False)
+    assert registers.read(model.IRQ_ENABLE) == (WRITE_REFUSED, False)
+    assert registers.irq
+
+
+def test_apb_reset_clears_write_refused():
+    registers = model.Registers()
+    assert not registers.write(model.IRQ_ENABLE, 0x3F)
+    assert registers.write(model.COUNTS, 0)
+    assert registers.irq
+    registers.reset_domain("apb")
+    assert registers.read(model.IRQ_STATUS) == (0, False)
+    assert registers.read(model.IRQ_ENABLE) == (0, False)
+    assert not registers.irq
+
+    # the bit works again after the reset
+    assert registers.write(model.INC_MIN, 0)
+    assert registers.read(model.IRQ_STATUS) == (WRITE_REFUSED, False)
 
 
 # committed vectors

@@ -80,8 +80,8 @@ module apb_regs_tb;
   logic [31:0] shadow_inc_min;
   logic [31:0] shadow_inc_max;
   logic [11:0] shadow_coef [12][NCOEF];
-  logic [4:0]  model_status = '0;
-  logic [4:0]  model_enable = '0;
+  logic [5:0]  model_status = '0;
+  logic [5:0]  model_enable = '0;
   logic        model_irq = 1'b0;
   logic        model_ready = 1'b0;
   logic        done_last = 1'b0;
@@ -276,8 +276,10 @@ module apb_regs_tb;
 
   // Follow the interrupt status and the ready output in every APB cycle
   always @(posedge clk_apb) begin
-    logic [4:0] clear;
+    logic [5:0] set;
+    logic [5:0] clear;
     logic       write_access;
+    logic       refused_access;
 
     if (model_ready) begin
       check("pready low in reset, and high outside an access phase",
@@ -297,14 +299,17 @@ module apb_regs_tb;
       model_irq    = 1'b0;
       model_ready  = 1'b1;
     end else if (model_ready) begin
-      write_access = psel && penable && pwrite && !pslverr;
-      clear = (write_access && paddr[11:2] == ADDR_IRQ_STATUS[11:2]) ? pwdata[4:0] : 5'd0;
-      if ((clear & dut.irq_set) != 5'd0)
+      // Take WRITE_REFUSED from the ports, and the other events from the unit
+      write_access   = psel && penable && pready && pwrite && !pslverr;
+      refused_access = psel && penable && pready && pwrite && pslverr;
+      set   = {refused_access, dut.irq_set[4:0]};
+      clear = (write_access && paddr[11:2] == ADDR_IRQ_STATUS[11:2]) ? pwdata[5:0] : 6'd0;
+      if ((clear & set) != 6'd0)
         coincidences++;
       model_irq    = |(model_status & model_enable);
-      model_status = (model_status & ~clear) | dut.irq_set;
+      model_status = (model_status & ~clear) | set;
       if (write_access && paddr[11:2] == ADDR_IRQ_ENABLE[11:2])
-        model_enable = pwdata[4:0];
+        model_enable = pwdata[5:0];
     end
   end
 
@@ -426,6 +431,24 @@ module apb_regs_tb;
     end
   endtask
 
+  // Read IRQ_STATUS and compare WRITE_REFUSED, with bits 31:6 at 0
+  task automatic check_write_refused(input logic expected, input string name);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(1'b0, ADDR_IRQ_STATUS, 32'd0, read_data, error);
+    check({name, ": IRQ_STATUS read without error"}, error === 1'b0);
+    check({name, ": WRITE_REFUSED"}, read_data[5] === expected);
+    check({name, ": IRQ_STATUS bits 31:6"}, read_data[31:6] === 26'd0);
+  endtask
+
+  // Refuse a write, see WRITE_REFUSED in the next access, and clear it
+  task automatic refuse_write(input logic [11:0] address, input logic [31:0] data, input string name);
+    write_register(address, data, 1'b1, name);
+    check_write_refused(1'b1, {name, " refused"});
+    write_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, {name, ": clear WRITE_REFUSED"});
+    check_write_refused(1'b0, {name, " cleared"});
+  endtask
+
   task automatic apb_cycles(input int count);
     repeat (count) @(posedge clk_apb);
   endtask
@@ -480,7 +503,7 @@ module apb_regs_tb;
       case (round % 8)
         0: address = 12'h018;
         1: address = 12'h01C;
-        2: address = 12'(12'h038 + 4 * $urandom_range(50));
+        2: address = 12'(12'h038 + 4 * $urandom_range(49));
         3: address = coef_address($urandom_range(3), $urandom_range(2), $urandom_range(15, NCOEF));
         4: address = 12'(12'h100 + 4 * (16 * 12 + $urandom_range(63)));
         5: address = 12'(12'h400 + 4 * $urandom_range(767));
@@ -541,11 +564,13 @@ module apb_regs_tb;
       check("commit completes", done);
       check("core took one commit", commits_taken == commits_before + 1);
       check("core took the shadows", taken === shadow_bundle());
-      read_register(ADDR_IRQ_STATUS, 32'h0000_0010, 1'b0, "COMMIT_DONE");
+      read_register(ADDR_IRQ_STATUS, 32'h0000_0030, 1'b0, "COMMIT_DONE and WRITE_REFUSED");
       check("interrupt raised", irq === 1'b1);
       write_register(ADDR_IRQ_STATUS, 32'h0000_0010, 1'b0, "clear COMMIT_DONE");
-      read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "IRQ_STATUS cleared");
+      read_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "WRITE_REFUSED left set");
       check("interrupt cleared", irq === 1'b0);
+      write_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "clear WRITE_REFUSED");
+      read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "IRQ_STATUS cleared");
       write_random_shadows();
     end
 
@@ -611,7 +636,7 @@ module apb_regs_tb;
     write_register(ADDR_WIDTH, 32'd64, 1'b1, "WIDTH while the acknowledge is high");
     wait_commit_done(60, done);
     check("pending ends with the acknowledge", done && commits_taken == commits_before + 1);
-    read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "no COMMIT_DONE for a commit of before the reset");
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "no COMMIT_DONE for a commit of before the reset");
     check_shadows("after the acknowledge falls");
     release_delay = 0;
 
@@ -712,6 +737,7 @@ module apb_regs_tb;
     bump_mir_counts(5, 5);
     apb_cycles(6);
     pulse_reset(rst_apb_n, 4 * APB_PERIOD);
+    reset_shadow_model();
     apb_cycles(8);
     read_register(ADDR_IRQ_STATUS, 32'h0, 1'b0, "no event from an APB reset");
     read_register(ADDR_COUNTS, 32'h0505_0505, 1'b0, "counts kept through an APB reset");
@@ -728,6 +754,168 @@ module apb_regs_tb;
       join
     end
     check("a set met a clear", coincidences > 0);
+
+    // Refused writes
+    $display("write refused: every refusal reason sets it");
+    write_register(ADDR_IRQ_ENABLE, 32'd0, 1'b0, "IRQ_ENABLE off");
+    write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 1'b0, "clear all");
+    read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "IRQ_STATUS clear before the refusals");
+    refuse_write(ADDR_ID, 32'hFFFF_FFFF, "ID");
+    refuse_write(ADDR_STATUS, 32'd0, "STATUS");
+    refuse_write(ADDR_COUNTS, 32'h0505_0505, "COUNTS");
+    refuse_write(12'h018, 32'd1, "unlisted 0x018");
+    refuse_write(12'h038, 32'd1, "unlisted 0x038");
+    refuse_write(12'hFFC, 32'hFFFF_FFFF, "unlisted 0xFFC");
+    refuse_write(coef_address(2, 1, NCOEF), 32'd1, "COEF j = NCOEF");
+    refuse_write(ADDR_COEF + 12'(4 * 16 * 12), 32'd1, "COEF past the bank");
+    refuse_write(ADDR_WIDTH, 32'd20, "WIDTH misaligned");
+    refuse_write(ADDR_WIDTH, 32'd8, "WIDTH below 16");
+    refuse_write(ADDR_WIDTH, 32'd4104, "WIDTH above 4096");
+    refuse_write(ADDR_HEIGHT, 32'd5, "HEIGHT odd");
+    refuse_write(ADDR_HEIGHT, 32'd2, "HEIGHT below 4");
+    refuse_write(ADDR_HEIGHT, 32'd4096, "HEIGHT above 4094");
+    refuse_write(ADDR_INC_MIN, 32'd0, "INC_MIN 0");
+    check_shadows("after the refusals");
+
+    // Hold the commit pending long enough for every refusal below
+    $display("write refused: refusals while a commit is pending");
+    min_frame_wait = 2000;
+    max_frame_wait = 2000;
+    commits_before = commits_taken;
+    write_register(ADDR_CTRL, 32'd1, 1'b0, "COMMIT");
+    check_write_refused(1'b0, "accepted COMMIT");
+    refuse_write(ADDR_WIDTH, 32'd64, "WIDTH while pending");
+    refuse_write(ADDR_LOOP, 32'd1, "LOOP while pending");
+    refuse_write(coef_address(3, 0, 5), 32'd7, "COEF while pending");
+    refuse_write(ADDR_CTRL, 32'd1, "COMMIT while pending");
+    write_register(ADDR_CTRL, 32'd0, 1'b0, "CTRL zero while pending");
+    check_write_refused(1'b0, "CTRL zero while pending");
+    read_register(ADDR_STATUS, 32'd1, 1'b0, "pending through the refusals");
+    wait_commit_done(400, done);
+    check("commit after the refusals", done && commits_taken == commits_before + 1 && taken === shadow_bundle());
+    min_frame_wait = 0;
+    max_frame_wait = 40;
+
+    $display("write refused: accepted writes and erroring reads leave it clear");
+    write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 1'b0, "clear all");
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_0020, 1'b0, "enable WRITE_REFUSED");
+    write_random_shadows();
+    write_register(ADDR_CTRL, 32'd0, 1'b0, "CTRL zero");
+    write_register(ADDR_IRQ_STATUS, 32'h0000_001F, 1'b0, "IRQ_STATUS");
+    check_write_refused(1'b0, "after accepted writes");
+    for (int round = 0; round < 16; round++) begin
+      logic [11:0] address;
+      case (round % 4)
+        0: address = 12'(12'h018 + 4 * $urandom_range(1));
+        1: address = coef_address($urandom_range(3), $urandom_range(2), $urandom_range(15, NCOEF));
+        2: address = 12'(12'h400 + 4 * $urandom_range(767));
+        default: address = 12'(12'h038 + 4 * $urandom_range(49));
+      endcase
+      read_register(address, 32'd0, 1'b1, "unlisted read");
+      check("no apb_irq after an erroring read", irq === 1'b0);
+      check_write_refused(1'b0, "after an erroring read");
+    end
+
+    $display("write refused: write one to clear, back to back");
+    write_register(ADDR_IRQ_ENABLE, 32'd0, 1'b0, "IRQ_ENABLE off");
+    write_register(ADDR_ID, 32'd0, 1'b1, "ID");
+    write_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "clear in the access after the refusal");
+    read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "cleared by the access after the refusal");
+    write_register(ADDR_WIDTH, 32'd0, 1'b1, "WIDTH 0");
+    write_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "clear between two refusals");
+    write_register(ADDR_HEIGHT, 32'd1, 1'b1, "HEIGHT 1");
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "set again by the access after its clear");
+    write_register(ADDR_IRQ_STATUS, 32'h0000_001F, 1'b0, "clear the other bits");
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "kept by a clear of the other bits");
+    write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFC0, 1'b0, "clear the unused bits");
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "kept by a clear of the unused bits");
+    write_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "clear nothing");
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "kept by a write of 0");
+    write_register(ADDR_STATUS, 32'd0, 1'b1, "STATUS");
+    write_register(ADDR_COUNTS, 32'd0, 1'b1, "COUNTS");
+    write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 1'b0, "clear all");
+    read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "two refusals cleared by one write");
+
+    $display("write refused: apb_irq with and without its enable");
+    write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 1'b0, "IRQ_ENABLE all ones");
+    read_register(ADDR_IRQ_ENABLE, 32'h0000_003F, 1'b0, "IRQ_ENABLE bits 31:6 read 0");
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_0020, 1'b0, "enable WRITE_REFUSED only");
+    read_register(ADDR_IRQ_ENABLE, 32'h0000_0020, 1'b0, "IRQ_ENABLE bit 5 reads back");
+    check("no apb_irq before a refusal", irq === 1'b0);
+    write_register(ADDR_COUNTS, 32'd0, 1'b1, "COUNTS");
+    check("apb_irq still low as the refused write completes", irq === 1'b0);
+    @(posedge clk_apb);
+    #1;
+    check("apb_irq one cycle after the refused write", irq === 1'b1);
+    apb_cycles(4);
+    check("apb_irq held while WRITE_REFUSED is set", irq === 1'b1);
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_001F, 1'b0, "enable all other bits");
+    check("apb_irq still high as its enable falls", irq === 1'b1);
+    @(posedge clk_apb);
+    #1;
+    check("apb_irq one cycle after its enable falls", irq === 1'b0);
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "WRITE_REFUSED without its enable");
+    check("no apb_irq from WRITE_REFUSED without its enable", irq === 1'b0);
+    write_register(ADDR_INC_MIN, 32'd0, 1'b1, "INC_MIN 0 without the enable");
+    apb_cycles(3);
+    check("no apb_irq from a refusal without the enable", irq === 1'b0);
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_0020, 1'b0, "enable WRITE_REFUSED");
+    @(posedge clk_apb);
+    #1;
+    check("apb_irq one cycle after its enable rises", irq === 1'b1);
+    write_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "clear WRITE_REFUSED");
+    check("apb_irq still high as WRITE_REFUSED clears", irq === 1'b1);
+    @(posedge clk_apb);
+    #1;
+    check("apb_irq one cycle after WRITE_REFUSED clears", irq === 1'b0);
+
+    $display("write refused: resets");
+    write_register(ADDR_ID, 32'd0, 1'b1, "ID");
+    apb_cycles(2);
+    check("apb_irq before the core reset", irq === 1'b1);
+    pulse_reset(rst_core_n, 60 * CORE_PERIOD + 4 * APB_PERIOD);
+    apb_cycles(12);
+    check("apb_irq kept through a core reset", irq === 1'b1);
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "WRITE_REFUSED kept through a core reset");
+    read_register(ADDR_IRQ_ENABLE, 32'h0000_0020, 1'b0, "IRQ_ENABLE kept through a core reset");
+    pulse_reset(rst_mir_n, 24 * MIR_PERIOD + 4 * APB_PERIOD);
+    apb_cycles(12);
+    check("apb_irq kept through a mirror reset", irq === 1'b1);
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "WRITE_REFUSED kept through a mirror reset");
+    read_register(ADDR_IRQ_ENABLE, 32'h0000_0020, 1'b0, "IRQ_ENABLE kept through a mirror reset");
+    pulse_reset(rst_apb_n, 4 * APB_PERIOD);
+    reset_shadow_model();
+    @(posedge clk_apb iff rst_apb === 1'b0);
+    check("apb_irq low after an APB reset", irq === 1'b0);
+    read_register(ADDR_IRQ_STATUS, 32'd0, 1'b0, "WRITE_REFUSED cleared by an APB reset");
+    read_register(ADDR_IRQ_ENABLE, 32'd0, 1'b0, "IRQ_ENABLE cleared by an APB reset");
+    refuse_write(ADDR_STATUS, 32'd1, "STATUS after an APB reset");
+
+    // Put a refused write's setup phase in the last cycle of an APB reset
+    rst_apb_n = 1'b0;
+    @(posedge clk_apb iff rst_apb === 1'b1);
+    #(3 * APB_PERIOD);
+    @(negedge clk_apb);
+    rst_apb_n = 1'b1;
+    @(posedge clk_apb);
+    @(negedge clk_apb);
+    check("refused write's setup phase in the last cycle of the reset", rst_apb === 1'b1);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b1;
+    paddr   = ADDR_ID;
+    pwdata  = 32'd0;
+    @(negedge clk_apb);
+    penable = 1'b1;
+    @(posedge clk_apb);
+    while (pready !== 1'b1)
+      @(posedge clk_apb);
+    check("refused write after a wait state", pslverr === 1'b1);
+    #1;
+    psel    = 1'b0;
+    penable = 1'b0;
+    reset_shadow_model();
+    read_register(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "WRITE_REFUSED from a write with its setup phase in reset");
 
     $display("apb_regs: %0d commits taken, %0d withdrawn, %0d set-clear meetings",
              commits_taken, withdrawn, coincidences);
