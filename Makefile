@@ -12,7 +12,13 @@ design_field = $(shell python3 -c "import json; d = json.load(open('design.json'
 # Sources
 RTL_FILES := $(call design_field,' '.join(d['files']))
 SIM_MODELS := $(wildcard models/*.v models/*.sv)
-SYNTH_RTL_FILES ?= $(RTL_FILES)
+
+# Release 3.2 is a change in the metal layers of release 3.1, so the layout's
+# base is synthesized from release 3.1's register file, kept beside the
+# patch in eco/. The release's own netlist is synthesized from rtl/ for the
+# sign-off's equivalence check.
+BASE_RTL_FILES := $(patsubst rtl/apb_regs.sv,eco/release_3.1/apb_regs.sv,$(RTL_FILES))
+SYNTH_RTL_FILES ?= $(BASE_RTL_FILES)
 SYNTH_PARAMETERS := NCOEF=$(NCOEF)
 
 # Clock and reset ports
@@ -28,17 +34,27 @@ SYNTH_SDC_FILES := $(FUNC_SDC) constraints/boundary.sdc constraints/crossings.sd
 # Build folders and the files that pass between the steps. The layout flow
 # (flow/flow.mk) reads SYNTH_NETLIST and the SDC files, and writes its results
 # under FLOW_RESULTS: PLACED_NETLIST and PLACED_DEF after global placement and
-# scan stitching, FINAL_DEF and FINAL_GDS at the end. signoff/sfg.toml names
+# scan stitching, FINAL_DEF and FINAL_GDS at the end. The sign-off configuration names
 # the same paths.
 BUILD := build
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+RELEASE_SYNTH_DIR := $(BUILD)/synth_release
+RELEASE_SYNTH_NETLIST := $(RELEASE_SYNTH_DIR)/$(TOP).v
 FLOW_DIR := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/base
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+
+# The release's layout: the base's final database with ECO 2 in its metal
+# layers (make metal-eco, flow/eco.mk), and its sign-off configuration
+RELEASE_DEF = $(METAL_ECO_DEF)
+RELEASE_GDS = $(METAL_ECO_GDS)
+RELEASE_NETLIST = $(METAL_ECO_NETLIST)
+SIGNOFF_NAME := $(TOP)_eco2
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 EQUIV_DIR := $(BUILD)/equiv
 BENCH_DIR := $(BUILD)/bench
 
@@ -52,7 +68,7 @@ BENCH_PERIOD_NS := $(call design_field,d['clocks'][0]['period_ns'])
 BENCH_SEED ?= 1
 SIM_RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth equiv equiv-placed bench ci-signoff ci-equiv ci-early clean FORCE
+.PHONY: all synth release-synth equiv equiv-placed bench ci-signoff ci-equiv ci-early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -68,8 +84,11 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-# Synthesis
+# Synthesis of the layout's base, and of the release's RTL
 synth: $(SYNTH_NETLIST)
+
+release-synth:
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(RELEASE_SYNTH_DIR) SYNTH_RTL_FILES='$(RTL_FILES)'
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
@@ -106,21 +125,21 @@ $(BENCH_FILES):
 # placed netlist, and constraints on the placed layout. The flow's own steps
 # (ci-flow, ci-floorplan) stand in flow/flow.mk.
 ci-signoff:
-	signoff run signoff/sfg.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 ci-equiv: equiv-placed
 
 ci-early: $(PLACED_DEF)
-	signoff run signoff/sfg.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Project checks of the final layout, beside the sign-off. Each target can be
 # pointed at an earlier stage, as in CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST).
 # They take the layout as it stands and never start the flow.
 CHECK_DIR := $(BUILD)/checks
-CHECK_DEF ?= $(FINAL_DEF)
-CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHECK_DEF ?= $(RELEASE_DEF)
+CHECK_NETLIST ?= $(RELEASE_NETLIST)
 CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 SKEW_SCHEDULE ?= doc/skew_schedule.csv
 TIMER := openroad -no_init -exit
 PD_CHECKS := check-cells check-keepout check-clock-tree check-port-registers check-scan check-reset-x \
@@ -208,14 +227,14 @@ check-cases: $(SIM_CELLS)
 	python3 tests/netlist/break_netlist.py $(CHECK_NETLIST) --cut-reset rst_apb_n -o $(CHECK_DIR)/broken/reset_cut.v || exit 1; \
 	$(MAKE) --no-print-directory check-reset-x CHECK_NETLIST=$(CHECK_DIR)/broken/reset_cut.v && failed="$$failed reset-x"; \
 	python3 tests/views/break_views.py move-pin $(HANDOFF_DIR)/sfg.lef $(CHECK_DIR)/broken/pin_moved.lef || exit 1; \
-	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/pin_moved.lef --def $(FINAL_DEF) \
+	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/pin_moved.lef --def $(RELEASE_DEF) \
 	  --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT) | grep 'FAIL pin shapes' || failed="$$failed abstract-pin"; \
 	python3 tests/views/break_views.py cover-keepout --keepout $(VIEW_KEEPOUT) $(HANDOFF_DIR)/sfg.lef \
 	  $(CHECK_DIR)/broken/keepout_covered.lef || exit 1; \
-	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/keepout_covered.lef --def $(FINAL_DEF) \
+	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/keepout_covered.lef --def $(RELEASE_DEF) \
 	  --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT) | grep 'FAIL keep-out' || failed="$$failed abstract-keepout"; \
 	sed '/^  OBS$$/{n;s/LAYER M3 ;/LAYER V3 ;/}' $(CHECK_DIR)/broken/keepout_covered.lef > $(CHECK_DIR)/broken/keepout_cut.lef; \
-	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/keepout_cut.lef --def $(FINAL_DEF) \
+	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/keepout_cut.lef --def $(RELEASE_DEF) \
 	  --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT) | grep 'FAIL keep-out V3' || failed="$$failed abstract-cut"; \
 	python3 tests/views/break_views.py change-arc $(HANDOFF_DIR)/sfg_slow.lib $(CHECK_DIR)/broken/arc_changed.lib || exit 1; \
 	python3 scripts/check_liberty.py --lib $(CHECK_DIR)/broken/arc_changed.lib --reference $(CHECK_DIR)/liberty/ports_slow.tsv \
@@ -232,9 +251,9 @@ check-cases: $(SIM_CELLS)
 # Worst paths of each clock on the final layout with the sign-off's parasitics,
 # libraries and reports, tabulated by class into runs/worst_paths.rst
 PATHS_DIR := $(BUILD)/paths
-PATHS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+PATHS_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 PATHS_PARASITICS ?= $(PATHS_SIGNOFF)/parasitics
-PATHS_DEF ?= $(FINAL_DEF)
+PATHS_DEF ?= $(RELEASE_DEF)
 PATHS_RUN ?= commit $(shell git rev-parse --short HEAD)
 PATHS_COUNT := 10
 PATHS_SESSIONS := func_slow func_fast shift_slow shift_fast
@@ -296,11 +315,37 @@ worst-paths-cases: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).t
 	if [ -n "$$failed" ]; then echo "bad inputs that passed:$$failed"; exit 1; fi; \
 	echo "every bad input was refused"
 
-# Sign-off: the whole flow to GDS, the sign-off command and the project checks
-signoff: finish
+# Paths through each spare output that the release uses, at both corners of
+# both modes, on wires estimated from the placement and on the sign-off's
+# extraction
+ECO_PATHS_DIR := $(BUILD)/eco_paths
+ECO_PATHS_SESSIONS := $(foreach wires,estimate routed,$(foreach mode,func shift,$(foreach corner,slow fast,$(wires)_$(mode)_$(corner))))
+
+.PHONY: eco-paths
+
+$(ECO_PATHS_DIR)/%.tsv: $(RELEASE_DEF) scripts/eco_paths.tcl scripts/read_layout.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	ECO_PATHS_MODE=$(word 2,$(subst _, ,$*)) ECO_PATHS_CORNER=$(word 3,$(subst _, ,$*)) ECO_PATHS_DEF=$(RELEASE_DEF) \
+	  ECO_PATHS_SPEF=$(if $(filter estimate_%,$*),estimate,$(SIGNOFF_PARASITICS)/$(if $(filter %_slow,$*),SS,FF).spef) \
+	  ECO_PATHS_SDC=constraints/$(word 2,$(subst _, ,$*)).sdc ECO_PATHS_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  CONSTRAINTS_DIR=$(abspath constraints) $(TIMER) -threads 1 scripts/eco_paths.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+	@grep '^eco_paths:' $(@D)/$*.log
+
+eco-paths: $(foreach session,$(ECO_PATHS_SESSIONS),$(ECO_PATHS_DIR)/$(session).tsv)
+	@for session in $(ECO_PATHS_SESSIONS); do \
+	  awk -F '\t' -v session=$$session 'NR > 1 && $$7 != "unconstrained" { key = $$3; if (!(key in worst) || $$7 < worst[key]) { worst[key] = $$7; line[key] = $$0 } } \
+	    END { for (key in line) print session "\t" line[key] }' $(ECO_PATHS_DIR)/$$session.tsv; \
+	done
+	python3 scripts/eco_nets.py $(RELEASE_DEF) > $(ECO_PATHS_DIR)/nets.tsv
+	@cat $(ECO_PATHS_DIR)/nets.tsv
+
+# Sign-off of the release: the base flow to GDS, ECO 2 in its metal layers,
+# the release's synthesis, the sign-off command and the project checks
+signoff: finish metal-eco release-synth
 	$(MAKE) --no-print-directory handoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory pd-checks || status=1; \
 	exit $$status
 
@@ -312,7 +357,6 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 VIEW_SDC_DIR = $(HANDOFF_DIR)/view_constraints
 VIEW_THREADS := 4
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 VIEW_KEEPOUT := $(shell sed -n 's/^export SFG_KEEPOUT *= *//p' flow/config.mk)
 VIEW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 VIEW_TECH_LEF = $(VIEW_LEF_DIR)/asap7_tech_1x_201209.lef
@@ -331,8 +375,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(VIEWS) sfg.gds sfg.v \
 
 # Redo the views when the layout, the constraints or the view scripts change
 $(HANDOFF_DIR)/inputs.sha256: FORCE
-	@test -f $(FINAL_DEF) || { echo "no final layout at $(FINAL_DEF): run make finish first"; exit 1; }
-	$(call content_stamp,$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(SDC_FILES) $(VIEW_SCRIPTS),$(VIEW_KEEPOUT) $(VIEW_THREADS))
+	@test -f $(RELEASE_DEF) || { echo "no final layout at $(RELEASE_DEF): run make finish first"; exit 1; }
+	$(call content_stamp,$(RELEASE_DEF) $(RELEASE_GDS) $(RELEASE_NETLIST) $(SDC_FILES) $(VIEW_SCRIPTS),$(VIEW_KEEPOUT) $(VIEW_THREADS))
 
 # Constraints for the timing views without the port drivers, which the integrating level supplies
 $(VIEW_SDC_DIR)/func.sdc: $(HANDOFF_DIR)/inputs.sha256
@@ -341,7 +385,7 @@ $(VIEW_SDC_DIR)/func.sdc: $(HANDOFF_DIR)/inputs.sha256
 
 # Parasitics of the routed wires, extracted once for every corner
 $(HANDOFF_DIR)/sfg.spef: $(HANDOFF_DIR)/inputs.sha256
-	VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$@ VIEW_THREADS=$(VIEW_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	VIEW_DEF=$(RELEASE_DEF) VIEW_SPEF=$@ VIEW_THREADS=$(VIEW_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(TIMER) scripts/write_parasitics.tcl > $(HANDOFF_DIR)/parasitics.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/parasitics.log; exit 1; }
 	@grep '^write_parasitics:' $(HANDOFF_DIR)/parasitics.log
@@ -351,7 +395,7 @@ $(HANDOFF_DIR)/sfg_%.spef: $(HANDOFF_DIR)/sfg.spef
 
 # Timing view of each corner, one corner in a session of its own
 $(HANDOFF_DIR)/sfg_%.lib: $(HANDOFF_DIR)/sfg.spef $(VIEW_SDC_DIR)/func.sdc
-	VIEW_CORNER=$* VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(HANDOFF_DIR)/sfg.spef VIEW_DIR=$(HANDOFF_DIR) \
+	VIEW_CORNER=$* VIEW_DEF=$(RELEASE_DEF) VIEW_SPEF=$(HANDOFF_DIR)/sfg.spef VIEW_DIR=$(HANDOFF_DIR) \
 	  VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc CONSTRAINTS_DIR=$(abspath $(VIEW_SDC_DIR)) \
 	  VIEW_THREADS=$(VIEW_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_SCRIPT) scripts/write_timing_view.tcl > $(HANDOFF_DIR)/view_$*.log 2>&1 \
@@ -360,14 +404,14 @@ $(HANDOFF_DIR)/sfg_%.lib: $(HANDOFF_DIR)/sfg.spef $(VIEW_SDC_DIR)/func.sdc
 
 # Abstract with the keep-out open below M6
 $(HANDOFF_DIR)/sfg.lef: $(HANDOFF_DIR)/inputs.sha256
-	python3 scripts/write_abstract.py --def $(FINAL_DEF) --tech-lef $(VIEW_TECH_LEF) \
+	python3 scripts/write_abstract.py --def $(RELEASE_DEF) --tech-lef $(VIEW_TECH_LEF) \
 	  $(addprefix --lef ,$(VIEW_LEFS)) --keepout $(VIEW_KEEPOUT) -o $@ > $(HANDOFF_DIR)/abstract.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 	@grep '^write_abstract:' $(HANDOFF_DIR)/abstract.log
 
 # Constraints of each mode at the block's ports, for the chip
 $(HANDOFF_DIR)/sfg_%.sdc: $(HANDOFF_DIR)/inputs.sha256
-	VIEW_MODE=$* VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=constraints/$*.sdc \
+	VIEW_MODE=$* VIEW_DEF=$(RELEASE_DEF) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=constraints/$*.sdc \
 	  CONSTRAINTS_DIR=$(abspath constraints) FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_SCRIPT) scripts/write_mode_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
@@ -381,13 +425,13 @@ $(HANDOFF_DIR)/skew_schedule.csv: FORCE
 
 # Spare cell groups of the final layout, for metal-only changes at the chip
 $(HANDOFF_DIR)/spare_groups.csv: $(HANDOFF_DIR)/inputs.sha256 scripts/spare_groups.py scripts/check_floorplan.py
-	python3 scripts/spare_groups.py $(FINAL_DEF) -o $@
+	python3 scripts/spare_groups.py $(RELEASE_DEF) -o $@
 
 $(HANDOFF_DIR)/sfg.gds: $(HANDOFF_DIR)/inputs.sha256
-	cp $(FINAL_GDS) $@
+	cp $(RELEASE_GDS) $@
 
 $(HANDOFF_DIR)/sfg.v: $(HANDOFF_DIR)/inputs.sha256
-	cp $(FINAL_NETLIST) $@
+	cp $(RELEASE_NETLIST) $@
 
 handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
@@ -399,14 +443,14 @@ refresh-views: $(addprefix $(HANDOFF_DIR)/,$(VIEWS))
 
 # Abstract against the final layout: outline, pins, keep-out and cover
 check-abstract: $(HANDOFF_DIR)/sfg.lef
-	python3 scripts/check_abstract.py --lef $< --def $(FINAL_DEF) --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT)
+	python3 scripts/check_abstract.py --lef $< --def $(RELEASE_DEF) --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT)
 
 # Port timing of the layout at each corner, for the timing views
 $(CHECK_DIR)/liberty/inputs.sha256: FORCE
 	$(call content_stamp,scripts/check_liberty_ports.tcl,$(HANDOFF_CORNERS))
 
 $(CHECK_DIR)/liberty/ports_%.tsv: $(CHECK_DIR)/liberty/inputs.sha256 $(HANDOFF_DIR)/sfg.spef $(VIEW_SDC_DIR)/func.sdc
-	CHECK_CORNER=$* CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(HANDOFF_DIR)/sfg.spef CHECK_SDC=$(VIEW_SDC_DIR)/func.sdc \
+	CHECK_CORNER=$* CHECK_DEF=$(RELEASE_DEF) CHECK_SPEF=$(HANDOFF_DIR)/sfg.spef CHECK_SDC=$(VIEW_SDC_DIR)/func.sdc \
 	  CHECK_OUT=$@ CONSTRAINTS_DIR=$(abspath $(VIEW_SDC_DIR)) FLOW_HOME=$(FLOW_HOME) \
 	  $(TIMER) scripts/check_liberty_ports.tcl > $(@D)/ports_$*.log 2>&1 || { tail -n 20 $(@D)/ports_$*.log; exit 1; }
 	@grep '^check_liberty_ports:' $(@D)/ports_$*.log

@@ -82,18 +82,45 @@ eco-plant: $(FLOW_DIR)/route.def
 # Metal-only ECO on the final database of a release, for the next one. The
 # patch (METAL_ECO_PATCH) rewires spare cells and nets with odb commands and
 # frees the spares it uses with use_spares; nothing is placed, sized or
-# repaired, and the fill stays. The result goes to a folder of its own, and
-# the next release's sign-off judges it with [frozen] base_layers.
-METAL_ECO_DIR ?= $(BUILD)/metal_eco
-METAL_ECO_PATCH ?=
+# repaired, and the fill stays. The result is a flow variant of its own,
+# finished by the flow's final report and GDS steps, and the next release's
+# sign-off judges it with [frozen] base_layers against this one.
+METAL_ECO_PATCH ?= eco/eco2.tcl
+METAL_ECO_VARIANT ?= eco2
+METAL_ECO_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/$(METAL_ECO_VARIANT)
+METAL_ECO_LOGS = $(FLOW_DIR)/logs/asap7/$(TOP)/$(METAL_ECO_VARIANT)
+METAL_ECO_DEF = $(METAL_ECO_RESULTS)/6_final.def
+METAL_ECO_GDS = $(METAL_ECO_RESULTS)/6_final.gds
+METAL_ECO_NETLIST = $(METAL_ECO_RESULTS)/6_final.v
+METAL_ECO_INPUTS = $(FINAL_DEF) $(METAL_ECO_PATCH) flow/metal_eco.tcl flow/eco.mk flow/finish.mk \
+  flow/report_final.tcl flow/layer_rc.tcl flow/gds_pins.py
 
 .PHONY: metal-eco
 
-metal-eco:
-	@test -n "$(METAL_ECO_PATCH)" || { echo "metal-eco: give it METAL_ECO_PATCH"; exit 1; }
+metal-eco: $(METAL_ECO_DEF) $(METAL_ECO_GDS) $(FLOW_DIR)/$(METAL_ECO_VARIANT).png
+
+$(FLOW_DIR)/stamps/$(METAL_ECO_VARIANT): $(METAL_ECO_INPUTS) FORCE
+	$(call flow_stamp,$(METAL_ECO_INPUTS))
+
+# Patch and reroute
+$(METAL_ECO_RESULTS)/6_1_fill.odb: $(FLOW_DIR)/stamps/$(METAL_ECO_VARIANT)
 	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "metal-eco: no final database, run make finish first"; exit 1; }
-	@mkdir -p $(METAL_ECO_DIR)
-	$(FLOW_MAKE) run NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco \
-	  SFG_METAL_ECO_START=$(abspath $(FLOW_RESULTS)/6_final.odb) SFG_METAL_ECO_DIR=$(abspath $(METAL_ECO_DIR)) \
-	  SFG_ECO_PATCH=$(abspath $(METAL_ECO_PATCH))
-	@grep "^metal_eco: " $(FLOW_LOGS)/metal_eco.log
+	@rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS)
+	@mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS)
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(METAL_ECO_RESULTS)/6_1_fill.sdc
+	$(FLOW_MAKE) run FLOW_VARIANT=$(METAL_ECO_VARIANT) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
+	  RUN_LOG_NAME_STEM=metal_eco SFG_METAL_ECO_START=$(abspath $(FLOW_RESULTS)/6_final.odb) \
+	  SFG_METAL_ECO_DIR=$(abspath $(METAL_ECO_RESULTS)) SFG_ECO_PATCH=$(abspath $(METAL_ECO_PATCH))
+	@grep "^metal_eco: " $(METAL_ECO_LOGS)/metal_eco.log
+
+# Final report, netlist, parasitics and GDS of the variant
+$(METAL_ECO_DEF) $(METAL_ECO_GDS) &: $(METAL_ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(METAL_ECO_GDS)
+
+$(METAL_ECO_NETLIST): $(METAL_ECO_DEF)
+
+$(FLOW_DIR)/$(METAL_ECO_VARIANT).def: $(METAL_ECO_DEF)
+	cp $< $@
+
+$(FLOW_DIR)/$(METAL_ECO_VARIANT).png: PICTURE_WIRES = 1

@@ -92,7 +92,7 @@ if {$violations > 0} {
   error "metal_eco: the router left $violations violations, see $drc_report"
 }
 
-write_db $::env(SFG_METAL_ECO_DIR)/sfg.odb
-write_def $::env(SFG_METAL_ECO_DIR)/sfg.def
-write_verilog $::env(SFG_METAL_ECO_DIR)/sfg.v
+# Hand the database to the flow's final report and GDS steps as their fill stage
+write_db $::env(SFG_METAL_ECO_DIR)/6_1_fill.odb
+write_def $::env(SFG_METAL_ECO_DIR)/metal_eco.def
 close $report

@@ -1,17 +1,25 @@
-# Saddleback-SFG sign-off
+# Saddleback-SFG sign-off, release 3.2: ECO 2 in the metal layers of release 3.1
 
 include = "signoff/sfg.common.toml"
 design = "design.json"
 
-# Build products, as the Makefile names them (SYNTH_NETLIST, FLOW_RESULTS)
+# Build products, as the Makefile names them (RELEASE_SYNTH_NETLIST, FLOW_RESULTS
+# for the base, METAL_ECO_RESULTS for the release)
 [vars]
-results = "build/flow/results/asap7/sfg/base"
+base = "build/flow/results/asap7/sfg/base"
+results = "build/flow/results/asap7/sfg/eco2"
 handoff = "build/handoff"
 
 [files]
-synth = "build/synth/sfg.v"
+synth = "build/synth_release/sfg.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
+
+# Release 3.2 changes only wires and vias of release 3.1's final layout,
+# which make rebuilds as the base
+[frozen]
+start = "$base/6_final.def"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
 
 # Hand-off views: each committed view equals the one that make handoff builds from the final layout
 [[rebuilt]]
@@ -45,6 +53,28 @@ max = 27.7
 [[goal]]
 figure = "cell_area_um2"
 max = 7700
+
+# A metal-only change: no cell added, removed, resized or moved, and no
+# more rerouted nets than the patch connects (eco/eco2.tcl)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
 
 # Extra benches beside the locked bench: cases for the registers behind the
 # clock gates of release 2.0 (loop settings, coefficient banks, output skid,
