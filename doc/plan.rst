@@ -857,6 +857,141 @@ spare flop to use leaves it off the chains, with the reason in its record,
 unless it also restitches a chain, whose new length and inversion the
 layout records must then give.
 
+ECO 2: the refused-write flag in metal
+--------------------------------------
+
+Release 3.2 adds ``WRITE_REFUSED`` (``IRQ_STATUS`` bit 5) and its enable
+(``IRQ_ENABLE`` bit 5) to release 3.1 in the metal layers alone. The base
+layers, pins, outline and clock tree stay those of release 3.1's final
+layout (flow run 42), which ``make`` rebuilds from the committed files, with
+release 3.1's register file kept in ``eco/release_3.1``. The patch
+``eco/eco2.tcl`` runs in ``make metal-eco`` and takes 18 spare cells, two of
+them flops. The RTL of release 3.2 in ``rtl/apb_regs.sv`` is the reference:
+its synthesis is the sign-off's ``files.synth``, and equivalence proves the
+patched netlist equal to it.
+
+Function as gates
+~~~~~~~~~~~~~~~~~
+
+The register file resets synchronously on ``rst_apb``, so each new flag is
+a spare flop whose ``D`` is its next value in true polarity, with the reset
+as a term of the logic in front of it. The flop's ``QN`` gives the
+complement, which every gate behind it takes. With ``s`` and ``e`` for the
+two flags:
+
+* ``s`` next = (``s`` and not (clear strobe and ``pwdata[5]``) and not
+  ``rst_apb``) or (``psel`` and ``penable`` and ``pwrite`` and not
+  ``rst_apb`` and ``loaded`` and ``pslverr``). The second term is the RTL's
+  write strobe with the registered ``pslverr`` taken true, that is, a write
+  that completes with an error.
+* ``e`` next = ``pwdata[5]`` when the write strobe hits ``IRQ_ENABLE``, 0 in
+  reset, else ``e``. The select is the one that loads bits 4:0.
+* ``apb_irq`` next adds ``s`` and ``e`` to the OR of the other five pairs.
+* Read data bit 5 adds ``s`` where ``IRQ_STATUS`` is read and ``e`` where
+  ``IRQ_ENABLE`` is read to the read term of bit 5.
+
+Taps
+~~~~
+
+Each tap is a net of release 3.1's final netlist, which the patch finds by
+name and checks against the cell and pin that it feeds, so a base with other
+names stops the patch instead of wiring a wrong net.
+
+================== ============================== ================================================
+Signal             Net (driver)                   Why this net
+================== ============================== ================================================
+not ``rst_apb``    ``net1812`` (``rebuffer1812``) The reset term that the ``apb_irq`` gate
+                                                  (``_64290_``) and the write strobe's NAND5
+                                                  (``_41868_``) already take
+``psel``           ``net440`` (``input440``)      The input buffer's output that the strobe and
+                                                  the read load take; behind port buffer
+                                                  ``port_apb_psel5730`` and no hold buffer
+``penable``        ``net439`` (``input439``)      Behind the hold buffer ``input439`` (HB1xp67),
+                                                  which the strobe's paths already need
+``pwrite``         ``net473`` (``input473``)      As ``psel``
+``pwdata[5]``      ``port_apb_pwdata_5_5748``     The port buffer's output, true polarity, no hold
+                   (``port_apb_pwdata_5_5747``)   buffer, as for the other data bits' first gate
+not ``loaded``     ``_10122_`` (``QN`` of         The register's own output
+                   ``u_apb.loaded``)
+not ``pslverr``    ``_10121_`` (``QN`` of         The register's own output
+                   ``u_apb.apb_pslverr``)
+clear strobe       ``_32904_`` (``_56460_``)      Write strobe and ``IRQ_STATUS`` hit, which
+                                                  clears bits 4:0
+write strobe       ``_30279_`` (``_53897_``)      The strobe in true polarity
+not ``IRQ_STATUS`` ``_31572_`` (``_55128_``)      The address decode of the clear strobe
+not ``IRQ_ENABLE`` ``_31574_`` (``_55130_``)      The address decode of the enable's select
+enable select      ``_32962_`` (``_56518_``)      Write to ``IRQ_ENABLE`` or reset; selects new
+                                                  data for bits 4:0
+enable hold        ``net3222`` (``rebuffer3222``) Its complement
+``apb_irq`` terms  ``_40762_`` (``_64289_``)      Pairs 0 and 1 into input A2 of ``_64290_``,
+                                                  which the new term takes over
+read term of bit 5 ``net3577`` (``rebuffer3577``) Input A2 of ``_55697_``, whose output selects
+                                                  read data bit 5 at the load
+================== ============================== ================================================
+
+Spare cells
+~~~~~~~~~~~
+
+The patch takes, for each function, the nearest free spare of each kind to
+the cells that it taps, and spare flops from the ``u_apb`` groups, since only
+those are clocked by ``clk_apb``.
+
+=================== ============================================= ===========================
+Group               Cells                                         Function
+=================== ============================================= ===========================
+``spare_apb_7``     flop, two ``nand2``, two ``nor2``, ``aoi21``, ``WRITE_REFUSED`` with its
+                    ``aoi22``, one ``inv``                        logic
+``spare_apb_7``     ``inv``, ``oai21``                            ``apb_irq``
+``spare_apb_7``     ``buf``                                       Drives the enable's next
+                                                                  value to its flop
+``spare_readout_5`` ``nand2``, ``aoi22``                          The enable's next value
+``spare_readout_5`` two ``nor2``, ``oai21``                       Read data bit 5
+``spare_apb_6``     flop, ``buf``                                 The enable, 72 um west,
+                                                                  with a buffer on its return
+=================== ============================================= ===========================
+
+``spare_apb_7`` lies among the register file's control registers, and is the
+only ``clk_apb`` group within 70 um of them, so the second flop comes from
+``spare_apb_6``. Its two nets, out and back, are the long ones of the change,
+each about 78 um of span, and the groups' buffers drive them.
+
+Timing on estimated wires
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path through a used spare output was timed with wires estimated from
+the placement (``make eco-paths``, sessions ``estimate_*``), with the
+sign-off's constraints. The worst of each:
+
+====== ======= ===================== =========================================================
+Mode   Corner  Check, slack          Path
+====== ======= ===================== =========================================================
+func   SS      setup +3008.6 ps      ``apb_paddr[2]`` to ``apb_prdata[5]``, through the read OR
+func   SS      hold +87.0 ps         ``apb_pwdata[5]`` to ``spare_apb_7_flop``
+func   FF      hold +36.9 ps         ``spare_apb_7_flop`` to ``apb_prdata[5]``
+shift  SS      setup +2993.5 ps      ``apb_paddr[2]`` to ``apb_prdata[5]``
+shift  FF      hold +37.5 ps         ``spare_apb_7_flop`` to ``apb_prdata[5]``
+====== ======= ===================== =========================================================
+
+The setup margin is that of a 10 ns clock with APB input budgets. Hold from
+the APB inputs is 40 ps or more at FF with no hold buffer added: the new
+paths have as many gates as the strobe's own, from the same buffered nets.
+The highest estimated slew is 125 ps, on the return buffer's 78 um net.
+
+Clock, reset and scan of the flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both spare flops have been clocked since release 3.1 (``spare_apb_7_flop`` on
+``clknet_leaf_14_clk_apb``, the leaf of the interrupt registers, and
+``spare_apb_6_flop`` on ``clknet_leaf_11_clk_apb``), so the change moves no
+clock wire. They have no reset pin. ``rst_apb`` enters their ``D`` logic as
+it enters the RTL's, which resets the register file synchronously, and
+equivalence compares them as registers with that reset. Their ``SE`` and
+``SI`` stay on the group's tie-low net, so they stay off the 16 chains,
+whose lengths and inversions do not change. The cost is test coverage: the
+two flops cannot be loaded or read by scan, and the faults of the 18 cells,
+about 110 of the design's stuck-at faults, are reached only by functional
+patterns.
+
 Test
 ----
 
