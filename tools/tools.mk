@@ -86,6 +86,9 @@ define run_equivalence
 	@touch $(1)/pass
 endef
 
+# Simulator command of the unit testbenches (tests/unit/unit.mk)
+SIM = $(SIM_TOOL) sim
+
 # Simulate the testbench once for each run of the design description, and fail after all have run if any failed
 define run_bench
 	@mkdir -p $(BENCH_DIR)
