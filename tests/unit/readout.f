@@ -1,3 +1,5 @@
+models/ICGx1_ASAP7_75t_L.sv
+rtl/clock_gate.sv
 rtl/sync_2ff.sv
 rtl/sync_pulse.sv
 rtl/gray_counter.sv
