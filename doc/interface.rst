@@ -577,6 +577,10 @@ Unused bits read 0 and ignore writes, bits 31:6 of ``IRQ_STATUS`` and
 Release 3.2 adds ``WRITE_REFUSED`` and its enable. ``ID`` is the same as in
 release 3.1, so software tells the two apart by writing 1 to ``IRQ_ENABLE``
 bit 5 and reading it back: release 3.2 returns 1 and release 3.1 returns 0.
+The write loads bits 4:0 too, and on release 3.2 it enables a
+``WRITE_REFUSED`` that may already be set. To leave the interrupt as it was,
+read ``IRQ_ENABLE`` first, clear ``IRQ_STATUS`` bit 5, write the value read
+with bit 5 set, read it back, and write the value read at first again.
 
 A shadow register read returns the value last written to it, not the one in
 force.
@@ -590,7 +594,6 @@ A write is refused with ``apb_pslverr`` = 1, and changes nothing, when:
   outside 4 to 4094 or odd, or ``INC_MIN`` = 0 (the geometry checks apply to
   bits 12:0, and the ``INC_MIN`` check to all 32 bits).
 
-A write to an address that is not listed is refused in the same way.
 Every write that completes with ``apb_pslverr`` = 1, whatever the reason,
 also sets ``WRITE_REFUSED`` (``IRQ_STATUS`` bit 5), so that software behind a
 bridge that drops the slave error still learns of the loss.
@@ -612,14 +615,14 @@ status bit.
 ``COMMIT_DONE`` is set when a pending commit completes.
 ``rst_apb_n`` clears ``WRITE_REFUSED`` and its enable, like every other
 status and enable bit. The core, mirror and actuator resets leave both
-unchanged, since no refusal comes from those domains.
+unchanged.
 ``WRITE_REFUSED`` is set at the end of the cycle in which a refused write
 completes.
 When a status bit is set and cleared by a write in the same cycle, it stays set.
 That can't happen to ``WRITE_REFUSED``, because one access completes at a time.
 The earliest write that can clear it is the next access, which completes two
-``clk_apb`` cycles after the refused one (its setup and access phases), and
-it clears the bit.
+``clk_apb`` cycles after the refused one (its setup and access phases). If
+that access writes 1 to ``IRQ_STATUS`` bit 5, it clears the bit.
 A read of ``IRQ_STATUS`` in the next access returns the bit set.
 ``apb_irq`` is a register: it follows ``IRQ_STATUS & IRQ_ENABLE`` one
 ``clk_apb`` cycle later.
