@@ -81,6 +81,10 @@ if {[driver_of $prdata5] ne "_55698_/Y" || [[pin_net _55698_ B2 OAI32xp33_*] get
 if {[driver_of $psel] ne "input440/Y" || [driver_of $penable] ne "input439/Y" || [driver_of $pwrite] ne "input473/Y"} {
   error "eco2: the APB control taps are not behind their input buffers"
 }
+if {[driver_of $irq_terms] ne "_64289_/Y" || [driver_of $enable_hold] ne "rebuffer3222/Y"
+    || [[pin_net rebuffer3222 A INVxp33_*] getName] ne [$enable_load getName]} {
+  error "eco2: the interrupt or enable taps are not those of release 3.1"
+}
 if {[driver_of $strobe_n] ne "_41868_/Y" || [driver_of $clear_status] ne "_56460_/Y"} {
   error "eco2: the write strobe taps moved"
 }
@@ -105,8 +109,34 @@ proc centre_of {nets} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-# Nearest spare cell of a kind that no earlier step took, among the groups
-# whose names match a pattern
+# A spare is free while its output is open and its inputs sit on its
+# group's tie net; a flop must also be clocked by clk_apb
+set ::spare_masters {inv INVx1_* nand2 NAND2xp5_* nor2 NOR2xp33_* aoi21 AOI21xp5_* oai21 OAI21xp5_* \
+  aoi22 AOI22xp5_* buf BUFx2_* flop SDFHx1_*}
+proc spare_free {inst kind} {
+  if {![string match [dict get $::spare_masters $kind] [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {$pin eq "CLK"} {
+      if {$net eq "NULL" || ![string match *_clk_apb [$net getName]]} {
+        return 0
+      }
+    } elseif {[$iterm getSigType] eq "SIGNAL" && ($net eq "NULL" || ![string match spare_*_low [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nearest free spare cell of a kind that no earlier step took, among the
+# groups whose names match a pattern
 set ::taken {}
 proc nearest_spare {kind centre {groups spare_*}} {
   lassign $centre x y
@@ -114,7 +144,8 @@ proc nearest_spare {kind centre {groups spare_*}} {
   set best_distance 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![regexp "^([string map {* .*} $groups])_${kind}(_\\d+)?\$" $name] || $name in $::taken} {
+    if {![regexp "^([string map {* .*} $groups])_${kind}(_\\d+)?\$" $name] || $name in $::taken
+        || ![spare_free $inst $kind]} {
       continue
     }
     set box [$inst getBBox]
@@ -219,8 +250,9 @@ $pin disconnect
 $pin connect $irq_terms_new
 
 # Read data bit 5 of IRQ_STATUS and IRQ_ENABLE: OR the two terms into the
-# read term that rebuffer3577 drives into the read data's load gate. The
-# strong inverter keeps driving the term, now into a spare gate beside it.
+# read term that rebuffer3577 drives 88 um into the read data's load gate.
+# The strong inverter keeps driving the term, now into a spare gate beside
+# that load gate.
 set read_at [centre_of [list $read_term $status_miss $enable_miss]]
 set enable_read_gate [nearest_spare nor2 $read_at]
 set other_gate       [nearest_spare nor2 $read_at]

@@ -95,7 +95,7 @@ METAL_ECO_NETLIST = $(METAL_ECO_RESULTS)/6_final.v
 METAL_ECO_INPUTS = $(FINAL_DEF) $(METAL_ECO_PATCH) flow/metal_eco.tcl flow/eco.mk flow/finish.mk \
   flow/report_final.tcl flow/layer_rc.tcl flow/gds_pins.py
 
-.PHONY: metal-eco
+.PHONY: metal-eco metal-eco-case
 
 metal-eco: $(METAL_ECO_DEF) $(METAL_ECO_GDS) $(FLOW_DIR)/$(METAL_ECO_VARIANT).png
 
@@ -124,3 +124,16 @@ $(FLOW_DIR)/$(METAL_ECO_VARIANT).def: $(METAL_ECO_DEF)
 	cp $< $@
 
 $(FLOW_DIR)/$(METAL_ECO_VARIANT).png: PICTURE_WIRES = 1
+
+# The patch on a database that already holds it must stop at its tap checks
+# instead of wiring spares a second time
+metal-eco-case: $(METAL_ECO_DEF)
+	@rm -rf $(FLOW_DIR)/results/asap7/$(TOP)/$(METAL_ECO_VARIANT)_case
+	@mkdir -p $(FLOW_DIR)/results/asap7/$(TOP)/$(METAL_ECO_VARIANT)_case $(FLOW_DIR)/logs/asap7/$(TOP)/$(METAL_ECO_VARIANT)_case
+	@if $(FLOW_MAKE) run FLOW_VARIANT=$(METAL_ECO_VARIANT)_case NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
+	  RUN_LOG_NAME_STEM=metal_eco SFG_METAL_ECO_START=$(abspath $(METAL_ECO_RESULTS)/6_final.odb) \
+	  SFG_METAL_ECO_DIR=$(abspath $(FLOW_DIR)/results/asap7/$(TOP)/$(METAL_ECO_VARIANT)_case) \
+	  SFG_ECO_PATCH=$(abspath $(METAL_ECO_PATCH)) > $(FLOW_DIR)/$(METAL_ECO_VARIANT)_case.log 2>&1; then \
+	  echo "metal-eco-case: the patch ran again on its own result"; exit 1; fi
+	@grep -h "^Error" $(FLOW_DIR)/$(METAL_ECO_VARIANT)_case.log
+	@echo "metal-eco-case: the patch refused a database that holds it"
