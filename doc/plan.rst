@@ -952,15 +952,27 @@ Group               Cells                                         Function
 
 ``spare_apb_7`` lies among the register file's control registers, and is the
 only ``clk_apb`` group within 70 um of them, so the second flop comes from
-``spare_apb_6``. Its two nets, out and back, are the long ones of the change,
-each about 78 um of span, and the groups' buffers drive them.
+``spare_apb_6``. Its two nets, out and back, span about 78 um each, and the
+groups' buffers drive them. The metal-only stage removes the whole wire of
+every net whose pins change and routes it again, so the tapped nets are
+rerouted end to end too: the ``pwdata[5]`` tap (131 um of span), ``psel``
+and ``pwrite`` (96 um) and the read term from ``rebuffer3577``, which stands
+88 um from the gate that it feeds. These are the longest nets of the change.
+The detailed router may also move a neighbouring net to clear its own
+markers, which the sign-off's ``nets_rerouted`` counts and the stage's own
+count of nets with changed pins does not.
 
-Timing on estimated wires
-~~~~~~~~~~~~~~~~~~~~~~~~~
+After the change, ``spare_apb_7`` keeps only its ``xnor2`` and tie cells, and
+the nearest free ``clk_apb`` flop is in ``spare_apb_5``, about 95 um from the
+control registers. A further change to the register file's control logic
+will therefore need new base layers or long nets.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Every path through a used spare output was timed with wires estimated from
 the placement (``make eco-paths``, sessions ``estimate_*``), with the
-sign-off's constraints. The worst of each:
+sign-off's constraints, before the change was routed. The worst of each:
 
 ====== ======= ===================== =========================================================
 Mode   Corner  Check, slack          Path
@@ -973,9 +985,12 @@ shift  FF      hold +37.5 ps         ``spare_apb_7_flop`` to ``apb_prdata[5]``
 ====== ======= ===================== =========================================================
 
 The setup margin is that of a 10 ns clock with APB input budgets. Hold from
-the APB inputs is 40 ps or more at FF with no hold buffer added: the new
-paths have as many gates as the strobe's own, from the same buffered nets.
-The highest estimated slew is 125 ps, on the return buffer's 78 um net.
+the APB inputs is met at FF with no hold buffer added, because the new paths
+have as many gates as the strobe's own and start from the same buffered
+nets. The highest estimated slew is 125 ps, on the return buffer's 78 um
+net. The routed and extracted figures of the same paths are in the run
+record of ECO 2 (``runs/eco2.rst``): the worst hold there is 39.7 ps at FF,
+from ``apb_pwdata[5]`` to ``spare_apb_7_flop``, against 40.1 ps estimated.
 
 Clock, reset and scan of the flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -987,10 +1002,15 @@ clock wire. They have no reset pin. ``rst_apb`` enters their ``D`` logic as
 it enters the RTL's, which resets the register file synchronously, and
 equivalence compares them as registers with that reset. Their ``SE`` and
 ``SI`` stay on the group's tie-low net, so they stay off the 16 chains,
-whose lengths and inversions do not change. The cost is test coverage: the
-two flops cannot be loaded or read by scan, and the faults of the 18 cells,
-about 110 of the design's stuck-at faults, are reached only by functional
-patterns.
+whose lengths and inversions do not change. The cost is test coverage. The
+faults of the 18 cells were untestable in release 3.1 too, since their
+inputs were tied. The new loss is behind the flops: in a scan pattern both
+flags are unknown, so the term that ``_64289_`` gives ``apb_irq`` for pairs
+0 and 1 (``_40762_``, which has no other load) can no longer be observed,
+and the faults of ``_64289_`` and of the ``irq_status[1:0]`` and
+``irq_enable[1:0]`` branches into it become untestable. Read data bit 5
+keeps its coverage, since a pattern can read another address. No pattern
+generation is run for the block, so the loss is not counted.
 
 Test
 ----

@@ -68,17 +68,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF of the layout before the change")
     parser.add_argument("--final", required=True, help="DEF of the changed layout")
-    parser.add_argument("--die", nargs=2, type=float, default=(282.69, 218.70), metavar=("WIDTH", "HEIGHT"))
-    parser.add_argument("--grid", nargs=2, type=int, default=(29, 22), metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die in um; by default the final DEF's DIEAREA, which a given die must equal")
+    parser.add_argument("--grid", nargs=2, type=int, default=(28, 22), metavar=("COLUMNS", "ROWS"))
     parser.add_argument("-o", "--output", required=True, help="list of windows: column, row and what changed there")
     args = parser.parse_args()
 
     print("changed_windows: reading %s and %s" % (args.start, args.final))
     units, start_cells, start_nets = read_def(args.start)
     _, final_cells, final_nets = read_def(args.final)
+    # Take the die from the layout, since the sign-off cuts its windows from it
+    with open(args.final) as stream:
+        area = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", stream.read(), re.M)
+    if not area:
+        sys.exit("changed_windows: no DIEAREA in %s" % args.final)
+    die = ((int(area.group(3)) - int(area.group(1))) / units, (int(area.group(4)) - int(area.group(2))) / units)
+    if args.die and any(abs(given - read) > 0.01 for given, read in zip(args.die, die)):
+        sys.exit("changed_windows: the die given, %.3f x %.3f um, is not the layout's %.3f x %.3f um"
+                 % (args.die[0], args.die[1], die[0], die[1]))
     columns, rows = args.grid
-    width = args.die[0] * units / columns
-    height = args.die[1] * units / rows
+    width = die[0] * units / columns
+    height = die[1] * units / rows
+    print("changed_windows: die %.3f x %.3f um in %d x %d windows" % (die[0], die[1], columns, rows))
 
     def window(x, y):
         return (min(int(x / width), columns - 1), min(int(y / height), rows - 1))

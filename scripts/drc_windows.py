@@ -55,8 +55,9 @@ def window_centre(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs, each with its window*.gds")
-    parser.add_argument("--die", nargs=2, type=float, default=(282.69, 218.70), metavar=("WIDTH", "HEIGHT"))
-    parser.add_argument("--grid", nargs=2, type=int, default=(29, 22), metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--die", nargs=2, type=float, default=(277.344, 214.38), metavar=("WIDTH", "HEIGHT"),
+                        help="die in um, the outline of releases 3.1 and 3.2 by default")
+    parser.add_argument("--grid", nargs=2, type=int, default=(28, 22), metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--png", help="map of the windows: judged in grey, never judged in red")
     parser.add_argument("--need", help="list of windows that must be judged (column, row, reason), as changed_windows.py writes it")
     args = parser.parse_args()

@@ -54,8 +54,9 @@ max = 27.7
 figure = "cell_area_um2"
 max = 7700
 
-# A metal-only change: no cell added, removed, resized or moved, and no
-# more rerouted nets than the patch connects (eco/eco2.tcl)
+# A metal-only change: no cell added, removed, resized or moved. The patch
+# (eco/eco2.tcl) changes the pins of 36 nets, and the detailed router may
+# move a few neighbours to clear its own markers (one in release 3.2).
 [[goal]]
 figure = "cells_added"
 max = 0
