@@ -89,7 +89,8 @@
       "+test=smallest",
       "+test=rounding",
       "+test=recovery",
-      "+test=crossings"
+      "+test=crossings",
+      "+test=refusals"
     ]
   },
   "spec": "doc/interface.rst",

@@ -578,9 +578,10 @@ Release 3.2 adds ``WRITE_REFUSED`` and its enable. ``ID`` is the same as in
 release 3.1, so software tells the two apart by writing 1 to ``IRQ_ENABLE``
 bit 5 and reading it back: release 3.2 returns 1 and release 3.1 returns 0.
 The write loads bits 4:0 too, and on release 3.2 it enables a
-``WRITE_REFUSED`` that may already be set. To leave the interrupt as it was,
-read ``IRQ_ENABLE`` first, clear ``IRQ_STATUS`` bit 5, write the value read
-with bit 5 set, read it back, and write the value read at first again.
+``WRITE_REFUSED`` that may already be set. To leave the status and the
+interrupt as they were, read ``IRQ_STATUS`` first: bit 5 set means release
+3.2. Otherwise read ``IRQ_ENABLE``, write the value read with bit 5 set,
+read it back, and write the value read at first again.
 
 A shadow register read returns the value last written to it, not the one in
 force.

@@ -162,6 +162,8 @@ module sfg_tb;
   `include "tb_control.svh"
   `include "tb_tests.svh"
   `include "tb_rounding.svh"
+  `include "tb_refusals.svh"
+  `include "tb_more.svh"
 
   // Place every clock edge from the exact period, so that 1 ps rounding never adds up
   // and the throughput figure sees the specified core period

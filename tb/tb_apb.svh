@@ -19,11 +19,13 @@ localparam int B_DROP    = 1;
 localparam int B_MISS    = 2;
 localparam int B_CUT     = 3;
 localparam int B_DONE    = 4;
+localparam int B_REFUSED = 5;
 
 sfg_config shadow = new();
 sfg_config commit_cfg = null;
 bit        commit_outstanding = 1'b0;
 int        irq_enable_model = 0;
+bit        refused_model = 1'b0;
 int        apb_accesses = 0;
 
 // Status model
@@ -88,7 +90,7 @@ endfunction
 
 function automatic int irq_must_vector();
   int v;
-  v = 0;
+  v = int'(refused_model) << B_REFUSED;
   for (int b = 0; b < 5; b++)
     if (irq_must(b))
       v |= 1 << b;
@@ -97,7 +99,7 @@ endfunction
 
 function automatic int irq_may_vector();
   int v;
-  v = 0;
+  v = int'(refused_model) << B_REFUSED;
   for (int b = 0; b < 5; b++)
     if (irq_may(b) || irq_must(b))
       v |= 1 << b;
@@ -115,6 +117,12 @@ int          apb_rsp_data = 0;
 bit          apb_rsp_err = 1'b0;
 int          apb_rsp_waits = 0;
 int          apb_phase_state = 0;
+
+// Transfer that follows the current one with no idle cycle
+bit          apb_chained = 1'b0;
+bit          apb_next_write = 1'b0;
+int          apb_next_addr = 0;
+int          apb_next_wdata = 0;
 
 always @(posedge clk_apb) begin
   case (apb_phase_state)
@@ -136,10 +144,21 @@ always @(posedge clk_apb) begin
       if (apb_pready === 1'b1 || apb_rsp_waits >= 40) begin
         apb_rsp_data = apb_prdata;
         apb_rsp_err = apb_pslverr;
-        apb_psel <= #(DRIVE_SKEW) 1'b0;
         apb_penable <= #(DRIVE_SKEW) 1'b0;
-        apb_pwrite <= #(DRIVE_SKEW) 1'b0;
-        apb_phase_state = 0;
+        if (apb_chained) begin
+          apb_chained = 1'b0;
+          apb_req_write = apb_next_write;
+          apb_req_addr = apb_next_addr;
+          apb_req_wdata = apb_next_wdata;
+          apb_pwrite <= #(DRIVE_SKEW) apb_next_write;
+          apb_paddr <= #(DRIVE_SKEW) 12'(apb_next_addr);
+          apb_pwdata <= #(DRIVE_SKEW) apb_next_wdata;
+          apb_phase_state = 1;
+        end else begin
+          apb_psel <= #(DRIVE_SKEW) 1'b0;
+          apb_pwrite <= #(DRIVE_SKEW) 1'b0;
+          apb_phase_state = 0;
+        end
         apb_done = 1'b1;
       end else begin
         apb_rsp_waits++;
@@ -168,6 +187,20 @@ task automatic svc_access(input bit write, input int addr, input int wdata,
   apb_accesses++;
 endtask
 
+// Take the second transfer of a chained pair
+task automatic svc_follow(output int rdata, output bit err);
+  wait (apb_done);
+  apb_done = 1'b0;
+  rdata = apb_rsp_data;
+  err = apb_rsp_err;
+  if (apb_rsp_waits >= 40)
+    fail($sformatf("APB access to 0x%03h got no apb_pready", apb_req_addr));
+  else if (apb_rsp_waits > 0 && rst_pin[APB] && $realtime > rst_rise_time[APB] + 8.0 * apb_period)
+    fail($sformatf("APB access to 0x%03h right after another took %0d wait cycles outside reset",
+                   apb_req_addr, apb_rsp_waits));
+  apb_accesses++;
+endtask
+
 // Update the register model
 function automatic void apb_model_write(int addr, int data);
   int a;
@@ -188,9 +221,11 @@ function automatic void apb_model_write(int addr, int data);
           last_clear[b] = $realtime;
       if (data[B_DONE])
         done_clear = 1'b1;
+      if (data[B_REFUSED])
+        refused_model = 1'b0;
     end
     A_IRQ_ENABLE: begin
-      irq_enable_model = data & 'h1F;
+      irq_enable_model = data & 'h3F;
       irq_enable_time = $realtime;
     end
     A_WIDTH:      shadow.width = data & 'h1FFF;
@@ -209,6 +244,30 @@ function automatic void apb_model_write(int addr, int data);
         shadow.coef[(n / 16) / 3][(n / 16) % 3][n % 16] = int'(signed'(data[11:0]));
       end
   endcase
+endfunction
+
+// Follow a completed write. One that completes after the APB reset pin falls is undone
+// when the domain enters reset.
+function automatic void apb_model_written(int addr, int data, bit refused);
+  if (!rst_pin[APB])
+    return;
+  if (refused)
+    refused_model = 1'b1;
+  else
+    apb_model_write(addr, data);
+endfunction
+
+// Addresses missing from the register map
+function automatic bit address_unlisted(int addr);
+  int a;
+  int n;
+
+  a = addr & 'hFFC;
+  if (a < A_COEF)
+    return !(a inside {A_ID, A_CTRL, A_STATUS, A_IRQ_STATUS, A_IRQ_ENABLE, A_COUNTS, A_WIDTH,
+                       A_HEIGHT, A_LOOP, A_INC_NOM, A_INC_MIN, A_INC_MAX});
+  n = (a - A_COEF) / 4;
+  return n >= 16 * 12 || (n % 16) >= reference::ncoef;
 endfunction
 
 // Predict apb_pslverr of a write
@@ -255,9 +314,30 @@ task automatic svc_write(input int addr, input int data);
   svc_access(1'b1, addr, data, rdata, err, 1'b0);
   if (err !== refused)
     fail($sformatf("write 0x%08h to 0x%03h: apb_pslverr %b, expected %b", data, addr, err, refused));
-  if (!refused)
-    apb_model_write(addr, data);
+  apb_model_written(addr, data, refused);
 endtask
+
+// Check a read against the model. Skip the data of one that completes after the APB
+// reset pin falls, since it shows the registers before the reset.
+function automatic void svc_check_read(int addr, int data, bit err, string where);
+  int a;
+  bit unlisted;
+
+  a = addr & 'hFFC;
+  unlisted = address_unlisted(addr);
+  if (err !== unlisted)
+    fail($sformatf("%s: read of 0x%03h got apb_pslverr %b, expected %b", where, addr, err,
+                   unlisted));
+  if (!rst_pin[APB])
+    return;
+  if (unlisted && data !== 0)
+    fail($sformatf("%s: read of unlisted 0x%03h returned 0x%08h", where, addr, data));
+  if (a == A_IRQ_STATUS && (data[B_REFUSED] !== refused_model || (data & ~'h3F) != 0))
+    fail($sformatf("%s: IRQ_STATUS 0x%08h, WRITE_REFUSED expected %b", where, data,
+                   refused_model));
+  if (a == A_IRQ_ENABLE && data !== irq_enable_model)
+    fail($sformatf("%s: IRQ_ENABLE 0x%08h, expected 0x%02h", where, data, irq_enable_model));
+endfunction
 
 task automatic svc_read(input int addr, output int data);
   bit err;
@@ -373,7 +453,7 @@ task automatic svc_status(input string where, input bit clear);
     done_seen($sformatf("IRQ_STATUS 0x%02h at %s", status, where));
   must = irq_must_vector();
   may = irq_may_vector();
-  if ((status & must) != must || (status & ~may) != 0 || (status & ~'h1F) != 0)
+  if ((status & must) != must || (status & ~may) != 0 || (status & ~'h3F) != 0)
     fail($sformatf("%s: IRQ_STATUS 0x%02h, bits 0x%02h must and 0x%02h may be set", where, status,
                    must, may));
   $display("[%0t] %s: COUNTS 0x%08h IRQ_STATUS 0x%02h", $time, where, counts, status);
@@ -394,6 +474,8 @@ localparam int OP_SHADOWS     = 7;
 localparam int OP_COMMIT      = 8;
 localparam int OP_RAW_WRITE   = 9;
 localparam int OP_EARLY_READ  = 10;
+localparam int OP_PAIR        = 11;
+localparam int OP_IRQ_CHECK   = 12;
 
 bit        svc_request = 1'b0;
 bit        svc_done = 1'b0;
@@ -405,6 +487,45 @@ bit        svc_flag = 1'b0;
 string     svc_text = "";
 realtime   svc_limit = 0.0;
 sfg_config svc_cfg = null;
+bit        pair_write[2] = '{1'b0, 1'b0};
+int        pair_addr[2] = '{0, 0};
+int        pair_data[2] = '{0, 0};
+
+// Run two transfers back to back, the second with its setup phase in the cycle after the
+// first completes, and check each as it completes
+task automatic svc_pair();
+  realtime first_time;
+  int rdata;
+  bit err;
+  bit refused;
+
+  apb_next_write = pair_write[1];
+  apb_next_addr = pair_addr[1];
+  apb_next_wdata = pair_data[1];
+  apb_chained = 1'b1;
+  for (int i = 0; i < 2; i++) begin
+    if (pair_write[i])
+      refused = write_refused(pair_addr[i], pair_data[i]);
+    if (i == 0) begin
+      svc_access(pair_write[0], pair_addr[0], pair_data[0], rdata, err, 1'b0);
+      first_time = $realtime;
+    end else begin
+      svc_follow(rdata, err);
+      if ($realtime - first_time > 2.5 * apb_period && rst_pin[APB] &&
+          first_time > rst_rise_time[APB] + 8.0 * apb_period)
+        fail($sformatf("bench error: %s completed %0.1f ns after the first access", svc_text,
+                       $realtime - first_time));
+    end
+    if (!pair_write[i]) begin
+      svc_check_read(pair_addr[i], rdata, err, svc_text);
+    end else begin
+      if (err !== refused)
+        fail($sformatf("%s: write 0x%08h to 0x%03h got apb_pslverr %b, expected %b", svc_text,
+                       pair_data[i], pair_addr[i], err, refused));
+      apb_model_written(pair_addr[i], pair_data[i], refused);
+    end
+  end
+endtask
 
 initial begin : register_service
   int data;
@@ -445,6 +566,14 @@ initial begin : register_service
       end
       OP_STATUS:
         svc_status(svc_text, svc_flag);
+      OP_PAIR:
+        svc_pair();
+      OP_IRQ_CHECK: begin
+        svc_access(1'b0, A_IRQ_STATUS, 0, data, err, 1'b0);
+        svc_check_read(A_IRQ_STATUS, data, err, svc_text);
+        svc_access(1'b0, A_IRQ_ENABLE, 0, data, err, 1'b0);
+        svc_check_read(A_IRQ_ENABLE, data, err, svc_text);
+      end
       OP_COMMIT_WAIT:
         svc_commit_wait(svc_limit);
       OP_SHADOWS:
@@ -457,8 +586,7 @@ initial begin : register_service
       default: begin
         svc_access(1'b1, svc_addr, svc_data, data, err, 1'b0);
         svc_result = int'(err);
-        if (!err)
-          apb_model_write(svc_addr, svc_data);
+        apb_model_written(svc_addr, svc_data, err);
       end
     endcase
     svc_done = 1'b1;
@@ -517,6 +645,20 @@ endtask
 
 task automatic commit_request();
   register_op(OP_COMMIT);
+endtask
+
+// Run a pair of transfers back to back
+task automatic apb_pair(input bit write0, input int addr0, input int data0, input bit write1,
+                        input int addr1, input int data1, input string where);
+  pair_write = '{write0, write1};
+  pair_addr = '{addr0, addr1};
+  pair_data = '{data0, data1};
+  register_op(OP_PAIR, 0, 0, where);
+endtask
+
+// Check WRITE_REFUSED and IRQ_ENABLE against the model
+task automatic expect_refused(input string where);
+  register_op(OP_IRQ_CHECK, 0, 0, where);
 endtask
 
 // Write without predicting apb_pslverr

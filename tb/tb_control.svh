@@ -97,6 +97,7 @@ task automatic reset_assert(int d);
     APB: begin
       shadow = new();
       irq_enable_model = 0;
+      refused_model = 1'b0;
       commit_outstanding = 1'b0;
       done_left = 0;
       done_clear = 1'b1;

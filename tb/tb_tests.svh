@@ -123,7 +123,7 @@ task automatic register_map_checks();
   end
 
   apb_write(A_IRQ_ENABLE, 32'hFFFF_FFE0);
-  apb_expect(A_IRQ_ENABLE, 0, "IRQ_ENABLE unused bits");
+  apb_expect(A_IRQ_ENABLE, 32'h20, "IRQ_ENABLE bit 5 and unused bits");
   apb_write(A_LOOP, 32'hFFFF_FFFF);
   apb_expect(A_LOOP, 32'h000F_0F01, "LOOP unused bits");
   apb_write(coef_address(3, 2, 0), 32'h7FFF_F800);
@@ -140,7 +140,7 @@ task automatic register_map_checks();
   apb_expect(A_STATUS, 0, "STATUS after CTRL write of 0");
 
   write_shadows(core_cfg);
-  apb_write(A_IRQ_ENABLE, urange(0, 31));
+  apb_write(A_IRQ_ENABLE, urange(0, 63));
 endtask
 
 // Workload
@@ -204,10 +204,10 @@ task automatic test_stalls();
       wait_commit_done(20000.0);
     end
     core_cfg = c;
-    apb_write(A_IRQ_ENABLE, urange(0, 31));
+    apb_write(A_IRQ_ENABLE, urange(0, 63));
     for (int i = 0; i < 4; i++)
       queue_frame(reference::make_frame(width, height, (i == 3) ? 2 : 0), c);
-    wait_frames_out(4 * (round + 1), 150000.0);
+    frames_with_traffic(4 * (round + 1), 150000.0);
     wait_token(next_token);
     wait_token(next_token);
     check_status($sformatf("stalls, round %0d", round + 1));
@@ -759,7 +759,7 @@ task automatic test_recovery();
   plan_default = A_NORMAL;
   start_streams(100, 90, 90);
   bring_up(c);
-  apb_write(A_IRQ_ENABLE, 32'h1F);
+  apb_write(A_IRQ_ENABLE, 32'h3F);
 
   $display("[%0t] core reset with a commit pending", $time);
   next = reference::random_coefficients(c, 1'b0);
@@ -797,7 +797,7 @@ task automatic test_recovery();
   apb_expect(A_WIDTH, 3840, "WIDTH after the APB reset");
   apb_expect(A_STATUS, 0, "STATUS after the APB reset");
   write_shadows(core_cfg);
-  apb_write(A_IRQ_ENABLE, 32'h1F);
+  apb_write(A_IRQ_ENABLE, 32'h3F);
   check_status("commit through an APB reset");
 
   $display("[%0t] mirror reset with both halves full", $time);
@@ -942,7 +942,7 @@ task automatic test_resets();
   start_streams(80, 70, 80);
   feeding = 1'b1;
   bring_up(c);
-  apb_write(A_IRQ_ENABLE, 32'h1F);
+  apb_write(A_IRQ_ENABLE, 32'h3F);
 
   $display("[%0t] core reset alone in mid-frame, after an odd number of tokens", $time);
   wait_token(1);
@@ -996,7 +996,7 @@ task automatic test_resets();
   apb_expect(A_STATUS, 0, "STATUS after the APB reset");
   apb_exit_cases();
   write_shadows(core_cfg);
-  apb_write(A_IRQ_ENABLE, 32'h1F);
+  apb_write(A_IRQ_ENABLE, 32'h3F);
 
   // Pin the increment at INC_MAX with small positive errors. A false sample from an
   // actuator reset has a large negative error, so it slows the NCO and makes later tokens late.
@@ -1072,7 +1072,7 @@ task automatic test_resets();
     if (data !== 0)
       fail($sformatf("STATUS read 0x%08h in the first cycle after the APB reset", data));
     write_shadows(core_cfg);
-    apb_write(A_IRQ_ENABLE, 32'h1F);
+    apb_write(A_IRQ_ENABLE, 32'h3F);
     feeding = 1'b1;
     check_status($sformatf("APB reset %0d clk_apb after a framing error", offsets[i]));
   end
@@ -1095,7 +1095,7 @@ task automatic test_resets();
   write_shadows(core_cfg, 1'b1);
   core_reset_with_commit(min_reset(CORE));
   wait_commit_done(2000.0);
-  apb_write(A_IRQ_ENABLE, 32'h1F);
+  apb_write(A_IRQ_ENABLE, 32'h3F);
   feeding = 1'b1;
   wait_token(2);
   feeding = 1'b0;
@@ -1116,7 +1116,8 @@ task automatic run_test();
     "recovery": test_recovery();
     "crossings": test_crossings();
     "rounding": test_rounding();
-    default:    fail($sformatf("unknown test %s", test_name));
+    "refusals": test_refusals();
+    default:    run_more_test();
   endcase
 endtask
 
@@ -1174,7 +1175,7 @@ task automatic apb_reset_at_boundary(int shift, realtime pin_offset);
            $time, pin_offset, shift, second.alive[1] ? "all" : "none");
   wait_commit_done(2000.0);
   write_shadows(core_cfg);
-  apb_write(A_IRQ_ENABLE, 32'h1F);
+  apb_write(A_IRQ_ENABLE, 32'h3F);
 endtask
 
 // Put a beat on the input and the fetch stream for the first cycle after a core reset. The
@@ -1306,7 +1307,7 @@ task automatic commit_core_reset_case(realtime offset);
   done = frames_out;
   queue_frame(f, core_cfg);
   wait_frames_out(done + 1, 5000.0);
-  apb_write(A_IRQ_ENABLE, 32'h1F);
+  apb_write(A_IRQ_ENABLE, 32'h3F);
   check_status($sformatf("core reset %0.1f ns after the COMMIT write", offset));
 endtask
 
@@ -1550,7 +1551,7 @@ task automatic test_crossings();
   start_streams(100, 100, 100);
   fb_enable = 1'b0;
   bring_up(c);
-  apb_write(A_IRQ_ENABLE, 32'h1F);
+  apb_write(A_IRQ_ENABLE, 32'h3F);
   for (int shift = 0; shift < 12; shift++)
     apb_reset_at_boundary(shift, 195.0);
   for (int step = 0; step < 14; step++)
