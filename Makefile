@@ -321,7 +321,7 @@ worst-paths-cases: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).t
 ECO_PATHS_DIR := $(BUILD)/eco_paths
 ECO_PATHS_SESSIONS := $(foreach wires,estimate routed,$(foreach mode,func shift,$(foreach corner,slow fast,$(wires)_$(mode)_$(corner))))
 
-.PHONY: eco-paths
+.PHONY: eco-paths eco-picture
 
 $(ECO_PATHS_DIR)/%.tsv: $(RELEASE_DEF) scripts/eco_paths.tcl scripts/read_layout.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
@@ -339,6 +339,21 @@ eco-paths: $(foreach session,$(ECO_PATHS_SESSIONS),$(ECO_PATHS_DIR)/$(session).t
 	done
 	python3 scripts/eco_nets.py $(RELEASE_DEF) > $(ECO_PATHS_DIR)/nets.tsv
 	@cat $(ECO_PATHS_DIR)/nets.tsv
+
+# Picture of the change: its nets and spare cells over the macros
+ECO_PICTURE_AREA := 110 0 240 140
+
+eco-picture: $(ECO_PATHS_DIR)/change.png
+
+$(ECO_PATHS_DIR)/change.png: $(RELEASE_DEF) $(BUILD)/handoff/spare_groups.csv scripts/eco_nets.py flow/eco_picture.tcl
+	@mkdir -p $(@D)
+	python3 scripts/eco_nets.py $(RELEASE_DEF) > $(ECO_PATHS_DIR)/nets.tsv
+	PICTURE_DEF=$(RELEASE_DEF) PICTURE_PNG=$@ PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_RESOLUTION=0.1 \
+	  PICTURE_NETS="$$(awk 'NR > 1 { print $$1 }' $(ECO_PATHS_DIR)/nets.tsv)" \
+	  PICTURE_CELLS="$$(awk -F , '$$9 != "" && $$1 != "group" && $$1 !~ /^#/ { n = split($$9, cells, " "); \
+	    for (i = 1; i <= n; i++) print $$1 "_" cells[i] }' $(HANDOFF_DIR)/spare_groups.csv)" \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -exit flow/eco_picture.tcl \
+	  > $(ECO_PATHS_DIR)/change.log 2>&1 || { tail -n 20 $(ECO_PATHS_DIR)/change.log; exit 1; }
 
 # Sign-off of the release: the base flow to GDS, ECO 2 in its metal layers,
 # the release's synthesis, the sign-off command and the project checks
