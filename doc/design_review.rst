@@ -32,6 +32,14 @@ review's). Its figures are measured on that layout or estimated from
 placement, as each row says. The review's measurement scripts were not
 kept in the project.
 
+Release 3.2 adds the refused-write flag in the metal layers of release 3.1
+(plan, section ECO 2). A review given the requirements, the specification's
+change and that section worked cases through the patch and release 3.2's
+patched netlist and layout, and gave E1 to E20. Its figures come from the
+sign-off runs of release 3.2's layout and from its own measurements, as
+each row says. The review's directed simulation and measurement scripts
+were not kept in the project.
+
 Where a later fix replaced an earlier one, both rows say so. The decisions
 from the second review are in force: reset assertion is synchronized as well
 as release, the readout finds line and subframe ends from marks stored with
@@ -588,3 +596,172 @@ core reset.
      - None needed. The plan gives the cost.
      - Clock arrivals of flow run 42 at SS and FF on its SPEF (review
        measurements); ``make check-clock-tree``
+   * - E1
+     - Worked and found to hold: every refusal reason of the specification
+       ends in ``u_apb.apb_pslverr``, whose ``QN`` (``_10121_``) the patch
+       takes with ``loaded`` into ``spare_apb_7_nor2_0``, and ``pwrite`` at
+       ``spare_apb_7_nand2_0`` keeps an erroring read from setting the flag.
+     - none
+     - None needed.
+     - ``+test=refusals`` (every reason, a good write and an erroring read
+       beside each); the register file's unit bench; sign-off ``equiv`` and
+       ``rtl`` of release 3.2
+   * - E2
+     - Worked and found to hold: the APB reset is synchronized on entry too,
+       so a refused write that completes at the first edge after the pin
+       falls sets the flag, and ``apb_irq`` can be high for up to three
+       ``clk_apb`` cycles after the pin falls before the reset clears both
+       bits. A check of ``apb_irq`` must allow that.
+     - none
+     - None needed. The testbench's ``apb_irq`` checker stops judging when
+       the pin falls, as for the other bits.
+     - ``+test=refusals`` (a refused write completing before, at and after
+       the edge that enters reset, and one waiting through it)
+   * - E3
+     - Worked and found to hold: an access whose setup phase is the first
+       cycle out of reset is loaded and completes as any other. A shadow or
+       ``COMMIT`` write right after an APB reset may be refused while the
+       synchronized acknowledge is still 1, which the specification allows,
+       and then sets ``WRITE_REFUSED``.
+     - none
+     - None needed. The testbench's model decides each write's refusal.
+     - ``+test=refusals`` (APB resets in mid-traffic with a read set up in
+       the first and second cycle out of reset)
+   * - E4
+     - Worked and found to hold: a set needs ``pslverr`` = 1 and the clear
+       strobe ``_32904_`` needs ``pslverr`` = 0, so they never meet. A read
+       in the next access returns the bit set.
+     - none
+     - None needed.
+     - ``+test=refusals`` (a read and a W1C right behind each refused write);
+       the register file's unit bench (back-to-back cases)
+   * - E5
+     - The plan gave 40 ps or more of hold from the APB inputs at FF, from
+       estimated wires. Routed, the worst is 39.7 ps (``apb_pwdata[5]`` to
+       ``spare_apb_7_flop``), met with no hold buffer added.
+     - low
+     - The plan gives the routed figure beside the estimate; ``runs/eco2.rst``
+       gives every new path's routed slack.
+     - Sign-off ``slack`` of release 3.2; ``make eco-paths`` on its
+       extraction
+   * - E6
+     - Worked and found to hold: both used spare flops arrive within 4.3 ps
+       (SS) and 1.8 ps (FF) of the ``clk_apb`` mean, and every ``clk_apb``
+       port register stays within 7.4 ps.
+     - none
+     - None needed.
+     - ``make check-port-registers`` on release 3.2's layout
+   * - E7
+     - Worked and found to hold: each spare flop's ``D`` is the next value in
+       true polarity and its ``QN`` feeds every gate behind it; the reset
+       enters the ``D`` logic through ``net1812`` and ``_32962_``; both sit
+       on ``clk_apb`` leaves; ``SE`` and ``SI`` stay on their tie nets.
+     - none
+     - None needed.
+     - Sign-off ``equiv`` and ``rtl`` (with ``scan_en`` = 0);
+       ``make check-scan`` (16 chains, the same lengths); ``make
+       check-reset-x``
+   * - E8
+     - The plan counted the 18 cells' own faults as the scan cost. Those were
+       untestable in release 3.1 too. The new loss is ``_40762_``, the
+       ``apb_irq`` term of pairs 0 and 1, which can no longer be observed
+       while the unscanned flags are unknown.
+     - low
+     - The plan states the loss. Restitching the flops into chain 14 would
+       remove it at the cost of a longer change.
+     - Not covered: the project runs no test pattern generation.
+   * - E9
+     - The stage reports 36 nets routed again, the nets whose pins changed;
+       the sign-off counts 37, because the router moved the neighbour
+       ``_31176_`` to clear two M2 markers.
+     - medium
+     - The plan and the goal's comment say that the router may move a
+       neighbour; the goal allows 40.
+     - Sign-off ``frozen`` (``nets_rerouted`` 37) and ``goals``
+   * - E10
+     - The stage reroutes every touched net end to end, so the tapped nets
+       (``port_apb_pwdata_5_5748`` 96 to 132 um of wire, ``net440``,
+       ``net473``, ``net3577``) are the change's longest, not the enable's
+       two nets, and the patch's comment put ``rebuffer3577`` beside its
+       load, 88 um away.
+     - low
+     - The plan and the patch's comment say so.
+     - Sign-off ``slack`` and ``electrical`` of release 3.2
+   * - E11
+     - DRC and LVS had not been run on the patched layout. The change
+       touches 46 of the 616 windows of the sign-off's grid.
+     - high
+     - The DRC draws are chosen to judge every touched window, and the
+       record lists which windows they judged and which no draw reaches.
+     - Sign-off ``drc`` and ``lvs`` of release 3.2 and the chosen draws,
+       with ``drc_windows.py --need`` (``runs/drc_coverage.rst``)
+   * - E12
+     - ``changed_windows.py`` and ``drc_windows.py`` defaulted to release 1.0's
+       die (282.69 x 218.70 um, 29 x 22 windows), and ``changed_windows.py``
+       silently wrote a wrong list with it.
+     - medium
+     - ``changed_windows.py`` takes the die from the layout and refuses
+       another; ``drc_windows.py`` defaults to release 3.1's outline.
+     - ``changed_windows.py`` with ``--die 282.69 218.70`` on release 3.2's
+       layout stops with an error (seen once)
+   * - E13
+     - Worked and found to hold: no changed segment lies within the double
+       spacing of the clock's non-default rule, which the sign-off's routing
+       check does not judge.
+     - none
+     - None needed.
+     - The review's own comparison of the two DEFs. No project check
+       covers it.
+   * - E14
+     - Worked and found to hold: round ``spare_apb_7`` and ``spare_readout_5``
+       the wires use 7 to 17% of the tracks on M2 to M5, about one point
+       more than release 3.1, and the router converged in two passes.
+     - none
+     - None needed.
+     - Sign-off ``routing`` of release 3.2; ``make check-keepout``
+   * - E15
+     - After the change ``spare_apb_7`` keeps only its ``xnor2`` and tie
+       cells, and the nearest free ``clk_apb`` flop is about 95 um from the
+       register file's control. The plan did not say so.
+     - low
+     - The plan says that a further change there needs new base layers or
+       long nets.
+     - The ``used`` column of ``views/spare_groups.csv``
+   * - E16
+     - The patch picked spares by name alone and would have taken a spare
+       that an earlier change had used.
+     - low
+     - The patch takes only free spares of the right cell and clock, and
+       checks its interrupt and enable taps against their release 3.1
+       drivers.
+     - ``make metal-eco-case``: the patch on release 3.2's own database
+       stops at its tap checks
+   * - E17
+     - The specification gave the unlisted-address rule twice.
+     - low
+     - One statement is kept.
+     - None needed.
+   * - E18
+     - The release probe of the specification (write 1 to ``IRQ_ENABLE``
+       bit 5 and read it back) also loads bits 4:0 and can raise
+       ``apb_irq`` when ``WRITE_REFUSED`` is already set.
+     - medium
+     - The probe reads ``IRQ_STATUS`` first, since bit 5 set already means
+       release 3.2, and otherwise restores ``IRQ_ENABLE`` after the
+       read-back.
+     - ``+test=refusals`` (the probe with the flag set and clear, with and
+       without other enables; seen failing on a planted fault that clears
+       the flag on an ``IRQ_ENABLE`` write)
+   * - E19
+     - Two sentences of the specification were loose: the clearing write was
+       not named, and the other resets were given a wrong reason.
+     - low
+     - The clearing write is named and the reason is gone.
+     - None needed.
+   * - E20
+     - The plan's section did not say which checks had run on the patched
+       layout.
+     - medium
+     - ``runs/eco2.rst`` and ``runs/release_3.2.rst`` list every check run on
+       it.
+     - The record sign-off of release 3.2 and ``make pd-checks``
