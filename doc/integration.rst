@@ -7,11 +7,13 @@ must provide and what the block assumes of its neighbours. The ports and
 registers are specified in *Saddleback-SFG interface*, and the sizes and
 budgets are derived in *Saddleback-SFG design plan*.
 
-The figures below are those of release 3.1, flow run 42 (``runs/runs.csv``),
-and the sign-off and project checks of that layout, unless a row names
-another run. Release 3.1 is release 3.0, the 1200 MHz grade of ``clk_core``,
-with spare cells in its base layers (section Spare cells). Release 3.0 is
-signed off at commit e0ef4af. Release 2.0 is the signed-off
+The figures below are those of release 3.2, and the sign-off and project
+checks of its layout, unless a row names another run. Release 3.2 is
+release 3.1's layout (flow run 42) with a change in the metal layers alone,
+ECO 2 (flow run 43), which adds the refused-write flag to the register file
+(section Spare cells). Release 3.1 is release 3.0, the 1200 MHz grade of
+``clk_core``, with spare cells in its base layers, and is signed off at
+commit b4523af. Release 3.0 is signed off at commit e0ef4af. Release 2.0 is the signed-off
 1062.5 MHz grade, rebuilt from commit d80af6d with its own views. The
 release record in ``runs/`` names the commit of the released layout and the
 checksums of its GDS, netlist and SPEF.
@@ -20,13 +22,27 @@ checksums of its GDS, netlist and SPEF.
 Views
 -----
 
-``views/`` holds the views of release 3.1. Release 3.0's views stay at
-commit e0ef4af in ``views/``, and release 2.0's at
+``views/`` holds the views of release 3.2. Release 3.1's views stay at
+commit b4523af in ``views/``, release 3.0's at commit e0ef4af, and release 2.0's at
 commit d80af6d in ``views/``. Release 1.1 (commit c8d4c32) is the layout of
 ECO 1, which rounds the filter's ties to even; its views stay at that commit
 in ``views/eco1/``, and release 1.0's in ``views/`` at commit ac4d0cf.
 
-Changes against release 3.0. The ports, their functions and timing budgets,
+Changes against release 3.1. ``IRQ_STATUS`` bit 5 is ``WRITE_REFUSED``,
+set by every write that completes with ``apb_pslverr`` = 1, and
+``IRQ_ENABLE`` bit 5 enables it into ``apb_irq`` (*Saddleback-SFG
+interface*, Registers and Status events). ``ID`` is unchanged, so software
+tells release 3.2 from 3.1 by the probe that the specification gives. The
+base layers, outline, pins, keep-out, supply and clock tree are release
+3.1's, so the LEF, the SDC views and the skew schedule are unchanged byte
+for byte. Wires changed on 37 nets, among them the APB inputs ``apb_psel``,
+``apb_pwrite`` and ``apb_pwdata[5]`` inside the block, so the timing views
+were rebuilt: replace them, and the GDS, netlist and SPEF.
+``views/spare_groups.csv`` gains a column ``used`` that lists the 18 spare
+cells that ECO 2 took. The worst setup slack at SS is +27.8 ps and the worst
+hold slack at FF +13.8 ps, as in release 3.1.
+
+Changes of release 3.1 against release 3.0. The ports, their functions and timing budgets,
 the outline, the pin places, the keep-out and the supply pins are
 unchanged, and so are the RTL and the SDC views. The layout was placed and
 routed anew with 50 spare cell groups (section Spare cells), so the LEF's
@@ -348,6 +364,13 @@ final database and signed off against this release with the sign-off's
 frozen check (*Saddleback-SFG design plan*, Spare cells). Such a change
 keeps every cell in place, so the block's LEF stays valid, but its timing
 views and SDC views must be rebuilt and replaced.
+
+Release 3.2 used 18 of the 700 spare cells for ECO 2: eleven gates and the
+flop of ``spare_apb_7``, five gates of ``spare_readout_5`` and the flop and
+buffer of ``spare_apb_6`` (*Saddleback-SFG design plan*, ECO 2). The
+``used`` column of ``views/spare_groups.csv`` names them. ``spare_apb_7``
+has only its XNOR2 left, so a further change to the register file's control
+needs long nets to other groups or new base layers.
 
 
 SRAM macros
