@@ -817,6 +817,20 @@ a register will rarely fit in metal and needs new base layers. Every change
 must be timed on its routed and extracted wires at SS and FF, in every unit,
 before it is accepted.
 
+ECO 2 of release 3.2 (section ECO 2) measured both figures on a real change.
+Its read term of ``apb_prdata[5]`` went through two spare gates 3 um off the
+path (a NOR2 and an OAI21 of ``spare_readout_5``), which delayed the term at
+the gate that it feeds by 65 ps at SS on the sign-off's rules, against the
+31 ps for one inverter 7 um off and 81 to 144 ps for two gates 15 to 25 um
+off estimated in the review (*Saddleback-SFG design review*, S6). The
+change needed 16 gates and two flops. Eleven gates and the flop came from
+one group, ``spare_apb_7``, which matches the size of change that one group
+serves (S8), five gates from a second group, and the second flop with a
+buffer from a third 72 um away, since only the ``u_apb`` groups have
+``clk_apb`` flops. The delays were read from a timing session at SS on
+release 3.1's and release 3.2's final layouts, each with its own extraction
+by ``scripts/write_parasitics.tcl``; that session was not kept.
+
 A metal-only change is made with ``make metal-eco METAL_ECO_PATCH=FILE`` on
 the final database of the release. The patch rewires spare cells and nets
 with database commands and frees the spares that it uses with
