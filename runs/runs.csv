@@ -42,3 +42,4 @@ run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast
 40,017656e,make grt,grt,0,0,0,0,306.3,31.0,1,,7082.5,1.16,16.6,spares.rst
 41,017656e+f758ef0 filter,make grt,grt,0,0,0,0,307.7,28.7,0,,6744.8,2.11,3.3,spares.rst
 42,9b21430,make finish,final,0,0,0,0,283.6,29.9,0,0,6903.7,3.05,4.3,spares.rst
+43,1d2ed94,make metal-eco,eco2,0,0,0,0,283.6,29.9,,0,6903.7,3.05,4.3,eco2.rst
