@@ -125,7 +125,7 @@ $(BENCH_FILES):
 # placed netlist, and constraints on the placed layout. The flow's own steps
 # (ci-flow, ci-floorplan) stand in flow/flow.mk.
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 14
 
 ci-equiv: equiv-placed
 
