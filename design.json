@@ -89,8 +89,7 @@
       "+test=smallest",
       "+test=rounding",
       "+test=recovery",
-      "+test=crossings",
-      "+test=refusals"
+      "+test=crossings"
     ]
   },
   "spec": "doc/interface.rst",

@@ -104,6 +104,15 @@ task automatic inc_min_bits();
   apb_expect(A_INC_MIN, 32'h0000_0020, "INC_MIN after a refused write of 0");
 endtask
 
+// Start a good write right behind a refused read, whose apb_pslverr the register file
+// still holds in the write's setup phase. Neither access may set WRITE_REFUSED.
+task automatic write_after_refused_read();
+  $display("[%0t] good write right after a refused read", $time);
+  apb_write(A_IRQ_STATUS, 1 << B_REFUSED);
+  apb_pair(1'b0, 12'h018, 0, 1'b1, A_IRQ_ENABLE, 0, "IRQ_ENABLE write right after a refused read");
+  expect_refused("IRQ_ENABLE write right after a refused read");
+endtask
+
 // Read a written shadow in the first cycle out of an APB reset, which must already give the
 // reset value
 task automatic shadow_after_apb_reset();
@@ -117,34 +126,32 @@ endtask
 
 // Carry every bit of the integrator from bit 11 up. With KI = 11 a sample at -1 takes
 // exactly 2048 off it, so its low eleven bits stay 0. The samples are chosen so that a
-// wrong bit 11 moves the token spacing by about twice the tolerance.
+// wrong bit 11 moves the token spacing by nearly twice the tolerance.
 task automatic integrator_carries();
   $display("[%0t] integrator at -2048 a sample", $time);
   check_loop_arithmetic(16'hFFFF, 1024, 0, 11, 64'h8000_0000 + 64'd1 + 64'd2048 * 64'd1024);
 endtask
 
-// Bring the block up as the loop run does, with tokens timed from the mirror output
-task automatic test_survivors();
-  sfg_config c;
-
-  watchdog_ns = 300000.0;
+// Settings before bring-up: measured latency, a quiet actuator and a stalled frame buffer
+task automatic survivor_settings();
   nco_predict = 1'b0;
-  c = base_config(32, 4);
   synth_lines = 2;
   synth_beats = 4;
   fb_pct = 80;
   fb_enable = 1'b1;
   act_mode = 2;
-  bring_up(c);
+endtask
+
+// Cases right after bring-up, ahead of the refusals in the same run, since the bench
+// has one run left for both
+task automatic survivor_cases();
   frame_start_latency();
+  write_after_refused_read();
   inc_min_bits();
   shadow_after_apb_reset();
   integrator_carries();
 endtask
 
 task automatic run_more_test();
-  case (test_name)
-    "survivors": test_survivors();
-    default:     fail($sformatf("unknown test %s", test_name));
-  endcase
+  fail($sformatf("unknown test %s", test_name));
 endtask

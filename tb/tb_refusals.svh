@@ -254,12 +254,20 @@ task automatic apb_reset_in_traffic(int round);
 endtask
 
 task automatic test_refusals();
+  watchdog_ns = 400000.0;
+  survivor_settings();
+  bring_up(base_config(32, 4));
+  refusal_cases();
+endtask
+
+// The cases of the refusals run after its bring-up. The loop run, which brings the
+// block up the same way, runs them too, since the bench has twelve runs at most.
+task automatic refusal_cases();
   sfg_config c;
   int data;
 
-  watchdog_ns = 100000.0;
-  c = reference::random_coefficients(base_config(32, 4), 1'b0);
-  bring_up(c);
+  c = core_cfg;
+  survivor_cases();
   list_refusals();
 
   $display("[%0t] refusals, each set and cleared", $time);

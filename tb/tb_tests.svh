@@ -679,7 +679,7 @@ task automatic test_loop();
   sfg_config c;
   int shows;
 
-  watchdog_ns = 800000.0;
+  watchdog_ns = 1200000.0;
   nco_predict = 1'b0;
   c = base_config(32, 4);
   synth_lines = 2;
@@ -688,6 +688,7 @@ task automatic test_loop();
   fb_enable = 1'b1;
   act_mode = 2;
   bring_up(c);
+  refusal_cases();
   apb_write(A_IRQ_ENABLE, 32'h0E);
   while (shows_done < 1)
     wait_core(64);
