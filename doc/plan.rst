@@ -1072,7 +1072,8 @@ workload       Both streams ready on 3840-pixel lines, the throughput
                figure and the activity for power
 stalls         Random valid and ready on all three streams against
                scoreboards for lost or repeated beats, in two rounds of
-               their own geometry, coefficients and rates
+               their own geometry, coefficients and rates, with random
+               register traffic and refused writes beside the frames
 resets         Each reset alone and together, in mid-traffic, at its
                minimum length, with an access in the first cycle after it
 readout        Token matching, dropped and repeated subframes, missed
@@ -1082,10 +1083,18 @@ rewrite        Line-store rewrites with complementary data, and the
                packer's buffering with ``fbo_ready`` high 10 cycles in 32
 frames         Single frames checked line by line, back-to-back frames
                with new coefficients and geometry, commits
-loop           The PI loop at its limits, the token spacing that the
-               loop formulas predict after a burst of equal samples, and
-               the exact edge of a token after a correction that needs
-               bit 9 of the correction sum
+loop           First the refusal cases (also ``+test=refusals`` alone):
+               ``WRITE_REFUSED`` set by every refusal reason and by no
+               good write or erroring read, W1C and reads back to back,
+               the release probe, the other domains' resets, refused
+               writes as an APB reset starts and in mid-traffic, a good
+               write right behind a refused read, ``INC_MIN`` against
+               every one-bit value, a shadow read set up in an APB reset,
+               the first output beat 85 core cycles after ``fbi_sof``, the
+               integrator's carries. Then the PI loop at its limits, the
+               token spacing that the loop formulas predict after a burst
+               of equal samples, and the exact edge of a token after a
+               correction that needs bit 9 of the correction sum
 smallest       The smallest geometry, 16 x 4
 recovery       Commit through a core reset, a mirror reset with a full
                half, a late subframe and the one after it, and a core reset
@@ -1099,6 +1108,14 @@ rounding       Filter sums that land exactly on a tie, with q even and
                odd, at 0 and 1023, beyond both limits and in between, for
                each colour and phase bank, beside sums one off the tie
 ============== ==========================================================
+
+In every run the testbench also checks ``apb_irq`` one ``clk_apb`` cycle after
+``WRITE_REFUSED`` and its enable, that ``apb_prdata`` and ``apb_pslverr``
+change only at the edge that ends a setup phase or while ``apb_pready`` is
+low, and that ``fbo_data`` holds the last beat out of the output FIFO while
+``fbo_valid`` is low and the pipeline is empty. The frame start latency and
+the held output data are properties of this implementation, not of the
+specification, so a pipeline change must update them.
 
 The workload run prints ``FIGURE filter_mpix_per_s N``, the pixels accepted by
 the filter over four whole consecutive lines inside a frame (15,360 pixels)
