@@ -256,8 +256,9 @@ Changed DRC windows
 -------------------
 
 After an ECO, two scripts tell whether the DRC draws judged every window that
-the ECO touched. ECO 1 (commit c8d4c32) used them; its own proof and checks
-stay at that commit.
+the ECO touched. ECO 1 (commit c8d4c32) and ECO 2 of release 3.2 used them.
+``changed_windows.py`` takes the die from the changed layout's DEF and cuts
+it into the sign-off's 28 x 22 windows.
 
 =========================== ====================================== ===========================================
 Script                      Rule                                   Bad input
@@ -267,7 +268,18 @@ Script                      Rule                                   Bad input
                             (a changed cell or a segment of a      2 of its 18 windows unjudged.
                             changed net) was judged by one of the
                             drawn DRC runs given.
+``changed_windows.py``      A die given with ``--die`` must be the The die of release 1.0 (282.69 x 218.70 um)
+                            layout's own.                          given for release 3.2's layout stops it.
 =========================== ====================================== ===========================================
+
+Metal-only change
+-----------------
+
+The patch of a metal-only change (``eco/eco2.tcl``) checks each tap against
+the cell and pin of release 3.1 that it feeds and takes only free spare cells,
+so it stops instead of wiring a wrong net. ``make metal-eco-case`` applies it
+to release 3.2's own final database, which already holds it, and must see it
+stop; it stops at the check of ``rebuffer3577``'s load.
 
 
 Hand-off views
