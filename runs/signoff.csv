@@ -28,3 +28,18 @@ sfg-eco1,setup_slack_ns,0.06809
 sfg-eco1,synth_cells,40613
 sfg-eco1,timed_endpoints,47271
 sfg-eco1,wire_length_um,504391
+sfg_eco2,bench_filter_mpix_per_s,1200
+sfg_eco2,cell_area_um2,6925.34
+sfg_eco2,core_area_um2,57351.4
+sfg_eco2,die_area_um2,59457
+sfg_eco2,excepted_endpoints,8310
+sfg_eco2,exceptions,24
+sfg_eco2,hold_slack_ns,0.013778
+sfg_eco2,logic_power_mw,20.8882
+sfg_eco2,max_delays_ns,52.5
+sfg_eco2,period_ns,0.833333
+sfg_eco2,power_mw,164.745
+sfg_eco2,setup_slack_ns,0.027807
+sfg_eco2,synth_cells,34182
+sfg_eco2,timed_endpoints,46639
+sfg_eco2,wire_length_um,508689
