@@ -691,10 +691,14 @@ core reset.
      - DRC and LVS had not been run on the patched layout. The change
        touches 46 of the 616 windows of the sign-off's grid.
      - high
-     - The DRC draws are chosen to judge every touched window, and the
-       record lists which windows they judged and which no draw reaches.
-     - Sign-off ``drc`` and ``lvs`` of release 3.2 and the chosen draws,
-       with ``drc_windows.py --need`` (``runs/drc_coverage.rst``)
+     - The DRC draws were chosen from 77 probed draws to judge the touched
+       windows: the default draw and ten seeds judged 41 of the 46 with no
+       marker. The other five lie 91 to 100% over line-store macros, and no
+       probed draw picks them, so the deck judged the change there in no
+       run. LVS passed.
+     - Sign-off ``drc`` and ``lvs`` of release 3.2 and the ten chosen
+       draws, with ``drc_windows.py --need`` (``runs/drc_coverage.rst``);
+       five windows not covered
    * - E12
      - ``changed_windows.py`` and ``drc_windows.py`` defaulted to release 1.0's
        die (282.69 x 218.70 um, 29 x 22 windows), and ``changed_windows.py``

@@ -198,3 +198,52 @@ seeds were run than for release 3.0.
 The windows that no run judged were not checked by the deck's rules in any
 other way. Release 3.0's 23 draws judged 460 windows of its own layout,
 which differs from release 3.1's in the placement of every cell.
+
+
+Release 3.2 (ECO 2, flow run 43)
+--------------------------------
+
+ECO 2 changed wires and vias on 37 nets and no cell, so the deck had to judge
+the windows that those nets cross. ``scripts/changed_windows.py`` against
+release 3.1's final DEF lists 46 of the 616 windows: rows 10 and 11 from
+column 12 to 23 (the enable's two nets and the read term), and columns 18 to
+23 of rows 0 to 9 (the APB taps, rerouted from their port buffers on the
+south edge). The windows that a seed draws were read for the default draw
+and seeds 2 to 77, each started with ``signoff run signoff/sfg_eco2.toml
+--only drc --seed N -j 1`` and stopped once its windows were written. The
+ten seeds that together add the most changed windows were then run in full
+on release 3.2's GDS, each with its own ``--out`` (``-j 3``, three or two at
+a time, 28 to 41 minutes each), and the default draw ran in the sign-off of
+the clean clone:
+
+=========================== ============ ======== ========== ================
+Run                         New windows  Judged   Markers    Stock markers
+                                         so far   judged     (not judged)
+=========================== ============ ======== ========== ================
+Sign-off, clean clone       124          124      0          55,186
+(default draw)
+``--seed 54``               48           172      0          54,023
+``--seed 31``               40           212      0          49,736
+``--seed 15``               27           239      0          52,709
+``--seed 67``               27           266      0          51,673
+``--seed 71``               22           288      0          50,088
+``--seed 66``               21           309      0          53,577
+``--seed 62``               16           325      0          52,789
+``--seed 48``               9            334      0          51,504
+``--seed 36``               18           352      0          50,875
+``--seed 24``               12           364      0          51,707
+=========================== ============ ======== ========== ================
+
+No judged marker was found, and in every run the GDS held every wire, via
+and pin of the database. Together the eleven runs judged 364 of the 616
+windows, and 41 of the 46 changed ones (``drc_windows.py --need``). The
+other five, columns 19 and 20 of rows 4 to 6 and column 23 of row 2, lie 91
+to 100% over the line-store macros, under the rerouted ``psel``, ``pwrite``
+and ``pwdata[5]`` taps. None of the 77 draws read picked any of
+them, so the sign-off's deck did not judge the change there, and no other
+run of the deck's rules did.
+
+.. image:: drc_windows_r43.png
+   :width: 224
+   :alt: Windows judged (grey) and never judged (red) on release 3.2
+
