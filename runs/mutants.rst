@@ -257,3 +257,91 @@ extra benches catch: the packer's group opening held open
 (``sfg_survivors_tb``, ``apb_reset_commit``). The answers of the first
 three draws rest on reading the RTL and on the records of releases 1.0 and
 2.0; the three survivors of seed 4 were not worked and stay open.
+
+
+Release 3.2
+-----------
+
+From release 3.2 the testbench is the project's own and binds at a release
+by itself. Release 3.2 changes ``rtl/apb_regs.sv``, whose new expression
+(``refusal_done``) entered seed 3's draw. The default draw is the sign-off's
+own (``make signoff`` in a clean clone of 0878819, and the release run of
+7cc8b15 there); seeds 2 to 4 are records, from ``signoff run
+signoff/sfg_eco2.toml --only bench,mutants --seed N`` in the work tree at
+commit 0878819's testbench and RTL, each with its own ``--out``.
+
+==================== ================ ================= ================= ================= =================
+Draw                 Run              All, main         All, with the     Control, main     Control, with
+                                      testbench alone   extra benches     testbench alone   the extra benches
+==================== ================ ================= ================= ================= =================
+default              sign-off         27 of 30 (90.0%)  28 of 30 (93.3%)  19 of 20 (95%)    20 of 20 (100%)
+``--seed 2``         record           28 of 30 (93.3%)  29 of 30 (96.7%)  19 of 20 (95%)    20 of 20 (100%)
+``--seed 3``         record           26 of 30 (86.7%)  27 of 30 (90.0%)  19 of 20 (95%)    20 of 20 (100%)
+``--seed 4``         record           29 of 30 (96.7%)  29 of 30 (96.7%)  19 of 20 (95%)    19 of 20 (95%)
+==================== ================ ================= ================= ================= =================
+
+Every draw meets the bars of 26 of 30 and 14 of 20 with the main testbench
+alone. The survivors that release 3.0's record left open each got a test
+in the main testbench, seen failing on the mutant planted by hand in a copy
+of the RTL, where one can be written:
+
+======= =============================================================== ==========================================
+Draw    Survivor                                                        Test
+======= =============================================================== ==========================================
+3       The register file's read load held at 1 (control)               Every run: ``apb_prdata`` and
+                                                                        ``apb_pslverr`` change only at the edge
+                                                                        that ends a setup phase
+3       Bit 11 of the integrator held at 1                              Loop run: 1024 samples at -1 with KI 11
+                                                                        move the token spacing by 30 cycles
+3, 4    The shadow reset with its ``rst_apb`` inverted                  Loop run: a read set up in an APB reset
+                                                                        returns the reset value
+3       ``refusal_done``'s access term held at 1 (new in release 3.2)   Loop run: a good write right behind a
+                                                                        refused read leaves ``WRITE_REFUSED``
+4       The writer's drain end without its state term (control)         Loop run: the first output beat 85 core
+                                                                        cycles after ``fbi_sof``
+4       Bit 5 lost from the refusal of ``INC_MIN`` = 0                  Loop run: ``INC_MIN`` against every
+                                                                        one-bit value
+3       The packer's group flags loaded on every pixel (groups 0 to 2)  Every run: ``fbo_data`` holds the last
+                                                                        beat while ``fbo_valid`` is low
+======= =============================================================== ==========================================
+
+The survivors left have no test:
+
+======= =============================================================== ==========================================
+Draw    Survivor                                                        Why no test catches it
+======= =============================================================== ==========================================
+default The first stage of a handover synchronizer inverted             The pulses are the same from the third
+and 3                                                                   ``clk_mir`` edge after power-up, while
+                                                                        the mirror side is still in reset
+default The write clock of ``u_pp0`` inverted                           Timing only (section Why the rest
+                                                                        survive)
+2       A ping-pong read enable (``pp_read[3]``) held at 1              No port shows it (section Why the rest
+                                                                        survive)
+3       The packer's group flags, group 3 only                          Frames have a multiple of four beats, so
+                                                                        the idle output shows slots 0 and 2
+                                                                        only, and the flush rows run with the
+                                                                        FIFO empty
+3       The window centre's frame-last flag ignoring the row            The flag is read only on the last row,
+                                                                        where the column alone gives the answer
+4       ``u_apb.rst_apb`` held at 1 in ``shadow_reset``                 It repeats the shadow reset in the first
+                                                                        cycle out of reset, when no write can
+                                                                        complete; only a reset shorter than the
+                                                                        specified 4 ``clk_apb`` cycles shows it
+4       ``word_sof`` held at 1 in the readout's subframe output         The index changes only at a token, whose
+                                                                        cut ends the show in flight, and every
+                                                                        show starts with its ``sof`` pair
+======= =============================================================== ==========================================
+
+Caught only by the extra benches, which do not count at a release: seed 2's
+``INC_MIN`` bit 19 inverted into the timing generator (``sfg_extra_tb``,
+``gain``) and ``rst_apb_late`` inverted in the shadow reset (control,
+``sfg_survivors_tb``, ``apb_reset_commit``); seed 3's
+cut count with bit 4 held at 0 (``sfg_survivors_tb``, ``cuts``, which needs
+17 tokens and was not moved into the main testbench for its run time) and
+its writer's slot end with ``advance`` held at 1 (control, ``sfg_extra_tb``,
+``stall``).
+
+A check on internal signals would catch several of these, but the
+sign-off's rules bar a testbench from reaching inside the design, and its
+mutants run on a netlist whose internal names are not the RTL's, so none
+was written. The answers rest on reading the RTL.
