@@ -125,12 +125,12 @@ $(BENCH_FILES):
 # placed netlist, and constraints on the placed layout. The flow's own steps
 # (ci-flow, ci-floorplan) stand in flow/flow.mk.
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 14
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 10
 
 ci-equiv: equiv-placed
 
 ci-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 # Project checks of the final layout, beside the sign-off. Each target can be
 # pointed at an earlier stage, as in CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST).
