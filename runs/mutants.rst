@@ -332,7 +332,10 @@ default The write clock of ``u_pp0`` inverted                           Timing o
                                                                         show starts with its ``sof`` pair
 ======= =============================================================== ==========================================
 
-Caught only by the extra benches, which do not count at a release: seed 2's
+Caught only by the extra benches, which do not count at a release: in the
+default draw, as in release 3.0, the packer's group opening held open
+(``sfg_extra_tb``, ``rate``) and ``u_apb.rst_apb_late`` held at 1 (control,
+``sfg_survivors_tb``, ``apb_reset_commit``); seed 2's
 ``INC_MIN`` bit 19 inverted into the timing generator (``sfg_extra_tb``,
 ``gain``) and ``rst_apb_late`` inverted in the shadow reset (control,
 ``sfg_survivors_tb``, ``apb_reset_commit``); seed 3's
