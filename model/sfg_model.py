@@ -558,12 +558,17 @@ def to_signed12(value):
     return value - 0x1000 if value & 0x800 else value
 
 
+# ID register's top three bytes on each level
+ID_PARTS = {"sfg": 0x534647, "sfg_w256": 0x534657}
+
+
 class Registers:
     """APB register file, seen one access at a time."""
 
-    def __init__(self, ncoef=13):
+    def __init__(self, ncoef=13, level="sfg"):
         check_ncoef(ncoef)
         self.ncoef = ncoef
+        self.id_part = ID_PARTS[level]
         self.counts = {bit: 0 for bit in COUNT_DOMAIN}
         self.reset()
         self.in_force = self.snapshot()
@@ -607,7 +612,7 @@ class Registers:
         """Returns (prdata, pslverr)."""
         address &= 0xFFC
         if address == ID:
-            return 0x53464700 | self.ncoef, False
+            return self.id_part << 8 | self.ncoef, False
         if address in (CTRL, STATUS):
             return int(self.pending), False
         if address == IRQ_STATUS:

@@ -1,7 +1,8 @@
 // APB register file
 
 module apb_regs #(
-  parameter int NCOEF = 13
+  parameter int          NCOEF   = 13,
+  parameter logic [23:0] ID_PART = 24'h534647
 ) (
   input  logic                       clk_apb,
   input  logic                       rst_apb,
@@ -57,7 +58,7 @@ module apb_regs #(
   localparam logic [9:0] WORD_INC_MIN    = 10'h00C;
   localparam logic [9:0] WORD_INC_MAX    = 10'h00D;
 
-  localparam logic [31:0] ID_VALUE = {24'h534647, 8'(NCOEF)};
+  localparam logic [31:0] ID_VALUE = {ID_PART, 8'(NCOEF)};
 
   localparam logic [12:0] WIDTH_RESET   = 13'd3840;
   localparam logic [12:0] HEIGHT_RESET  = 13'd2160;

@@ -448,6 +448,12 @@ def test_register_reset_values():
                 assert registers.read(model.coef_address(phase, colour, j)) == (value, False)
 
 
+def test_register_id_of_each_level():
+    assert model.Registers(ncoef=13).read(model.ID) == (0x5346470D, False)
+    assert model.Registers(ncoef=13, level="sfg_w256").read(model.ID) == (0x5346570D, False)
+    assert model.Registers(ncoef=7, level="sfg_w256").read(model.ID) == (0x53465707, False)
+
+
 def test_register_refusals():
     registers = model.Registers(ncoef=7)
 
