@@ -100,12 +100,19 @@ task automatic commit(realtime limit_ns = 4000.0);
   commit_wait(limit_ns);
 endtask
 
+// Identification of the level under test
+`ifdef SFG_W256
+localparam int ID_PREFIX = 'h53465700;
+`else
+localparam int ID_PREFIX = 'h53464700;
+`endif
+
 task automatic read_id();
   int id;
 
   read_reg(ADDR_ID, id);
   ncoef = id & 'hFF;
-  if ((id & 'hFFFFFF00) != 'h53464700 || ncoef < 7 || ncoef > 13)
+  if ((id & 'hFFFFFF00) != ID_PREFIX || ncoef < 7 || ncoef > 13)
     abort($sformatf("ID reads 0x%08h", id));
 endtask
 

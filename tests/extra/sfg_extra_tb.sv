@@ -58,7 +58,11 @@ module sfg_extra_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+`ifdef SFG_W256
+  sfg_w256 dut (.*);
+`else
   sfg dut (.*);
+`endif
 
   // Run options
   string   test_name = "loop";

@@ -116,7 +116,11 @@ task automatic bring_up(int width, int height, int loop_value, int inc_nom, int 
   rst_apb_n = 1'b1;
   apb_cycles(6);
 
+`ifdef SFG_W256
+  apb_expect(A_ID, 32'h5346_570D, "ID");
+`else
   apb_expect(A_ID, 32'h5346_470D, "ID");
+`endif
   apb_write(A_WIDTH, width);
   apb_write(A_HEIGHT, height);
   apb_write(A_LOOP, loop_value);

@@ -58,7 +58,11 @@ module sfg_survivors_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+`ifdef SFG_W256
+  sfg_w256 dut (.*);
+`else
   sfg dut (.*);
+`endif
 
   // Run options
   string   test_name = "registers";
