@@ -235,6 +235,8 @@ The ``fbi_sof`` beat of the next frame may already be held in the input
 register slice by then.
 Within a frame the writer takes one beat every four core cycles on average,
 because the filter consumes one pixel per core cycle.
+The derivative ``sfg_w256`` takes its beats in pairs instead (section
+Level sfg_w256).
 
 Throughput
 ~~~~~~~~~~
@@ -516,7 +518,8 @@ a read then returns 0, and a write changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53464700 + ``NCOEF`` (0x5346470D for 13)
+     - 0x53464700 + ``NCOEF`` (0x5346470D for 13); 0x53465700 + ``NCOEF``
+       on the derivative ``sfg_w256``
    * - 0x004
      - ``CTRL``
      - RW
@@ -747,3 +750,43 @@ clocks.
 The chains are built from scan flops with an inverted output, so a chain may
 invert the data, and its length and inversion are given in the layout records.
 In functional operation both inputs must be 0.
+
+
+Level sfg_w256
+--------------
+
+The derivative ``sfg_w256`` is a second level built from 256 x 256 memories.
+Its ports, clocks, modes, registers and function are those of ``sfg``, with
+the differences below, and every other section of this document applies to it
+as written.
+
+.. list-table:: Differences of ``sfg_w256`` from ``sfg``
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - ``sfg``
+     - ``sfg_w256``
+   * - ``ID``
+     - 0x53464700 + ``NCOEF`` ("SFG")
+     - 0x53465700 + ``NCOEF`` ("SFW"), 0x5346570D for 13
+   * - ``fbi_ready`` within a frame
+     - one beat every four core cycles on average, taken as the input
+       register slice frees an entry
+     - the two beats of an eight-pixel word are taken together: with
+       ``fbi_valid`` held at 1, ``fbi_ready`` is 1 for two cycles and 0 for
+       six, in every eight advances of the filter
+   * - Input framing errors
+     - counted when the beat's pixels are taken (``COUNTS`` bits 7:0,
+       ``IRQ_STATUS`` bit 0, ``apb_irq``)
+     - counted up to four core cycles later than on ``sfg``, since a word's
+       first beat is judged when its last pixel is taken and its second beat
+       with the word
+
+Every transfer of the three streams carries the same data, in the same order,
+on both levels. With ``fbi_valid`` and ``fbo_ready`` held at 1, the two levels
+take the same pixels in the same core cycles, so ``fbo_`` transfers, the
+fetch stream and the mirror output keep the same cycles. An input source that
+pauses, or an output that stalls, may shift the transfers of one level
+against the other by a few cycles, but never their content, and the
+throughput of one pixel per core cycle holds on both.

@@ -1302,6 +1302,160 @@ to 3 ns after the pin fell, and the core at its reset values. Resets 62 and
 
 No listed run fails, so the testbench has no misses run.
 
+Derivative with 256-bit line stores
+-----------------------------------
+
+The level ``sfg_w256`` builds the line stores from 256 x 256 single-port
+macros for a chip that offers no other memory. Its ports, clocks, modes,
+registers and function are those of ``sfg``, with the ``ID`` value and the
+port timing that the specification lists (interface, section Level
+sfg_w256). It meets release 3.0's grade in release 3.2's outline
+(277.344 x 214.380 um), so it takes the same slot of the chip. Its RTL lives
+in its own files (``sfg_w256``, ``lsw_w256``, ``line_store_w256``,
+``window_w256``, ``sram_sp_256x256``), its design description is
+``design_w256.json`` and its sign-off configuration
+``signoff/sfg_w256.toml``, so nothing that ``sfg``'s builds read changes.
+The register file takes the ``ID`` as a parameter whose default is
+``sfg``'s value.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Wrapper
+     - Use
+   * - Line stores 0 to 3
+     - fakeram7_256x256 (33.25 x 84.0 um)
+     - 8
+     - ``sram_sp_256x256``
+     - 512 words of eight pixels (bits 239 to 0, bits 255 to 240 written 0),
+       a line of up to 4096 pixels
+   * - Ping-pong buffer
+     - fakeregfile_128x64 (8.36 x 33.6 um)
+     - 4
+     - ``sram_2c_128x64``
+     - as in ``sfg``
+
+Words 256m to 256m+255 lie in macro m of a store. The 8 macros take
+22,344 um2 against 22,472 um2 for the 16 of ``sfg``. The installed
+256 x 256 model ORs new data into the old word like the 256 x 128 one, so
+the project has its own model (``models/fakeram7_256x256.v``) with plain
+writes and read data that is unknown except in the cycle after a read. The
+macro has a typical view only, and the sign-off derates it by 10% as the
+others.
+
+Writer and word slot
+~~~~~~~~~~~~~~~~~~~~
+
+A word of eight pixels is two input beats, and its slot is eight advances
+(phases 0 to 7). Phase 0 reads all four stores at the slot's word, phase 1
+captures the four words through the 2:1 macro select, and phase 2 writes the
+captured words of stores 0 to 2 into stores 1 to 3, as in ``sfg``. The
+window takes pixel k of the captured words at phase k + 2 (mod 8), so
+pixels 6 and 7 are taken at phases 0 and 1 of the next slot, just before
+the next capture replaces the word.
+
+The live row is never stored before it reaches the window. The two-entry
+input slice holds only the beats of the current slot: the first beat gives
+the live pixels of phases 2 to 5 and the second those of phases 6 and 7. At
+phase 7 both beats stand in the slice, so line store 0 writes the live word
+straight from the two entries in that cycle, and both entries are freed.
+A 60-bit tail register keeps pixels 6 and 7 for phases 0 and 1 of the next
+slot, while the next two beats enter. With the input always valid the slice
+takes its two beats in phases 0 and 1, and an advance waits only for the
+beat that its own phase needs. This is the fix of review finding D1: a
+write two cycles after the read would wait for a beat that the full slice
+cannot take, and the window would stop at the first word edge.
+
+============ ======================== ================================ ==============================
+Phase        Line stores              Live pixel                       Slice
+============ ======================== ================================ ==============================
+0            read word c              pixel 6 of word c-1 (tail)       takes beat 2c
+1            capture (re-read if      pixel 7 of word c-1 (tail)       takes beat 2c+1
+             stalled)
+2            write stores 1 to 3      pixel 0 (first beat)
+3 to 5                                pixels 1 to 3 (first beat)
+6                                     pixel 4 (second beat)
+7            write store 0            pixel 5 (second beat), pixels    both beats leave
+                                      6 and 7 into the tail
+============ ======================== ================================ ==============================
+
+Each beat's framing is judged in the last cycle that uses its pixels, the
+first beat at phase 5 and the second at phase 7, so a framing error counts
+up to four cycles later than on ``sfg``.
+
+Word edges, line ends and short lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Across a word edge the window needs pixel x + 2 of the next word at phase 2
+of its slot, one cycle after the capture. The slots of a line follow each
+other without a gap, so a line end is a word edge at which the column count
+wraps to 0 and the next row's word 0 is read at phase 0. The window clamps
+the taps at the side edges by the centre's column flags, as in ``sfg``. The
+shortest line of 16 pixels is two slots: the two words alternate at
+addresses 0 and 1 of macro 0, and every read still comes one cycle before
+its capture and two before its first pixel. After the last row, two flush
+rows take the live pixels from line store 0's words, which replicates the
+bottom row. A stall in any phase holds the window, the slot and the slice,
+and a stalled capture repeats its read. A core reset with one beat of a word
+in the slice empties the slice and returns the writer to its wait for
+``fbi_sof``.
+
+Floorplan
+~~~~~~~~~
+
+Each line store is one facing pair, its two macros mirrored with both pin
+edges on one channel. A pair exchanges about 2 x 491 signals with the band
+(240 read and 240 write bits, eight address bits, enable, write enable and
+clock), and 2 x 16 write-data pins are tied low. The channel's vertical
+layers give 667 tracks on M3, 500 on M5 and 375 on M7 in 24 um, about
+1,540 in all, so the pair's signals fill about 66% of them, as in ``sfg``'s
+12 um channels. A pair is 2 x 33.25 + 24 = 90.5 um wide and a row of two
+pairs is 181 um plus the gap between them, which fits the 207 um west of the
+keep-out.
+
+The north row holds line stores 0 and 1 from west to east and the south row
+holds line store 2 under 1 and line store 3 under 0, so the chain of
+rewrites runs round the band as in ``sfg``. South-row macros are flipped so
+that their read-data pins face the band. The 2:1 select and the capture
+registers of a store sit at its channel's mouth. The gap between the two
+south pairs lies over the clk_core pin at the middle of the south edge, so
+the trunk reaches the band through it and no pin has to move. The
+ping-pong column, the keep-out and every pin keep ``sfg``'s places.
+
+The outline holds the derivative at about 52% starting utilization: the
+macros take 1,124 um2 less than ``sfg``'s 16 plus 4, and the logic is a
+little larger, since the capture registers are twice as wide and the window
+picks one of eight pixels instead of four.
+
+Read path and power
+~~~~~~~~~~~~~~~~~~~
+
+The read path is the derated macro read (240 ps), one 2:1 select level and
+at most about 60 um of wire from the far macro's pins to the capture flops
+at the channel mouth, which is no more than ``sfg``'s 4:1 select. With the
+787 ps that a core cycle leaves, the estimate keeps about 400 ps.
+
+Static IR drop counts 8 mW for each 256 x 256 macro, the same power per bit
+as the 256 x 128 macro, so the macros draw 70 mW in all, as in ``sfg``.
+Each supply pin of the wide macro is an M4 stripe across its width, so the
+M5 straps over the macros land on every stripe as in ``sfg``.
+
+Cells
+~~~~~
+
+The estimate before synthesis is about 35,500 cells after synthesis,
+1,500 more than ``sfg``'s 34,003: 960 capture flops instead of 480, the
+eight-to-one pixel pick of the five window rows, and the 60-bit tail, less
+``sfg``'s 120-bit live word. With scan, the tree and repair that gives about
+46,000 placed cells, under the limit of 100,000.
+
+
 Measured figures
 ----------------
 
