@@ -26,7 +26,7 @@ module packer_harness #(
     logic         eol;
   } beat_t;
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS, READY_AFTER_VALID} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS, READY_AFTER_VALID, READY_HOLD_ODD} ready_mode_t;
 
   logic         clk_core = 1'b0;
   logic         rst_core = 1'b1;
@@ -54,6 +54,7 @@ module packer_harness #(
   int           want_percent = 100;
   int           ready_percent = 100;
   int           stall_count = 0;
+  int           odd_holds = 0;
   logic         check_rate = 1'b0;
   int           rate_misses = 0;
   int           beats_seen = 0;
@@ -67,6 +68,7 @@ module packer_harness #(
   ) dut (
     .clk_core       (clk_core),
     .rst_core       (rst_core),
+    .scan_en        (1'b0),
     .px_valid       (px_valid),
     .px_data        (px_data),
     .px_odd_row     (px_odd_row),
@@ -162,6 +164,18 @@ module packer_harness #(
       end
       READY_AFTER_VALID:
         fbo_ready <= fbo_valid && !fbo_ready && ($urandom_range(99) < 70);
+      READY_HOLD_ODD: begin
+        if (stall_count > 0) begin
+          stall_count--;
+          fbo_ready <= 1'b0;
+        end else if (fbo_valid && !fbo_ready && fbo_sub[0] && $urandom_range(1) == 0) begin
+          stall_count = $urandom_range(60, 200);
+          odd_holds++;
+          fbo_ready <= 1'b0;
+        end else begin
+          fbo_ready <= fbo_valid && !fbo_ready;
+        end
+      end
     endcase
   end
 
@@ -263,6 +277,17 @@ module packer_harness #(
     ready_mode = READY_AFTER_VALID;
     repeat (3) random_frame();
     wait_drained(60000);
+
+    // Hold an odd-column beat at the port, so that the next even beat waits in
+    // the skid register and the store fills with the read pointer odd
+    $display("[%s] sink that holds odd-column beats with the store full", NAME);
+    ready_mode = READY_HOLD_ODD;
+    stall_count = 0;
+    repeat (3) random_frame();
+    wait_drained(100000);
+    $display("[%s] %0d odd-column beats held", NAME, odd_holds);
+    if (odd_holds < 10)
+      fail($sformatf("only %0d odd-column beats were held", odd_holds));
 
     $display("[%s] resets in mid-traffic", NAME);
     ready_mode = READY_RANDOM;

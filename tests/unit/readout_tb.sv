@@ -330,6 +330,7 @@ module readout_tb;
     .clk_mir       (clk_mir),
     .rst_core      (rst_core),
     .rst_mir       (rst_mir),
+    .scan_en       (1'b0),
     .fbr_valid     (fbr_valid),
     .fbr_ready     (fbr_ready),
     .fbr_data      (fbr_beat.data),

@@ -15,6 +15,7 @@ UNIT_SEED ?= 1
 UNIT_TESTS += wrappers timing_gen apb_regs
 UNIT_TESTS += front front_ncoef7
 UNIT_TESTS += packer readout
+UNIT_TESTS += filter_equiv timing_gen_equiv
 
 .PHONY: unit
 .SECONDEXPANSION:
