@@ -12,8 +12,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their delays take 10% either way.
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
+# The SRAM macros have a typical view only, so their delays take 10% either
+# way. A level with other macros names them before this file is sourced.
+if {![info exists ::sfg_sram_macros]} {
+  set ::sfg_sram_macros {fakeram_256x128 fakeregfile_128x64}
+}
+foreach macro $::sfg_sram_macros {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }

@@ -6,3 +6,11 @@ include = ["signoff/sfg.limits.toml", "signoff/sfg.shared.toml"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

@@ -5,14 +5,6 @@
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Scan ports: 3 ns outside in shift, and half their chain clock's period while idle in func
 [[timing.port]]
 name = "scan_in*"

@@ -18,6 +18,15 @@ gds = "$results/6_final.gds"
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.v"]
 
+# Modes: the shared mode files, with the derivative's macros derated
+[[mode]]
+name = "func"
+sdc = ["constraints/w256/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/w256/shift.sdc"]
+
 # Hand-off views: each committed view equals the one that make handoff builds from the final layout
 [[rebuilt]]
 committed = "views_w256/sfg_w256.lef"
