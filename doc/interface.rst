@@ -773,20 +773,22 @@ as written.
    * - ``fbi_ready`` within a frame
      - one beat every four core cycles on average, taken as the input
        register slice frees an entry
-     - the two beats of an eight-pixel word are taken together: with
-       ``fbi_valid`` held at 1, ``fbi_ready`` is 1 for two cycles and 0 for
-       six, in every eight advances of the filter
+     - beats are taken in pairs: with ``fbi_valid`` held at 1,
+       ``fbi_ready`` is 1 in two of every eight advances of the filter
    * - Input framing errors
      - counted when the beat's pixels are taken (``COUNTS`` bits 7:0,
        ``IRQ_STATUS`` bit 0, ``apb_irq``)
-     - counted up to four core cycles later than on ``sfg``, since a word's
-       first beat is judged when its last pixel is taken and its second beat
-       with the word
+     - counted up to four advances of the filter later than on ``sfg``
+       (four core cycles while ``fbo_ready`` stays 1), since a word's first
+       beat is judged after its last pixel is taken and its second beat when
+       the word is stored
 
 Every transfer of the three streams carries the same data, in the same order,
 on both levels. With ``fbi_valid`` and ``fbo_ready`` held at 1, the two levels
 take the same pixels in the same core cycles, so ``fbo_`` transfers, the
 fetch stream and the mirror output keep the same cycles. An input source that
 pauses, or an output that stalls, may shift the transfers of one level
-against the other by a few cycles, but never their content, and the
-throughput of one pixel per core cycle holds on both.
+against the other, but never their content. Both levels hold the next beat
+some cycles ahead of its use, so a short pause of the source costs no
+advance, and a longer one may cost each level a different number of
+advances.

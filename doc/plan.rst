@@ -1360,23 +1360,30 @@ window takes pixel k of the captured words at phase k + 2 (mod 8), so
 pixels 6 and 7 are taken at phases 0 and 1 of the next slot, just before
 the next capture replaces the word.
 
-The live row is never stored before it reaches the window. The two-entry
-input slice holds only the beats of the current slot: the first beat gives
-the live pixels of phases 2 to 5 and the second those of phases 6 and 7. At
-phase 7 both beats stand in the slice, so line store 0 writes the live word
-straight from the two entries in that cycle, and both entries are freed.
-A 60-bit tail register keeps pixels 6 and 7 for phases 0 and 1 of the next
-slot, while the next two beats enter. With the input always valid the slice
-takes its two beats in phases 0 and 1, and an advance waits only for the
-beat that its own phase needs. This is the fix of review finding D1: a
-write two cycles after the read would wait for a beat that the full slice
-cannot take, and the window would stop at the first word edge.
+The live row is never stored before it reaches the window. The input slice
+has three entries, which hold the current slot's two beats and at most the
+next slot's first. The first beat gives the live pixels of phases 2 to 5
+and the second those of phases 6 and 7. At phase 7 both beats stand in the
+slice, so line store 0 writes the live word straight from their two entries
+in that cycle, and both leave the slice. A 60-bit tail register keeps
+pixels 6 and 7 for phases 0 and 1 of the next slot. An advance waits only
+for the beat that its own phase needs. This is the fix of review finding
+D1: a write two cycles after the read would wait for a beat that the full
+slice cannot take, and the window would stop at the first word edge.
+
+The third entry gives the next slot's first beat as much time to arrive as
+``sfg``'s slice gives its beat (review finding D4). With two entries a beat
+could enter only once the slot before had let go of both, and a source that
+offers a beat in half of its cycles lost 1.5% of the advances against
+``sfg``'s 0.1%. With three it loses 0.11% (33 against ``sfg``'s 28 in
+30,725 advances of six 3840-pixel rows, in a simulation of the writer
+alone), and a source that is always valid loses none.
 
 ============ ======================== ================================ ==============================
 Phase        Line stores              Live pixel                       Slice
 ============ ======================== ================================ ==============================
-0            read word c              pixel 6 of word c-1 (tail)       takes beat 2c
-1            capture (re-read if      pixel 7 of word c-1 (tail)       takes beat 2c+1
+0            read word c              pixel 6 of word c-1 (tail)       takes beat 2c+1
+1            capture (re-read if      pixel 7 of word c-1 (tail)       takes beat 2c+2
              stalled)
 2            write stores 1 to 3      pixel 0 (first beat)
 3 to 5                                pixels 1 to 3 (first beat)
@@ -1385,9 +1392,11 @@ Phase        Line stores              Live pixel                       Slice
                                       6 and 7 into the tail
 ============ ======================== ================================ ==============================
 
-Each beat's framing is judged in the last cycle that uses its pixels, the
-first beat at phase 5 and the second at phase 7, so a framing error counts
-up to four cycles later than on ``sfg``.
+The table holds for an input that is always valid. Each beat's framing is
+judged as it leaves the window's use of the slice: the first beat at
+phase 5, after its last pixel, and the second at phase 7, when line store 0
+writes the word. A framing error therefore counts up to four advances later
+than on ``sfg``, which is four core cycles while ``fbo_ready`` stays 1.
 
 Word edges, line ends and short lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1428,10 +1437,13 @@ south pairs lies over the clk_core pin at the middle of the south edge, so
 the trunk reaches the band through it and no pin has to move. The
 ping-pong column, the keep-out and every pin keep ``sfg``'s places.
 
-The outline holds the derivative at about 52% starting utilization: the
-macros take 1,124 um2 less than ``sfg``'s 16 plus 4, and the logic is a
-little larger, since the capture registers are twice as wide and the window
-picks one of eight pixels instead of four.
+The outline holds the derivative at about 52% starting utilization. The
+eight wide macros take 128 um2 less than ``sfg``'s sixteen, and the logic
+is a little larger, since the capture registers are twice as wide and the
+window picks one of eight pixels instead of four. With the first synthesis
+(34,421 cells, 10,640 flops, 6,230 um2 with every flop at its scan flop's
+area), 169 um2 of taps and 23,468 um2 of macros, the core of
+273.024 x 210.06 um starts at 52.1% (review finding D6).
 
 Read path and power
 ~~~~~~~~~~~~~~~~~~~

@@ -82,12 +82,14 @@ module lsw_w256 (
   // input slice
   logic [121:0]  entry0;
   logic [121:0]  entry1;
+  logic [121:0]  entry2;
   logic [1:0]    count;
   logic [1:0]    count_next;
   logic          ready;
   logic          ready_next;
   logic          push;
   logic [121:0]  head;
+  logic [121:0]  second;
   logic          head_sof;
   logic          head_eol;
   logic          beats_ready;
@@ -167,9 +169,19 @@ module lsw_w256 (
   always_ff @(posedge entry_clock) begin
     entry0 <= {fbi_sof, fbi_eol, fbi_data[119:0]};
     entry1 <= entry0;
+    entry2 <= entry1;
   end
 
-  assign head     = count[1] ? entry1 : entry0;
+  // Find the slot's two beats, the oldest in the slice first
+  always_comb begin
+    case (count)
+      2'd3:    head = entry2;
+      2'd2:    head = entry1;
+      default: head = entry0;
+    endcase
+  end
+
+  assign second   = count[0] ? entry1 : entry0;
   assign head_sof = head[121];
   assign head_eol = head[120];
 
@@ -235,7 +247,7 @@ module lsw_w256 (
   always_comb begin
     case (phase_next)
       3'd0, 3'd1: beats_ready = 1'b1;
-      3'd6, 3'd7: beats_ready = count == 2'd2;
+      3'd6, 3'd7: beats_ready = count[1];
       default:    beats_ready = count != 2'd0;
     endcase
   end
@@ -253,7 +265,7 @@ module lsw_w256 (
   assign ls_write_next   = slot_next & (phase_next == 3'd2) & advance_next;
   assign ls0_write_next  = live_next & (phase_next == 3'd7) & advance_next;
   assign ls_address_next = column_next;
-  assign ls0_write_word  = {entry0[119:0], entry1[119:0]};
+  assign ls0_write_word  = {second[119:0], head[119:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -276,14 +288,14 @@ module lsw_w256 (
   end
 
   // Stop taking beats once the last beat of the frame is in the slice. The
-  // slice holds only the beats of the current slot, so a push onto one
-  // entry brings the slot's second beat.
+  // slice holds the current slot's beats and at most the next slot's first,
+  // so a push onto one entry brings the slot's second beat.
   always_comb begin
     last_push     = push & (state == LIVE) & row_last & column_last & (count == 2'd1);
     frame_in_next = (state == LIVE) & (frame_in | last_push);
     count_next    = count + {1'b0, push} - (pop_word ? 2'd2 : {1'b0, discard});
     ready_next    = ((state_next == SEEK) | (state_next == START) | (state_next == LIVE))
-                  & ~frame_in_next & (count_next != 2'd2);
+                  & ~frame_in_next & (count_next != 2'd3);
   end
 
   always_ff @(posedge clk) begin
@@ -314,7 +326,7 @@ module lsw_w256 (
   );
 
   always_ff @(posedge tail_clock) begin
-    tail <= entry0[119:60];
+    tail <= second[119:60];
   end
 
   // Pick the live pixel of this advance
@@ -322,8 +334,8 @@ module lsw_w256 (
     case (phase)
       3'd0:    live_pixel = tail[29:0];
       3'd1:    live_pixel = tail[59:30];
-      3'd6:    live_pixel = entry0[29:0];
-      3'd7:    live_pixel = entry0[59:30];
+      3'd6:    live_pixel = second[29:0];
+      3'd7:    live_pixel = second[59:30];
       default: live_pixel = head[30*(32'(phase)-2) +: 30];
     endcase
   end
@@ -370,7 +382,7 @@ module lsw_w256 (
   // Check each beat's framing in the last cycle that uses its pixels
   assign framing_error = advance & (state == LIVE)
                        & (((phase == 3'd5) & ((head_sof != first_slot) | head_eol))
-                        | ((phase == 3'd7) & (entry0[121] | (entry0[120] != column_last))));
+                        | ((phase == 3'd7) & (second[121] | (second[120] != column_last))));
   assign error_event   = discard | framing_error;
 
   // Count framing errors in Gray code
