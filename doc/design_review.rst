@@ -40,6 +40,14 @@ sign-off runs of release 3.2's layout and from its own measurements, as
 each row says. The review's directed simulation and measurement scripts
 were not kept in the project.
 
+The derivative ``sfg_w256`` (plan, section Derivative with 256-bit line
+stores) went through two reviews. The review of the plan gave D1, whose fix
+the plan's section holds. A second review, given the requirements, the
+specification's part on the derivative and that section, worked cases
+through it and through the derivative's writer in a simulation of its own,
+and gave D2 to D7. Their rows name the runs of release 3.3 that cover each
+(``runs/derivative.rst``).
+
 Where a later fix replaced an earlier one, both rows say so. The decisions
 from the second review are in force: reset assertion is synchronized as well
 as release, the readout finds line and subframe ends from marks stored with
@@ -769,3 +777,82 @@ core reset.
      - ``runs/eco2.rst`` and ``runs/release_3.2.rst`` list every check run on
        it.
      - The record sign-off of release 3.2 and ``make pd-checks``
+   * - D1
+     - A 3840-pixel line with the input always valid. Word w of the live
+       row is beats 2w and 2w+1. Two cycles after the word's read the window
+       still uses beat 2w-1, so the two-entry slice holds beats 2w-1 and 2w,
+       ``fbi_ready`` is 0 and beat 2w+1 cannot enter. A write of line store
+       0 two cycles after the read waits for it, and the window stops at the
+       first word edge of every frame. A staging word that doubles as the
+       live word slips the write by two cycles a slot (960 Mpix/s).
+     - high
+     - Line store 0 writes in the last cycle of its slot, straight from the
+       slice's two entries that hold the word, and a 60-bit tail keeps the
+       word's last two pixels for the next slot's first two phases. Line
+       stores 1 to 3 keep the write two cycles after the read.
+     - ``+test=workload`` on ``sfg_w256`` (at least 1199.9), the D1 cases of
+       the main testbench (16-pixel lines, back-to-back frames, flush rows, a
+       stall in each cycle of the slot, a core reset with half a word, a
+       stalled capture), the writer's unit testbench and ``make
+       lockstep-levels``
+   * - D2
+     - The derivative read ``sfg``'s constraints, whose 10% derate named
+       only the 256 x 128 macro. The 256 x 256 macro's read was timed at
+       218 ps instead of 240 ps, and a constraint matched nothing.
+     - high
+     - The shared boundary file takes the macro list from a level's mode
+       file, with ``sfg``'s list as its default, and the derivative has its
+       own mode files in ``constraints/w256``.
+     - The sign-off's ``sdc`` and ``slack`` checks of ``sfg_w256``; a path
+       through a wide macro's read at SS shows 239.8 ps
+   * - D3
+     - The plan placed the clk_core pin at the middle of the south edge and
+       said that no pin moves. Release 3.2's pin is at x = 130.716 um, 8 um
+       west of the middle, and the south gap of the plan's rows left it
+       1.8 um from line store 3's macro, so the pin script moved clk_core
+       and ``rst_core_n`` by 11.2 um.
+     - medium
+     - The south row's west pair stands far enough west that the pin keeps
+       its place with 3 um to spare, and the plan gives the pin's real
+       position. Every pin that still moves is listed in the integration
+       notes.
+     - The derivative's floorplan and ``check-abstract`` against release
+       3.2's pins
+   * - D4
+     - A source that offers a beat in half of its cycles. The derivative's
+       two-entry slice held only the current slot's beats, so each cycle by
+       which a slot's first beat missed the slot's start cost an advance:
+       452 of 30,725 advances lost against ``sfg``'s 28, while the
+       specification said that throughput held on both levels.
+     - medium
+     - A third slice entry holds the next slot's first beat (33 lost
+       advances in the same case), and the specification says that a
+       pausing source may cost the levels different numbers of advances.
+     - ``+test=stalls`` and the extra ``+test=stall`` on ``sfg_w256``, the
+       writer's unit testbench and ``make lockstep-levels``
+   * - D5
+     - The plan gave no clock-tree, skew-schedule or hold figures for the
+       derivative, and two shared scripts named only the 256 x 128 macro.
+     - low
+     - The plan's section gains the derivative's clock tree and schedule,
+       and the shared scripts take the macros from the level.
+     - The derivative's skew schedule, ``check-clock-tree`` and
+       ``check-cells`` on its layout
+   * - D6
+     - The plan said that the wide macros take 1,124 um2 less than
+       ``sfg``'s, which is the ping-pong macros' area. They take 128 um2
+       less, and the starting utilization is about 52.1%.
+     - low
+     - The plan gives the right saving and the utilization from the first
+       synthesis.
+     - ``check-cells`` on the derivative's floorplan
+   * - D7
+     - A stall of the output between a bad beat's transfer and its framing
+       check delays the count by the stall (24 cycles on a 64 x 4 frame),
+       against the specification's four core cycles. ``fbi_ready``'s two in
+       eight cycles holds only without stalls.
+     - low
+     - The specification states both in advances of the filter, and the
+       plan says that the second beat is judged when the word is stored.
+     - The framing cases of ``+test=frames`` on both levels and ``make
+       lockstep-levels``
