@@ -16,6 +16,7 @@ UNIT_TESTS += wrappers timing_gen apb_regs
 UNIT_TESTS += front front_ncoef7
 UNIT_TESTS += packer readout
 UNIT_TESTS += filter_equiv timing_gen_equiv
+UNIT_TESTS += line_store_w256 lsw_w256
 
 .PHONY: unit
 .SECONDEXPANSION:
