@@ -19,7 +19,7 @@ SYNTH_THREADS ?= 8
 
 # Build twice and keep the better netlist, since the core clock is tight
 SYNTH_EFFORT ?= high
-SYNTH_MACROS := fakeram_256x128 fakeregfile_128x64
+SYNTH_MACROS := $(MACROS)
 
 # Bar the flops that have no scan twin; the full cell set is used otherwise,
 # fractional drives included. Scan flops come in at layout, and clock gates
@@ -29,7 +29,9 @@ SYNTH_DONT_USE := SDF* DFFHQx4_* DFFLQx4_*
 
 SYNTH_SETTINGS = $(TOP) $(SYNTH_PARAMETERS) $(RESET_PORTS) $(ASAP7_VT) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(TOOL_VERSIONS)
 
-# Synthesize $(SYNTH_RTL_FILES) into $(SYNTH_NETLIST), with reports beside it
+# Synthesize $(SYNTH_RTL_FILES) into $(SYNTH_NETLIST), with reports beside it.
+# DESIGN_DIR lets an SDC file read below constraints/, so that a level's mode
+# file in a folder of its own can read the shared ones.
 define run_synthesis
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesizing $(TOP) ($(SYNTH_PARAMETERS)) into $(SYNTH_NETLIST)"
@@ -38,6 +40,7 @@ define run_synthesis
 	SYNTH_NETLIST='$(SYNTH_NETLIST)' \
 	SYNTH_SDC='$(FUNC_SDC)' \
 	SYNTH_SDC_HELPER_DIR='$(SDC_HELPER_DIR)' \
+	DESIGN_DIR='$(abspath constraints)' \
 	SYNTH_RTL='$(SYNTH_RTL_FILES)' \
 	SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
 	SYNTH_RESETS='$(RESET_PORTS)' \
