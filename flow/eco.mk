@@ -24,7 +24,7 @@ ECO_PATCH_TCL ?=
 ECO_EXTRACTOR ?= openroad -no_splash -no_init -threads 1 -exit
 
 # Sign-off run whose parasitics may serve instead of a first extraction
-ECO_SIGNOFF_DIR ?= build/signoff/$(TOP)
+ECO_SIGNOFF_DIR ?= $(or $(BUILD),build)/signoff/$(TOP)
 
 ECO_INPUTS = $(FLOW_DIR)/route.def $(FLOW_SDC_FILES) flow/eco.mk flow/eco.tcl flow/eco_extract.tcl $(ECO_PATCH_TCL)
 

@@ -2,7 +2,9 @@
 
 -include tools/flow_tools.mk
 
-TOP ?= sfg
+LEVEL ?= sfg
+TOP ?= $(LEVEL)
+DESIGN_JSON ?= design.json
 SYNTH_NETLIST ?= build/synth/$(TOP).v
 FLOW_DIR ?= build/flow
 FLOW_RESULTS ?= $(FLOW_DIR)/results/asap7/$(TOP)/base
@@ -12,33 +14,55 @@ PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
 FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 PYTHON_EXE ?= python3
+
+# Settings and hook scripts of each stage, by level. The derivative keeps
+# the release's outline, and places its own macros, pins, grid and spare cells.
+ifeq ($(LEVEL),sfg_w256)
+FLOW_CONFIG := flow/config_w256.mk
+SFG_OUTLINE ?= flow/outline_w256.mk
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros_w256.tcl flow/pins_w256.tcl flow/pdn.tcl \
+  flow/write_floorplan.tcl
+PLACE_SCRIPTS := flow/after_global_place_w256.tcl flow/scan_stitch.tcl flow/spare_cells_w256.tcl flow/place_repair_w256.tcl \
+  flow/report_place.tcl
+CTS_SETTINGS := flow/cts_w256.mk
+GRT_SCRIPTS := flow/global_route_layers.tcl flow/global_route_layers_w256.tcl
+FLOW_MACROS := fakeram7_256x256 fakeregfile_128x64
+SKEW_SCHEDULE_ARGS := --macro fakeram7_256x256 --macro fakeregfile_128x64 --select 2:1
+else
+FLOW_CONFIG := flow/config.mk
 SFG_OUTLINE ?= flow/outline.mk
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/write_floorplan.tcl
+PLACE_SCRIPTS := flow/after_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_place.tcl
+CTS_SETTINGS := flow/cts.mk
+GRT_SCRIPTS := flow/global_route_layers.tcl
+FLOW_MACROS := fakeram_256x128 fakeregfile_128x64
+endif
 
 # RTL sources, for the synchronizer instances that scan must know
-FLOW_RTL_FILES ?= $(or $(RTL_FILES),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+FLOW_RTL_FILES ?= $(or $(RTL_FILES),$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
 
 # Constraints: the functional SDC with the files it sources, or clocks alone until it exists
-FLOW_SDC = $(if $(wildcard constraints/func.sdc),constraints/func.sdc,$(FLOW_DIR)/clocks.sdc)
-FLOW_SDC_FILES = $(if $(wildcard constraints/func.sdc),$(wildcard constraints/*.sdc),$(FLOW_DIR)/clocks.sdc)
+FLOW_SDC_DIR ?= $(if $(filter sfg_w256,$(LEVEL)),constraints/w256,constraints)
+FLOW_SDC = $(if $(wildcard $(FLOW_SDC_DIR)/func.sdc),$(FLOW_SDC_DIR)/func.sdc,$(FLOW_DIR)/clocks.sdc)
+FLOW_SDC_FILES = $(if $(wildcard $(FLOW_SDC_DIR)/func.sdc),$(sort $(wildcard constraints/*.sdc $(FLOW_SDC_DIR)/*.sdc)),$(FLOW_DIR)/clocks.sdc)
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_DIR)) \
   SFG_NETLIST=$(abspath $(SYNTH_NETLIST)) SFG_SDC=$(abspath $(FLOW_SDC)) \
   SFG_OUTLINE=$(abspath $(SFG_OUTLINE)) SFG_SYNC_INSTANCES=$(abspath $(FLOW_DIR)/sync_instances.txt)
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_DIR)/sync_instances.txt flow/config.mk \
-  $(SFG_OUTLINE) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/write_floorplan.tcl
-PLACE_INPUTS = $(FLOW_DIR)/floorplan.def flow/config.mk flow/after_global_place.tcl flow/scan_stitch.tcl \
-  flow/spare_cells.tcl flow/report_place.tcl
-CTS_INPUTS = $(FLOW_DIR)/place.def $(FLOW_SDC_FILES) flow/cts.mk flow/cts_prepare.tcl flow/skew_schedule.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_DIR)/sync_instances.txt $(FLOW_CONFIG) \
+  $(SFG_OUTLINE) $(FLOORPLAN_SCRIPTS)
+PLACE_INPUTS = $(FLOW_DIR)/floorplan.def $(FLOW_CONFIG) $(PLACE_SCRIPTS)
+CTS_INPUTS = $(FLOW_DIR)/place.def $(FLOW_SDC_FILES) $(CTS_SETTINGS) flow/cts_prepare.tcl flow/skew_schedule.tcl \
   flow/cts_repair.tcl flow/port_buffers.tcl flow/macro_paths.tcl flow/report_stage.tcl
-GRT_INPUTS = $(FLOW_DIR)/cts.def flow/route.mk flow/global_route_layers.tcl flow/report_global_route.tcl \
+GRT_INPUTS = $(FLOW_DIR)/cts.def flow/route.mk $(GRT_SCRIPTS) flow/report_global_route.tcl \
   flow/macro_paths.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/grt.def flow/route.mk flow/report_route.tcl $(wildcard tools/route_repair.tcl)
 FINISH_INPUTS = $(FLOW_DIR)/eco.def flow/finish.mk flow/report_final.tcl flow/layer_rc.tcl flow/gds_pins.py
 
-.PHONY: outline floorplan place cts grt route finish skew-schedule check-floorplan ci-floorplan ci-flow flow-clean FORCE
+.PHONY: outline floorplan place cts grt route finish skew-schedule channel-overflow spare-reach check-floorplan ci-floorplan \
+  ci-flow flow-clean FORCE
 .DELETE_ON_ERROR:
 
 floorplan: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/floorplan.png
@@ -48,9 +72,14 @@ grt: $(FLOW_DIR)/grt.def $(FLOW_DIR)/grt.txt
 route: $(FLOW_DIR)/route.def $(FLOW_DIR)/route.png $(FLOW_DIR)/route.txt
 finish: $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/final.png $(FLOW_DIR)/spares.png $(FLOW_DIR)/final.txt
 
-# Size the outline from the synthesized netlist, once at RTL freeze
+# Size the outline from the synthesized netlist, once at RTL freeze. The
+# derivative takes release 3.2's outline, so it has no such step.
 outline: $(SYNTH_NETLIST)
+ifeq ($(LEVEL),sfg_w256)
+	@echo "outline: $(LEVEL) keeps release 3.2's outline, $(SFG_OUTLINE)"; exit 1
+else
 	python3 flow/outline.py --netlist $(SYNTH_NETLIST) -o flow/outline.mk
+endif
 
 # A stamp is rewritten only when the content of its inputs changes, so a stage
 # runs again after an edit and never after a bare change of date
@@ -81,9 +110,9 @@ $(FLOW_DIR)/stamps/finish: $(FINISH_INPUTS) FORCE
 FORCE:
 
 # Clock-only constraints until constraints/func.sdc exists
-$(FLOW_DIR)/clocks.sdc: design.json
+$(FLOW_DIR)/clocks.sdc: $(DESIGN_JSON)
 	@mkdir -p $(@D)
-	python3 -c 'import json; clocks = json.load(open("design.json"))["clocks"]; \
+	python3 -c 'import json; clocks = json.load(open("$(DESIGN_JSON)"))["clocks"]; \
 	  print("\n".join("create_clock -name %s -period %.2f [get_ports %s]" % (c["port"], 1000 * c["period_ns"], c["port"]) for c in clocks)); \
 	  print("set_clock_groups -asynchronous " + " ".join("-group %s" % c["port"] for c in clocks))' > $@
 
@@ -154,7 +183,8 @@ $(FLOW_DIR)/cts.txt $(FLOW_DIR)/grt.txt $(FLOW_DIR)/route.txt $(FLOW_DIR)/final.
 
 # Skew schedule from the routed database, with the arrivals of each corner
 # read in a session of its own
-skew-schedule: doc/skew_schedule.csv
+SKEW_SCHEDULE ?= doc/skew_schedule.csv
+skew-schedule: $(SKEW_SCHEDULE)
 
 $(FLOW_DIR)/schedule/arrivals_%.tsv: $(FINAL_DEF) flow/clock_arrivals.tcl $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
@@ -164,9 +194,9 @@ $(FLOW_DIR)/schedule/arrivals_%.tsv: $(FINAL_DEF) flow/clock_arrivals.tcl $(FLOW
 	  || { tail -n 20 $(@D)/arrivals_$*.log; exit 1; }
 	@grep "^clock_arrivals:" $(@D)/arrivals_$*.log
 
-doc/skew_schedule.csv: $(FLOW_DIR)/schedule/arrivals_slow.tsv $(FLOW_DIR)/schedule/arrivals_fast.tsv flow/skew_schedule.py
+$(SKEW_SCHEDULE): $(FLOW_DIR)/schedule/arrivals_slow.tsv $(FLOW_DIR)/schedule/arrivals_fast.tsv flow/skew_schedule.py
 	python3 flow/skew_schedule.py --slow $(FLOW_DIR)/schedule/arrivals_slow.tsv \
-	  --fast $(FLOW_DIR)/schedule/arrivals_fast.tsv -o $@
+	  --fast $(FLOW_DIR)/schedule/arrivals_fast.tsv $(SKEW_SCHEDULE_ARGS) -o $@
 
 # Figures of the run: outline, macros, pins, scan, utilization, overflow and slow-corner setup
 $(FLOW_DIR)/place.txt: $(FLOW_DIR)/place.def
@@ -180,17 +210,29 @@ $(FLOW_DIR)/place.txt: $(FLOW_DIR)/place.def
 # Pictures, with the signal wires once the design is routed
 $(FLOW_DIR)/route.png $(FLOW_DIR)/final.png: PICTURE_WIRES = 1
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=$(PICTURE_WIRES) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=$(PICTURE_WIRES) PICTURE_MACROS='$(FLOW_MACROS)' QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/$*.picture.log 2>&1
 
 # Spare cell groups of the final layout, highlighted over the macros
 $(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=0 PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=0 PICTURE_HIGHLIGHT='spare_*' PICTURE_MACROS='$(FLOW_MACROS)' \
+	  QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/spares.picture.log 2>&1
+
+# Global-route overflow by line-store channel, from the stage's congestion reports
+channel-overflow: $(FLOW_DIR)/floorplan.def
+	python3 flow/channel_overflow.py --def $(FLOW_DIR)/floorplan.def --macro $(firstword $(FLOW_MACROS)) \
+	  $(addprefix $(FLOW_REPORTS)/,congestion.rpt congestion_post_repair_design.rpt congestion_post_repair_timing.rpt \
+	  congestion_post_recover_power.rpt)
+
+# Distance from every register to the nearest spare flop of its clock, on the final layout
+SPARE_REACH := $(shell sed -n 's/^export SFG_SPARE_REACH *= *//p' $(FLOW_CONFIG))
+spare-reach: $(FINAL_DEF)
+	python3 flow/spare_reach.py --def $(FINAL_DEF) $(addprefix --macro ,$(FLOW_MACROS)) $(addprefix --reach ,$(SPARE_REACH))
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
-	python3 scripts/check_floorplan.py --config flow/config.mk --outline $(SFG_OUTLINE) \
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --outline $(SFG_OUTLINE) \
 	  --sync $(FLOW_DIR)/sync_instances.txt --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/place.def
 
 ci-floorplan: check-floorplan

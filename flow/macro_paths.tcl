@@ -4,7 +4,7 @@
 # The read paths start at the macro clock pins, the write side ends at the
 # macro inputs, which carry the macros' own setup and hold.
 proc report_macro_paths {title} {
-  set line_stores [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+  set line_stores [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
   set ping_pong [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
   set groups [list \
     line_store_read [list -from $line_stores] \

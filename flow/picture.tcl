@@ -5,8 +5,13 @@ read_lef $platform/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/fakeram_256x128.lef
-read_lef $platform/fakeregfile_128x64.lef
+set macros {fakeram_256x128 fakeregfile_128x64}
+if {[info exists ::env(PICTURE_MACROS)]} {
+  set macros $::env(PICTURE_MACROS)
+}
+foreach macro $macros {
+  read_lef $platform/$macro.lef
+}
 read_def $::env(PICTURE_DEF)
 
 # Show cells, macros, pins and blockages, and the signal and clock wires of a

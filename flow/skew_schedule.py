@@ -9,11 +9,12 @@ import sys
 THRESHOLD_PS = 30.0
 CLOCK = "clk_core"
 MACROS = ("fakeram_256x128", "fakeregfile_128x64")
+SELECT = "4:1"
 
 # Paths that each scheduled group of clock pins serves
 SERVED_PATHS = [
     (r"^u_ls(\d)\.u_ram\d\.u_macro/clk$",
-     "line store {0} read into the window registers through the 4:1 select; "
+     "line store {0} read into the window registers through the {select} select; "
      "address, write data and enables into the macro against its 50 ps hold"),
     (r"^u_readout\.u_pp\d\.u_macro/wclk$",
      "ping-pong write from the fetch skid buffer; write address, data and mask "
@@ -35,17 +36,17 @@ def read_arrivals(path):
     return arrivals
 
 
-def served_path(pin):
+def served_path(pin, select):
     for pattern, text in SERVED_PATHS:
         match = re.match(pattern, pin)
         if match:
-            return text.format(*match.groups())
+            return text.format(*match.groups(), select=select)
     return "none listed"
 
 
-def register_mean(arrivals):
+def register_mean(arrivals, macros):
     flops = [arrival for clock, cell, net, arrival in arrivals.values()
-             if clock == CLOCK and cell not in MACROS]
+             if clock == CLOCK and cell not in macros]
     if not flops:
         sys.exit(f"skew_schedule: no {CLOCK} registers")
     return sum(flops) / len(flops), len(flops)
@@ -55,13 +56,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slow", required=True, help="arrivals at the slow corner")
     parser.add_argument("--fast", required=True, help="arrivals at the fast corner")
+    parser.add_argument("--macro", action="append", help="macro left out of the register mean (default: the release's)")
+    parser.add_argument("--select", default=SELECT, help="line-store read select named in the table")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
+    macros = tuple(args.macro) if args.macro else MACROS
 
     corners = {"slow": read_arrivals(args.slow), "fast": read_arrivals(args.fast)}
     means = {}
     for corner, arrivals in corners.items():
-        means[corner], count = register_mean(arrivals)
+        means[corner], count = register_mean(arrivals, macros)
         print(f"skew_schedule: {corner} corner, {count} {CLOCK} registers, mean arrival {means[corner]:.1f} ps")
 
     # Offset is the mean register arrival less the sink's arrival, so an advance is positive
@@ -75,7 +79,7 @@ def main():
         offsets = (means["slow"] - arrival, means["fast"] - fast_arrival)
         if max(abs(offset) for offset in offsets) > THRESHOLD_PS:
             rows.append([pin, cell, f"{offsets[0]:.1f}", f"{offsets[1]:.1f}",
-                         f"{arrival:.1f}", f"{fast_arrival:.1f}", served_path(pin)])
+                         f"{arrival:.1f}", f"{fast_arrival:.1f}", served_path(pin, args.select)])
 
     # Report the spread of the sinks that the table leaves out
     for corner, arrivals in corners.items():

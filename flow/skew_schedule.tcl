@@ -26,12 +26,13 @@ proc group_arrival {pins} {
   expr {$sum / [llength $pins]}
 }
 
-# Mean arrival at the register clock pins of a clock, macros left out
+# Mean arrival at the register clock pins of a clock, the scheduled macros left out
+set ::scheduled_masters [lsort -unique [lmap scheduled $::env(SFG_SCHEDULED_PINS) { lindex [split $scheduled /] 0 }]]
 proc mean_register_arrival {clock} {
   set sum 0.0
   set count 0
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
-    if {[get_property [get_property $pin instance] ref_name] in {fakeram_256x128 fakeregfile_128x64}} {
+    if {[get_property [get_property $pin instance] ref_name] in $::scheduled_masters} {
       continue
     }
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
