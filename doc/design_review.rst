@@ -812,12 +812,14 @@ core reset.
        1.8 um from line store 3's macro, so the pin script moved clk_core
        and ``rst_core_n`` by 11.2 um.
      - medium
-     - The south row's west pair stands far enough west that the pin keeps
-       its place with 3 um to spare, and the plan gives the pin's real
-       position. Every pin that still moves is listed in the integration
-       notes.
-     - The derivative's floorplan and ``check-abstract`` against release
-       3.2's pins
+     - The plan gives the pin's real position. A 28 um gap over the pin
+       let the capture registers spread beside their macros and the global
+       route overflowed on 8 edges, so the gap is 12 um and clk_core and
+       ``rst_core_n`` move 18.2 um east along the south edge into it. The
+       integration notes list both moves, and every other pin keeps release
+       3.2's place.
+     - The derivative's floorplan (its pins against release 3.2's floorplan
+       DEF) and ``check-abstract``
    * - D4
      - A source that offers a beat in half of its cycles. The derivative's
        two-entry slice held only the current slot's beats, so each cycle by

@@ -1421,21 +1421,61 @@ Floorplan
 Each line store is one facing pair, its two macros mirrored with both pin
 edges on one channel. A pair exchanges about 2 x 491 signals with the band
 (240 read and 240 write bits, eight address bits, enable, write enable and
-clock), and 2 x 16 write-data pins are tied low. The channel's vertical
-layers give 667 tracks on M3, 500 on M5 and 375 on M7 in 24 um, about
-1,540 in all, so the pair's signals fill about 66% of them, as in ``sfg``'s
-12 um channels. A pair is 2 x 33.25 + 24 = 90.5 um wide and a row of two
-pairs is 181 um plus the gap between them, which fits the 207 um west of the
-keep-out.
+clock), and 2 x 16 write-data pins are tied low inside the channel. The
+channel's vertical layers give 667 tracks on M3, 500 on M5 and 375 on M7 in
+24 um, about 1,540 in all, so the pair's signals fill about 64% of them,
+against 69% in ``sfg``'s 12 um channels. A pair is 2 x 33.25 + 24 = 90.5 um
+wide, and a row of two pairs with a 12 um gap between them is 193 um, which
+leaves a west zone of about 50 um before the rows end 2 um west of the keep-out.
 
 The north row holds line stores 0 and 1 from west to east and the south row
 holds line store 2 under 1 and line store 3 under 0, so the chain of
 rewrites runs round the band as in ``sfg``. South-row macros are flipped so
 that their read-data pins face the band. The 2:1 select and the capture
-registers of a store sit at its channel's mouth. The gap between the two
-south pairs lies over the clk_core pin at the middle of the south edge, so
-the trunk reaches the band through it and no pin has to move. The
-ping-pong column, the keep-out and every pin keep ``sfg``'s places.
+registers of a store sit at its channel's mouth. The clk_core trunk reaches
+the band through the gap between the two south pairs. Release 3.2's clk_core
+pin stands at x = 130.716 um, 8 um west of the middle of the south edge
+(review finding D3), so a gap over it would have to be 28 um wide. With
+28 um the capture registers spread into the gaps beside their own macros,
+and the global route overflowed on 8 edges at the channel mouths. The gap
+is therefore 12 um, and clk_core and ``rst_core_n`` move 18.2 um east
+along the south edge into it (x = 148.925 um for clk_core, 10.3 um east of
+the middle). Every other pin, the ping-pong column and the keep-out keep
+``sfg``'s places, and the integration notes list the two moves.
+
+Rows stop 3 um from every macro side, against 1 um in ``sfg``: with 1 um
+five edges along the wide macros' sides overflowed at global route. The
+global route keeps 20% of M5 and 15% of M7 in reserve for the detailed
+router, against the platform's 25%, since the buses leave the channels on
+the vertical layers, and at the platform's figures one edge at line store
+2's channel mouth stayed one track over the reserve.
+
+Clock tree and skew schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's tree is built as ``sfg``'s, from its own paths. Its
+schedule advances the eight line-store clock pins and the four ping-pong
+write clocks by 45 ps at the slow corner, from the line-store paths at
+placement: with the advance, the tightest macro input keeps 32 ps of setup
+at SS and 4 ps of hold at FF before repair, so a larger advance would cost
+the setup and a smaller one the hold. The advance shrinks to about 0.6 of
+itself at the fast corner, as in ``sfg``. The macro inputs that need hold
+buffers are about 2,600 (8 x 250 line-store inputs and 4 x 144 ping-pong
+inputs), and at two delay cells a pin they take about 300 um2, 4.8% of the
+cell area. The schedule (``doc/skew_schedule_w256.csv``, written by ``make
+LEVEL=sfg_w256 skew-schedule`` from the routed layout) lists each scheduled
+sink with its offsets at both corners and the path it serves.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative has 50 groups of spare cells, as ``sfg``, and mends finding
+S9 of ``sfg``: before the groups are shared among the units, a first pass
+places groups, clock by clock, where they bring the most registers within
+reach of a spare flop of their own clock. The reach is 55 um, since groups
+keep 3 um off the macros and out of the channels, so the far end of the
+northeast channel lies about 53 um from the nearest allowed site.
+``make LEVEL=sfg_w256 spare-reach`` measures it on the layout.
 
 The outline holds the derivative at about 52% starting utilization. The
 eight wide macros take 128 um2 less than ``sfg``'s sixteen, and the logic
