@@ -98,7 +98,7 @@ define run_bench
 	@failed=""; for run in $(BENCH_RUNS); do \
 	  name=$$(echo $$run | tr -d '+'); \
 	  echo "bench run $$name"; \
-	  if $(SIM_TOOL) sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) $(addprefix -I ,$(BENCH_INCLUDES)) \
+	  if $(SIM_TOOL) sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) $(addprefix -I ,$(BENCH_INCLUDES)) $(addprefix -D ,$(BENCH_DEFINES)) \
 	      $(SIM_RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) --seed $(BENCH_SEED) \
 	      $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) \
 	      > $(BENCH_DIR)/$$name.log 2> $(BENCH_DIR)/$$name.messages \
