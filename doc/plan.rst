@@ -1063,7 +1063,9 @@ mirror pairs). Its ``--help`` gives the word layout of each file, and every
 file names the command that made it.
 
 The self-checking testbench runs the RTL in the runs below, each selected by
-``+test=NAME``.
+``+test=NAME``. The same runs serve both levels: the bench define
+``SFG_W256`` makes the derivative the design under test, with its own
+``ID``, and nothing else in the testbench depends on the level.
 
 ============== ==========================================================
 Run            What it checks
@@ -1095,7 +1097,12 @@ loop           First the refusal cases (also ``+test=refusals`` alone):
                token spacing that the loop formulas predict after a burst
                of equal samples, and the exact edge of a token after a
                correction that needs bit 9 of the correction sum
-smallest       The smallest geometry, 16 x 4
+smallest       First the word-slot cases (also ``+test=slots`` alone):
+               back-to-back frames of 16 x 4, 24 x 6 and 16 x 6, output
+               stalls from each cycle of a slot, input stalls from each
+               cycle of two words, alone and before an output stall, and
+               core resets with one beat of a word held, each followed by
+               a good frame. Then the smallest geometry, 16 x 4
 recovery       Commit through a core reset, a mirror reset with a full
                half, a late subframe and the one after it, and a core reset
                with no commit, filtered with the reset coefficients

@@ -63,7 +63,16 @@ module sfg_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // Level under test, and the name in its ID register
+`ifdef SFG_W256
+  sfg_w256 dut (.*);
+  localparam logic [23:0] ID_NAME = 24'h534657;
+  localparam string LEVEL = "sfg_w256";
+`else
   sfg dut (.*);
+  localparam logic [23:0] ID_NAME = 24'h534647;
+  localparam string LEVEL = "sfg";
+`endif
 
   // Run options
   string           test_name = "workload";
@@ -164,6 +173,7 @@ module sfg_tb;
   `include "tb_rounding.svh"
   `include "tb_refusals.svh"
   `include "tb_more.svh"
+  `include "tb_slots.svh"
 
   // Place every clock edge from the exact period, so that 1 ps rounding never adds up
   // and the throughput figure sees the specified core period
@@ -241,7 +251,7 @@ module sfg_tb;
 
   initial begin : main
     #0.001;
-    $display("sfg_tb: test %s, seed %0d, clk_core %0.6f ns", test_name, seed, core_period);
+    $display("sfg_tb: %s, test %s, seed %0d, clk_core %0.6f ns", LEVEL, test_name, seed, core_period);
     run_test();
     finish_run();
   end

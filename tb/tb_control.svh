@@ -209,7 +209,7 @@ task automatic bring_up(sfg_config c);
   repeat (6) @(posedge clk_apb);
 
   apb_read(A_ID, id);
-  if (id[31:8] !== 24'h534647 || id[7:0] < 7 || id[7:0] > 13)
+  if (id[31:8] !== ID_NAME || id[7:0] < 7 || id[7:0] > 13)
     fail($sformatf("ID reads 0x%08h", id));
   reference::ncoef = id[7:0];
   $display("[%0t] ID 0x%08h, NCOEF %0d", $time, id, reference::ncoef);

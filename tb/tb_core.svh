@@ -31,6 +31,7 @@ longint   fbi_block_from = 0;
 int       fbi_taken = 0;
 int       measure_frame = -1;
 realtime  row_time[int];
+longint   sof_edge[int];
 
 // Output stream and frame buffer store
 frame_rec out_q[$];
@@ -48,6 +49,12 @@ int       frames_out = 0;
 int       beats_out = 0;
 subframe  building[4];
 subframe  store[4];
+
+// Edges from..until-1 at which a case holds fbo_ready low or offers no new input beat
+longint   fbo_gap_from = 0;
+longint   fbo_gap_until = 0;
+longint   fbi_gap_from = 0;
+longint   fbi_gap_until = 0;
 
 // Start tokens
 bit              nco_predict = 1'b1;
@@ -250,6 +257,7 @@ function automatic void writer_accept(in_beat_t item);
       fail("bench error: fbi_sof sent inside a frame while the writer waits");
     wr_frame = reference::frames_by_id[item.frame];
     wr_pos = 0;
+    sof_edge[wr_frame.id] = core_cycle;
     out_q.push_back(wr_frame);
     $display("[%0t] frame %0d (%0d x %0d) started", $time, wr_frame.id, wr_frame.width,
              wr_frame.height);
@@ -287,7 +295,8 @@ task automatic fbi_step();
     fbi_taken++;
   end
   if (!fbi_valid || transfer) begin
-    if (core_judge && fbi_enable && fbi_q.size() > 0 && chance(fbi_pct)) begin
+    if (core_judge && fbi_enable && fbi_q.size() > 0 &&
+        !(core_cycle + 1 >= fbi_gap_from && core_cycle + 1 < fbi_gap_until) && chance(fbi_pct)) begin
       fbi_valid <= #(DRIVE_SKEW) 1'b1;
       fbi_data <= #(DRIVE_SKEW) fbi_q[0].beat.data;
       fbi_sof <= #(DRIVE_SKEW) fbi_q[0].beat.sof;
@@ -396,7 +405,9 @@ task automatic fbo_step();
     fbo_stall--;
   else if (fbo_pct < 100 && rand32() % 256 == 0)
     fbo_stall = 20 + int'(rand32() % 200);
-  if (fbo_window > 0)
+  if (core_cycle + 1 >= fbo_gap_from && core_cycle + 1 < fbo_gap_until)
+    fbo_ready <= #(DRIVE_SKEW) 1'b0;
+  else if (fbo_window > 0)
     fbo_ready <= #(DRIVE_SKEW) core_judge && fbo_enable && (core_cycle % fbo_window) < fbo_open;
   else
     fbo_ready <= #(DRIVE_SKEW) core_judge && fbo_enable && fbo_stall == 0 && chance(fbo_pct);

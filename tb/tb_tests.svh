@@ -84,7 +84,7 @@ task automatic register_map_checks();
   apb_write(A_ID, 0);
   apb_write(A_STATUS, 1);
   apb_write(A_COUNTS, 32'hFFFF_FFFF);
-  apb_expect(A_ID, 32'h5346_4700 | reference::ncoef, "ID after a write");
+  apb_expect(A_ID, {ID_NAME, 8'(reference::ncoef)}, "ID after a write");
   apb_expect(A_STATUS, 0, "STATUS after a write");
   apb_expect(A_COUNTS, 0, "COUNTS after a write");
 
@@ -266,6 +266,7 @@ task automatic test_smallest();
   plan_default = A_NORMAL;
   start_streams(70, 60, 60);
   bring_up(c);
+  slot_cases();
   for (int i = 0; i < 6; i++)
     queue_frame(reference::make_frame(16, 4, (i == 5) ? 2 : 0), c);
   wait_frames_out(6, 100000.0);
@@ -1118,6 +1119,7 @@ task automatic run_test();
     "crossings": test_crossings();
     "rounding": test_rounding();
     "refusals": test_refusals();
+    "slots":    test_slots();
     default:    run_more_test();
   endcase
 endtask
