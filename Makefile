@@ -1,13 +1,31 @@
 # Saddleback-SFG build
 
-TOP := sfg
+# Level to build: the release's block (sfg) or the derivative with 256-bit
+# line stores (sfg_w256). Each level has its own design description, macros,
+# layout settings and build folder, and make LEVEL=sfg_w256 TARGET builds the
+# derivative.
+LEVEL ?= sfg
+LEVELS := sfg sfg_w256
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+DESIGN_JSON_sfg := design.json
+DESIGN_JSON_sfg_w256 := design_w256.json
+MACROS_sfg := fakeram_256x128 fakeregfile_128x64
+MACROS_sfg_w256 := fakeram7_256x256 fakeregfile_128x64
+BUILD_sfg := build
+BUILD_sfg_w256 := build/w256
+
+TOP := $(LEVEL)
+DESIGN_JSON := $(DESIGN_JSON_$(LEVEL))
+MACROS := $(MACROS_$(LEVEL))
 NCOEF ?= 13
 
 FLOW_HOME ?= /opt/orfs/flow
 SDC_HELPER_DIR := /opt/signoff
 
 # Read a field of the design description
-design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
+design_field = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print($(1))")
 
 # Sources
 RTL_FILES := $(call design_field,' '.join(d['files']))
@@ -16,8 +34,13 @@ SIM_MODELS := $(wildcard models/*.v models/*.sv)
 # Release 3.2 is a change in the metal layers of release 3.1, so the layout's
 # base is synthesized from release 3.1's register file, kept beside the
 # patch in eco/. The release's own netlist is synthesized from rtl/ for the
-# sign-off's equivalence check.
+# sign-off's equivalence check. The derivative's layout is synthesized from
+# its own sources.
+ifeq ($(LEVEL),sfg)
 BASE_RTL_FILES := $(patsubst rtl/apb_regs.sv,eco/release_3.1/apb_regs.sv,$(RTL_FILES))
+else
+BASE_RTL_FILES := $(RTL_FILES)
+endif
 SYNTH_RTL_FILES ?= $(BASE_RTL_FILES)
 SYNTH_PARAMETERS := NCOEF=$(NCOEF)
 
@@ -26,17 +49,25 @@ CLOCK_PORTS := $(call design_field,' '.join(c['port'] for c in d['clocks']))
 RESET_PORTS := $(call design_field,' '.join(r['port'] for r in [d['reset']] + d.get('more_resets', [])))
 
 # Constraints by mode, with the files that they share
-FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
+# The derivative's mode files name its macros and source sfg's.
+SDC_DIR_sfg := constraints
+SDC_DIR_sfg_w256 := constraints/w256
+SDC_DIR := $(SDC_DIR_$(LEVEL))
+FUNC_SDC := $(SDC_DIR)/func.sdc
+SHIFT_SDC := $(SDC_DIR)/shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/boundary.sdc constraints/crossings.sdc
 SYNTH_SDC_FILES := $(FUNC_SDC) constraints/boundary.sdc constraints/crossings.sdc
+ifneq ($(SDC_DIR),constraints)
+SDC_FILES += constraints/func.sdc constraints/shift.sdc
+SYNTH_SDC_FILES += constraints/func.sdc
+endif
 
 # Build folders and the files that pass between the steps. The layout flow
 # (flow/flow.mk) reads SYNTH_NETLIST and the SDC files, and writes its results
 # under FLOW_RESULTS: PLACED_NETLIST and PLACED_DEF after global placement and
 # scan stitching, FINAL_DEF and FINAL_GDS at the end. The sign-off configuration names
 # the same paths.
-BUILD := build
+BUILD := $(BUILD_$(LEVEL))
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 RELEASE_SYNTH_DIR := $(BUILD)/synth_release
@@ -63,6 +94,7 @@ BENCH_TOP := $(call design_field,d['bench']['top'])
 BENCH_FILES := $(call design_field,' '.join(d['bench']['files']))
 BENCH_INCLUDES := $(call design_field,' '.join(d['bench']['inc']))
 BENCH_TIMESCALE := $(call design_field,d['bench']['timescale'])
+BENCH_DEFINES := $(call design_field,' '.join(d['bench'].get('defines', [])))
 BENCH_RUNS := $(call design_field,' '.join(run.replace(' ', ',') for run in d['bench']['plusargs']))
 BENCH_PERIOD_NS := $(call design_field,d['clocks'][0]['period_ns'])
 BENCH_SEED ?= 1
@@ -135,12 +167,25 @@ ci-early: $(PLACED_DEF)
 # Project checks of the final layout, beside the sign-off. Each target can be
 # pointed at an earlier stage, as in CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST).
 # They take the layout as it stands and never start the flow.
+
+# The derivative has no metal-only ECO, so its release is the base flow's
+# final layout, and its sign-off takes the level's own name
+ifeq ($(LEVEL),sfg_w256)
+RELEASE_DEF = $(FINAL_DEF)
+RELEASE_GDS = $(FINAL_GDS)
+RELEASE_NETLIST = $(FLOW_RESULTS)/6_final.v
+SIGNOFF_NAME := $(TOP)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+endif
+
 CHECK_DIR := $(BUILD)/checks
 CHECK_DEF ?= $(RELEASE_DEF)
 CHECK_NETLIST ?= $(RELEASE_NETLIST)
 CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
-SKEW_SCHEDULE ?= doc/skew_schedule.csv
+SKEW_SCHEDULE_sfg := doc/skew_schedule.csv
+SKEW_SCHEDULE_sfg_w256 := doc/skew_schedule_w256.csv
+SKEW_SCHEDULE ?= $(SKEW_SCHEDULE_$(LEVEL))
 TIMER := openroad -no_init -exit
 PD_CHECKS := check-cells check-keepout check-clock-tree check-port-registers check-scan check-reset-x \
   check-abstract check-liberty
@@ -149,20 +194,21 @@ PD_CHECKS := check-cells check-keepout check-clock-tree check-port-registers che
 
 # Cell budgets and the outline
 check-cells:
-	python3 scripts/check_cells.py --final $(CHECK_DEF) --floorplan $(CHECK_FLOORPLAN_DEF)
+	python3 scripts/check_cells.py --config $(FLOW_CONFIG) --outline $(SFG_OUTLINE) --final $(CHECK_DEF) \
+	  --floorplan $(CHECK_FLOORPLAN_DEF)
 
 # No cell, signal wire, supply shape or pin below M6 in the keep-out, and its routing blockage kept
 check-keepout:
-	python3 scripts/check_keepout.py --config flow/config.mk --def $(CHECK_DEF)
+	python3 scripts/check_keepout.py --config $(FLOW_CONFIG) --def $(CHECK_DEF)
 
 # Clock arrivals at each corner, with the sign-off parasitics where a run has left them
 CHECK_SPEF_FILES = $(wildcard $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef)
 
 $(CHECK_DIR)/clock/inputs.sha256: FORCE
-	$(call content_stamp,$(CHECK_DEF) $(CHECK_SPEF_FILES) $(FUNC_SDC) scripts/clock_sinks.tcl scripts/read_layout.tcl,$(CHECK_DEF))
+	$(call content_stamp,$(CHECK_DEF) $(CHECK_SPEF_FILES) $(SDC_FILES) scripts/clock_sinks.tcl scripts/read_layout.tcl,$(CHECK_DEF) $(MACROS))
 
 $(CHECK_DIR)/clock/arrivals_%.tsv: $(CHECK_DIR)/clock/inputs.sha256
-	CHECK_CORNER=$* CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	CHECK_CORNER=$* CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_OUT=$@ FLOW_HOME=$(FLOW_HOME) SFG_MACROS='$(MACROS)' \
 	  CHECK_SPEF=$(SIGNOFF_PARASITICS)/$(if $(filter slow,$*),SS,FF).spef \
 	  $(TIMER) scripts/clock_sinks.tcl > $(@D)/arrivals_$*.log 2>&1 || { tail -n 20 $(@D)/arrivals_$*.log; exit 1; }
 	@grep '^clock_sinks:' $(@D)/arrivals_$*.log
@@ -181,20 +227,27 @@ SIM_CELLS := $(CHECK_DIR)/sim/cells.v
 $(SIM_CELLS): scripts/sim_cells.py
 	python3 scripts/sim_cells.py -o $@
 
-# The macro models, since the kit's clock gate model serves the netlist
-NETLIST_MODELS := $(filter models/fake%,$(SIM_MODELS))
+# The level's macro models, since the kit's clock gate model serves the netlist
+NETLIST_MODELS := $(foreach macro,$(MACROS),models/$(macro).v)
+
+# Name the level's top module in an include of a netlist testbench
+define netlist_top
+	@mkdir -p $(1)
+	@echo '`define NETLIST_TOP $(TOP)' > $(1)/netlist_top.svh
+endef
 
 # Scan shift through every chain, with chain lengths from the netlist
 CHAIN_NETLIST ?= $(CHECK_NETLIST)
 check-scan: $(SIM_CELLS)
-	@mkdir -p $(CHECK_DIR)/scan
-	python3 scripts/scan_chains.py $(CHAIN_NETLIST) --include $(CHECK_DIR)/scan/scan_chains.svh \
+	$(call netlist_top,$(CHECK_DIR)/scan)
+	python3 scripts/scan_chains.py $(CHAIN_NETLIST) --top $(TOP) --include $(CHECK_DIR)/scan/scan_chains.svh \
 	  --table $(CHECK_DIR)/scan/scan_chains.tsv
 	$(call run_netlist_sim,scan_shift_tb,$(SIM_CELLS) $(NETLIST_MODELS) $(CHECK_NETLIST) tests/netlist/scan_shift_tb.sv,$(CHECK_DIR)/scan,$(CHECK_DIR)/scan/scan_shift.log)
 
 # Control outputs after a reset of every domain, in four states
 check-reset-x: $(SIM_CELLS)
-	$(call run_netlist_sim,reset_x_tb,$(SIM_CELLS) $(NETLIST_MODELS) $(CHECK_NETLIST) tests/netlist/reset_x_tb.sv,tests/netlist,$(CHECK_DIR)/reset_x/reset_x.log)
+	$(call netlist_top,$(CHECK_DIR)/reset_x)
+	$(call run_netlist_sim,reset_x_tb,$(SIM_CELLS) $(NETLIST_MODELS) $(CHECK_NETLIST) tests/netlist/reset_x_tb.sv,$(CHECK_DIR)/reset_x,$(CHECK_DIR)/reset_x/reset_x.log)
 
 # Run every check, and fail at the end if any failed
 pd-checks:
@@ -205,43 +258,61 @@ pd-checks:
 	if [ -n "$$failed" ]; then echo "failed checks:$$failed"; exit 1; fi; \
 	echo "every project check passed"
 
+# Floorplan rules of the derivative alone, each broken in a copy of the placed
+# layout: the gap between the pairs, the number of spare groups and the reach
+# of the spare flops. The groups are named as in the hand-off's table.
+ifeq ($(LEVEL),sfg_w256)
+FLOORPLAN_CASES := pair-gap spare-total spare-reach
+endif
+FLOORPLAN_BREAK_pair-gap := $(foreach macro,u_ls0.u_ram0 u_ls0.u_ram1 u_ls3.u_ram0 u_ls3.u_ram1,--move-cell $(macro).u_macro -5 0)
+FLOORPLAN_BREAK_spare-total = --drop-cells $$(tail -n 1 $(HANDOFF_DIR)/spare_groups.csv | cut -d , -f 1)_
+FLOORPLAN_BREAK_spare-reach = --move-far $$(awk -F , '$$3 == "clk_act" { print $$1; exit }' $(HANDOFF_DIR)/spare_groups.csv)_flop
+FLOORPLAN_FAIL_pair-gap := macro pair gaps
+FLOORPLAN_FAIL_spare-total := spare total
+FLOORPLAN_FAIL_spare-reach := spare reach
+
 # Every check on its bad input under tests/cases or a broken netlist copy, which must fail.
 # The broken chain is simulated with the lengths of the intact one, so that the simulation finds the cut.
 check-cases: $(SIM_CELLS)
 	@failed=""; \
-	python3 scripts/check_cells.py --final tests/cases/cells_over_budget.def \
+	python3 scripts/check_cells.py --config $(FLOW_CONFIG) --outline $(SFG_OUTLINE) --final tests/cases/cells_over_budget.def \
 	  --floorplan tests/cases/cells_over_budget.def && failed="$$failed cells"; \
 	python3 scripts/check_clock_tree.py --slow tests/cases/clock_arrivals_slow.tsv \
 	  --fast tests/cases/clock_arrivals_fast.tsv --schedule tests/cases/skew_schedule.csv && failed="$$failed clock-tree"; \
 	python3 scripts/check_port_registers.py tests/cases/clock_arrivals_slow.tsv \
 	  tests/cases/clock_arrivals_fast.tsv && failed="$$failed port-registers"; \
 	python3 tests/layout/break_def.py $(CHECK_DEF) --keepout-wire M3 -o $(CHECK_DIR)/broken/keepout_wire.def || exit 1; \
-	python3 scripts/check_keepout.py --config flow/config.mk --def $(CHECK_DIR)/broken/keepout_wire.def && failed="$$failed keepout"; \
+	python3 scripts/check_keepout.py --config $(FLOW_CONFIG) --def $(CHECK_DIR)/broken/keepout_wire.def && failed="$$failed keepout"; \
 	python3 tests/layout/break_def.py $(FLOW_DIR)/place.def --spare-output -o $(CHECK_DIR)/broken/spare_output.def || exit 1; \
-	python3 scripts/check_floorplan.py --config flow/config.mk --outline $(SFG_OUTLINE) --sync $(FLOW_DIR)/sync_instances.txt \
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --outline $(SFG_OUTLINE) --sync $(FLOW_DIR)/sync_instances.txt \
 	  --floorplan $(FLOW_DIR)/floorplan.def --placed $(CHECK_DIR)/broken/spare_output.def \
 	  | grep 'FAIL spare outputs' || failed="$$failed spare-outputs"; \
-	python3 tests/netlist/break_netlist.py $(CHECK_NETLIST) --cut-chain 5 -o $(CHECK_DIR)/broken/chain_cut.v || exit 1; \
+	$(foreach case,$(FLOORPLAN_CASES),python3 tests/layout/break_def.py $(FLOW_DIR)/place.def $(FLOORPLAN_BREAK_$(case)) \
+	  -o $(CHECK_DIR)/broken/$(case).def || exit 1; \
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --outline $(SFG_OUTLINE) --sync $(FLOW_DIR)/sync_instances.txt \
+	  --floorplan $(FLOW_DIR)/floorplan.def --placed $(CHECK_DIR)/broken/$(case).def \
+	  | grep 'FAIL $(FLOORPLAN_FAIL_$(case))' || failed="$$failed $(case)";) \
+	python3 tests/netlist/break_netlist.py $(CHECK_NETLIST) --top $(TOP) --cut-chain 5 -o $(CHECK_DIR)/broken/chain_cut.v || exit 1; \
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(CHECK_DIR)/broken/chain_cut.v \
 	  CHAIN_NETLIST=$(CHECK_NETLIST) && failed="$$failed scan"; \
-	python3 tests/netlist/break_netlist.py $(CHECK_NETLIST) --cut-reset rst_apb_n -o $(CHECK_DIR)/broken/reset_cut.v || exit 1; \
+	python3 tests/netlist/break_netlist.py $(CHECK_NETLIST) --top $(TOP) --cut-reset rst_apb_n -o $(CHECK_DIR)/broken/reset_cut.v || exit 1; \
 	$(MAKE) --no-print-directory check-reset-x CHECK_NETLIST=$(CHECK_DIR)/broken/reset_cut.v && failed="$$failed reset-x"; \
-	python3 tests/views/break_views.py move-pin $(HANDOFF_DIR)/sfg.lef $(CHECK_DIR)/broken/pin_moved.lef || exit 1; \
+	python3 tests/views/break_views.py move-pin $(HANDOFF_DIR)/$(VIEW_NAME).lef $(CHECK_DIR)/broken/pin_moved.lef || exit 1; \
 	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/pin_moved.lef --def $(RELEASE_DEF) \
 	  --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT) | grep 'FAIL pin shapes' || failed="$$failed abstract-pin"; \
-	python3 tests/views/break_views.py cover-keepout --keepout $(VIEW_KEEPOUT) $(HANDOFF_DIR)/sfg.lef \
+	python3 tests/views/break_views.py cover-keepout --keepout $(VIEW_KEEPOUT) $(HANDOFF_DIR)/$(VIEW_NAME).lef \
 	  $(CHECK_DIR)/broken/keepout_covered.lef || exit 1; \
 	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/keepout_covered.lef --def $(RELEASE_DEF) \
 	  --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT) | grep 'FAIL keep-out' || failed="$$failed abstract-keepout"; \
 	sed '/^  OBS$$/{n;s/LAYER M3 ;/LAYER V3 ;/}' $(CHECK_DIR)/broken/keepout_covered.lef > $(CHECK_DIR)/broken/keepout_cut.lef; \
 	python3 scripts/check_abstract.py --lef $(CHECK_DIR)/broken/keepout_cut.lef --def $(RELEASE_DEF) \
 	  --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT) | grep 'FAIL keep-out V3' || failed="$$failed abstract-cut"; \
-	python3 tests/views/break_views.py change-arc $(HANDOFF_DIR)/sfg_slow.lib $(CHECK_DIR)/broken/arc_changed.lib || exit 1; \
+	python3 tests/views/break_views.py change-arc $(HANDOFF_DIR)/$(VIEW_NAME)_slow.lib $(CHECK_DIR)/broken/arc_changed.lib || exit 1; \
 	python3 scripts/check_liberty.py --lib $(CHECK_DIR)/broken/arc_changed.lib --reference $(CHECK_DIR)/liberty/ports_slow.tsv \
 	  | grep 'FAIL fbi clk_core setup_ps' || failed="$$failed liberty"; \
 	for change in 30 -30; do \
 	  python3 tests/views/break_views.py change-arc --port fbo_ready --check hold --change $$change \
-	    $(HANDOFF_DIR)/sfg_slow.lib $(CHECK_DIR)/broken/hold_changed.lib || exit 1; \
+	    $(HANDOFF_DIR)/$(VIEW_NAME)_slow.lib $(CHECK_DIR)/broken/hold_changed.lib || exit 1; \
 	  python3 scripts/check_liberty.py --lib $(CHECK_DIR)/broken/hold_changed.lib --reference $(CHECK_DIR)/liberty/ports_slow.tsv \
 	    | grep 'FAIL fbo clk_core hold_ps fbo_ready' || failed="$$failed liberty-joined$$change"; \
 	done; \
@@ -249,15 +320,18 @@ check-cases: $(SIM_CELLS)
 	echo "every check failed on its bad input"
 
 # Worst paths of each clock on the final layout with the sign-off's parasitics,
-# libraries and reports, tabulated by class into runs/worst_paths.rst
+# libraries and reports, tabulated by class into the level's record in runs/
 PATHS_DIR := $(BUILD)/paths
+PATHS_RECORD_sfg := runs/worst_paths.rst
+PATHS_RECORD_sfg_w256 := runs/worst_paths_w256.rst
+PATHS_RECORD ?= $(PATHS_RECORD_$(LEVEL))
 PATHS_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 PATHS_PARASITICS ?= $(PATHS_SIGNOFF)/parasitics
 PATHS_DEF ?= $(RELEASE_DEF)
 PATHS_RUN ?= commit $(shell git rev-parse --short HEAD)
 PATHS_COUNT := 10
 PATHS_SESSIONS := func_slow func_fast shift_slow shift_fast
-PATHS_SDC_DIR ?= constraints
+PATHS_SDC_DIR ?= $(SDC_DIR)
 # Budget the classes at another clk_core period: PERIOD_PS:STREAM_DELAY_PS as timed and as budgeted
 PATHS_BUDGET_NOW ?=
 PATHS_BUDGET_AT ?=
@@ -273,13 +347,13 @@ $(PATHS_DIR)/%.tsv: $(PATHS_DIR)/inputs.sha256
 	  PATHS_CHECKS="$(if $(filter %_slow,$*),setup hold,hold)" PATHS_COUNT=$(PATHS_COUNT) \
 	  PATHS_SDC=$(PATHS_SDC_DIR)/$(word 1,$(subst _, ,$*)).sdc PATHS_DEF=$(PATHS_DEF) \
 	  PATHS_SPEF=$(PATHS_PARASITICS)/$(if $(filter %_slow,$*),SS,FF).spef \
-	  PATHS_LIBERTY=$(PATHS_SIGNOFF)/liberty PATHS_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  PATHS_LIBERTY=$(PATHS_SIGNOFF)/liberty PATHS_OUT=$@ FLOW_HOME=$(FLOW_HOME) SFG_MACROS='$(MACROS)' \
 	  $(TIMER) -threads 1 scripts/worst_paths.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 	@grep '^worst_paths:' $(@D)/$*.log
 
 worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).tsv)
 	python3 scripts/worst_paths.py --paths $(PATHS_DIR) --signoff $(PATHS_SIGNOFF) --def $(PATHS_DEF) \
-	  --run "$(PATHS_RUN)" --count $(PATHS_COUNT) --record runs/worst_paths.rst \
+	  --run "$(PATHS_RUN)" --count $(PATHS_COUNT) --record $(PATHS_RECORD) \
 	  $(if $(PATHS_BUDGET_NOW),--budget-now $(PATHS_BUDGET_NOW) --budget-at $(PATHS_BUDGET_AT))
 
 # The tables' script on broken copies of its inputs, each of which it must refuse
@@ -291,7 +365,7 @@ worst_paths_case = python3 scripts/worst_paths.py --paths $(1) --signoff $(2) --
 worst-paths-cases: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).tsv)
 	@rm -rf $(PATHS_CASES)
 	@mkdir -p $(PATHS_CASES)/no_clock $(PATHS_CASES)/cut
-	@cp runs/worst_paths.rst $(PATHS_CASES)/record.rst
+	@if [ -f $(PATHS_RECORD) ]; then cp $(PATHS_RECORD) $(PATHS_CASES)/record.rst; fi
 	@for session in $(PATHS_SESSIONS); do \
 	  cp $(PATHS_DIR)/$$session.tsv $(PATHS_CASES)/no_clock/; \
 	done
@@ -304,7 +378,7 @@ worst-paths-cases: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).t
 	done
 	@grep -v 'slack (MET)' $(PATHS_SIGNOFF)/timing/func/FF/hold.rpt > $(PATHS_CASES)/cut/timing/func/FF/hold.rpt
 	@mkdir -p $(PATHS_CASES)/spare_sdc
-	@printf 'source constraints/func.sdc\ncreate_clock -name clk_spare -period 1000\n' > $(PATHS_CASES)/spare_sdc/func.sdc
+	@printf 'source $(FUNC_SDC)\ncreate_clock -name clk_spare -period 1000\n' > $(PATHS_CASES)/spare_sdc/func.sdc
 	@failed=""; \
 	$(MAKE) --no-print-directory $(PATHS_CASES)/spare/func_fast.tsv PATHS_DIR=$(PATHS_CASES)/spare \
 	  PATHS_SDC_DIR=$(PATHS_CASES)/spare_sdc > $(PATHS_CASES)/spare_clock.log 2>&1 && failed="$$failed spare_clock"; \
@@ -327,7 +401,7 @@ $(ECO_PATHS_DIR)/%.tsv: $(RELEASE_DEF) scripts/eco_paths.tcl scripts/read_layout
 	@mkdir -p $(@D)
 	ECO_PATHS_MODE=$(word 2,$(subst _, ,$*)) ECO_PATHS_CORNER=$(word 3,$(subst _, ,$*)) ECO_PATHS_DEF=$(RELEASE_DEF) \
 	  ECO_PATHS_SPEF=$(if $(filter estimate_%,$*),estimate,$(SIGNOFF_PARASITICS)/$(if $(filter %_slow,$*),SS,FF).spef) \
-	  ECO_PATHS_SDC=constraints/$(word 2,$(subst _, ,$*)).sdc ECO_PATHS_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  ECO_PATHS_SDC=$(SDC_DIR)/$(word 2,$(subst _, ,$*)).sdc ECO_PATHS_OUT=$@ FLOW_HOME=$(FLOW_HOME) SFG_MACROS='$(MACROS)' \
 	  CONSTRAINTS_DIR=$(abspath constraints) $(TIMER) -threads 1 scripts/eco_paths.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -n 20 $(@D)/$*.log; exit 1; }
 	@grep '^eco_paths:' $(@D)/$*.log
@@ -355,14 +429,37 @@ $(ECO_PATHS_DIR)/change.png: $(RELEASE_DEF) $(BUILD)/handoff/spare_groups.csv sc
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -exit flow/eco_picture.tcl \
 	  > $(ECO_PATHS_DIR)/change.log 2>&1 || { tail -n 20 $(ECO_PATHS_DIR)/change.log; exit 1; }
 
-# Sign-off of the release: the base flow to GDS, ECO 2 in its metal layers,
-# the release's synthesis, the sign-off command and the project checks
-signoff: finish metal-eco release-synth
+# Sign-off of both levels, one after the other, so that two sign-off runs
+# never share the machine. It fails at the end if either level failed.
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== sign-off of $$level"; \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || { status=1; echo "sign-off of $$level failed"; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-level
+
+# Sign-off of release 3.2: the base flow to GDS, ECO 2 in its metal layers,
+# the release's synthesis, the sign-off command and the project checks. The
+# derivative's is its base flow to GDS, the sign-off command with its own run
+# folder and the project checks.
+ifeq ($(LEVEL),sfg)
+signoff-level: finish metal-eco release-synth
 	$(MAKE) --no-print-directory handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory pd-checks || status=1; \
 	exit $$status
+else
+signoff-level: finish
+	$(MAKE) --no-print-directory handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/$(SIGNOFF_NAME) || status=1; \
+	$(MAKE) --no-print-directory pd-checks || status=1; \
+	exit $$status
+endif
 
 # Hand-off views of the final layout. Like the checks above, they take the
 # layout as it stands and never start the flow: make signoff finishes the
@@ -370,21 +467,38 @@ signoff: finish metal-eco release-synth
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+VIEW_NAME := $(TOP)
 VIEW_SDC_DIR = $(HANDOFF_DIR)/view_constraints
 VIEW_THREADS := 4
-VIEW_KEEPOUT := $(shell sed -n 's/^export SFG_KEEPOUT *= *//p' flow/config.mk)
+VIEW_KEEPOUT = $(shell sed -n 's/^export SFG_KEEPOUT *= *//p' $(FLOW_CONFIG))
 VIEW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 VIEW_TECH_LEF = $(VIEW_LEF_DIR)/asap7_tech_1x_201209.lef
 VIEW_LEFS = $(sort $(wildcard $(VIEW_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef)) \
-  $(VIEW_LEF_DIR)/fakeram_256x128.lef $(VIEW_LEF_DIR)/fakeregfile_128x64.lef
+  $(foreach macro,$(MACROS),$(VIEW_LEF_DIR)/$(macro).lef)
+VIEWS_DIR_sfg := views
+VIEWS_DIR_sfg_w256 := views_w256
+VIEWS_DIR := $(VIEWS_DIR_$(LEVEL))
+
+# The view constraints of sfg lie flat in their folder. The derivative's mode
+# files share their names with sfg's, so its copies keep the constraints'
+# folders, and the shared files are read from the copy of constraints/.
+ifeq ($(SDC_DIR),constraints)
+VIEW_SDC = $(VIEW_SDC_DIR)/func.sdc
+VIEW_CONSTRAINTS_DIR = $(VIEW_SDC_DIR)
+view_sdc_copy = $$(basename $$file)
+else
+VIEW_SDC = $(VIEW_SDC_DIR)/$(FUNC_SDC)
+VIEW_CONSTRAINTS_DIR = $(VIEW_SDC_DIR)/constraints
+view_sdc_copy = $$file
+endif
 VIEW_SCRIPTS := scripts/read_layout.tcl scripts/write_parasitics.tcl scripts/write_timing_view.tcl \
   scripts/write_mode_sdc.tcl scripts/write_abstract.py
 
-# The views that are committed in views/, each held by the sign-off to the one built here
-VIEWS := sfg.lef $(foreach corner,$(HANDOFF_CORNERS),sfg_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),sfg_$(mode).sdc) skew_schedule.csv spare_groups.csv
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(VIEWS) sfg.gds sfg.v \
-  $(foreach corner,$(HANDOFF_CORNERS),sfg_$(corner).spef))
+# The views that are committed in views/ (views_w256/ for the derivative), each held by the sign-off to the one built here
+VIEWS := $(VIEW_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_NAME)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(VIEW_NAME)_$(mode).sdc) skew_schedule.csv spare_groups.csv
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(VIEWS) $(VIEW_NAME).gds $(VIEW_NAME).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_NAME)_$(corner).spef))
 
 .PHONY: refresh-views
 
@@ -394,40 +508,41 @@ $(HANDOFF_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(RELEASE_DEF) $(RELEASE_GDS) $(RELEASE_NETLIST) $(SDC_FILES) $(VIEW_SCRIPTS),$(VIEW_KEEPOUT) $(VIEW_THREADS))
 
 # Constraints for the timing views without the port drivers, which the integrating level supplies
-$(VIEW_SDC_DIR)/func.sdc: $(HANDOFF_DIR)/inputs.sha256
+$(VIEW_SDC): $(HANDOFF_DIR)/inputs.sha256
 	@mkdir -p $(@D)
-	for file in $(SDC_FILES); do grep -v 'set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+	for file in $(SDC_FILES); do mkdir -p $$(dirname $(VIEW_SDC_DIR)/$(view_sdc_copy)); \
+	  grep -v 'set_driving_cell' $$file > $(VIEW_SDC_DIR)/$(view_sdc_copy); done
 
 # Parasitics of the routed wires, extracted once for every corner
-$(HANDOFF_DIR)/sfg.spef: $(HANDOFF_DIR)/inputs.sha256
-	VIEW_DEF=$(RELEASE_DEF) VIEW_SPEF=$@ VIEW_THREADS=$(VIEW_THREADS) FLOW_HOME=$(FLOW_HOME) \
+$(HANDOFF_DIR)/$(VIEW_NAME).spef: $(HANDOFF_DIR)/inputs.sha256
+	VIEW_DEF=$(RELEASE_DEF) VIEW_SPEF=$@ VIEW_THREADS=$(VIEW_THREADS) FLOW_HOME=$(FLOW_HOME) SFG_MACROS='$(MACROS)' \
 	  $(TIMER) scripts/write_parasitics.tcl > $(HANDOFF_DIR)/parasitics.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/parasitics.log; exit 1; }
 	@grep '^write_parasitics:' $(HANDOFF_DIR)/parasitics.log
 
-$(HANDOFF_DIR)/sfg_%.spef: $(HANDOFF_DIR)/sfg.spef
+$(HANDOFF_DIR)/$(VIEW_NAME)_%.spef: $(HANDOFF_DIR)/$(VIEW_NAME).spef
 	cp $< $@
 
 # Timing view of each corner, one corner in a session of its own
-$(HANDOFF_DIR)/sfg_%.lib: $(HANDOFF_DIR)/sfg.spef $(VIEW_SDC_DIR)/func.sdc
-	VIEW_CORNER=$* VIEW_DEF=$(RELEASE_DEF) VIEW_SPEF=$(HANDOFF_DIR)/sfg.spef VIEW_DIR=$(HANDOFF_DIR) \
-	  VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc CONSTRAINTS_DIR=$(abspath $(VIEW_SDC_DIR)) \
-	  VIEW_THREADS=$(VIEW_THREADS) FLOW_HOME=$(FLOW_HOME) \
+$(HANDOFF_DIR)/$(VIEW_NAME)_%.lib: $(HANDOFF_DIR)/$(VIEW_NAME).spef $(VIEW_SDC)
+	VIEW_CORNER=$* VIEW_DEF=$(RELEASE_DEF) VIEW_SPEF=$(HANDOFF_DIR)/$(VIEW_NAME).spef VIEW_DIR=$(HANDOFF_DIR) \
+	  VIEW_SDC=$(VIEW_SDC) CONSTRAINTS_DIR=$(abspath $(VIEW_CONSTRAINTS_DIR)) VIEW_NAME=$(VIEW_NAME) \
+	  VIEW_THREADS=$(VIEW_THREADS) FLOW_HOME=$(FLOW_HOME) SFG_MACROS='$(MACROS)' \
 	  $(LAYOUT_SCRIPT) scripts/write_timing_view.tcl > $(HANDOFF_DIR)/view_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/view_$*.log; exit 1; }
 	@grep '^write_timing_view:' $(HANDOFF_DIR)/view_$*.log
 
 # Abstract with the keep-out open below M6
-$(HANDOFF_DIR)/sfg.lef: $(HANDOFF_DIR)/inputs.sha256
+$(HANDOFF_DIR)/$(VIEW_NAME).lef: $(HANDOFF_DIR)/inputs.sha256
 	python3 scripts/write_abstract.py --def $(RELEASE_DEF) --tech-lef $(VIEW_TECH_LEF) \
 	  $(addprefix --lef ,$(VIEW_LEFS)) --keepout $(VIEW_KEEPOUT) -o $@ > $(HANDOFF_DIR)/abstract.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 	@grep '^write_abstract:' $(HANDOFF_DIR)/abstract.log
 
 # Constraints of each mode at the block's ports, for the chip
-$(HANDOFF_DIR)/sfg_%.sdc: $(HANDOFF_DIR)/inputs.sha256
-	VIEW_MODE=$* VIEW_DEF=$(RELEASE_DEF) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=constraints/$*.sdc \
-	  CONSTRAINTS_DIR=$(abspath constraints) FLOW_HOME=$(FLOW_HOME) \
+$(HANDOFF_DIR)/$(VIEW_NAME)_%.sdc: $(HANDOFF_DIR)/inputs.sha256
+	VIEW_MODE=$* VIEW_DEF=$(RELEASE_DEF) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(SDC_DIR)/$*.sdc VIEW_NAME=$(VIEW_NAME) \
+	  CONSTRAINTS_DIR=$(abspath constraints) FLOW_HOME=$(FLOW_HOME) SFG_MACROS='$(MACROS)' \
 	  $(LAYOUT_SCRIPT) scripts/write_mode_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
 	@grep '^write_mode_sdc:' $(HANDOFF_DIR)/sdc_$*.log
@@ -440,46 +555,47 @@ $(HANDOFF_DIR)/skew_schedule.csv: FORCE
 
 # Spare cell groups of the final layout, for metal-only changes at the chip
 $(HANDOFF_DIR)/spare_groups.csv: $(HANDOFF_DIR)/inputs.sha256 scripts/spare_groups.py scripts/check_floorplan.py
-	python3 scripts/spare_groups.py $(RELEASE_DEF) -o $@
+	python3 scripts/spare_groups.py $(RELEASE_DEF) --level $(LEVEL) -o $@
 
-$(HANDOFF_DIR)/sfg.gds: $(HANDOFF_DIR)/inputs.sha256
+$(HANDOFF_DIR)/$(VIEW_NAME).gds: $(HANDOFF_DIR)/inputs.sha256
 	cp $(RELEASE_GDS) $@
 
-$(HANDOFF_DIR)/sfg.v: $(HANDOFF_DIR)/inputs.sha256
+$(HANDOFF_DIR)/$(VIEW_NAME).v: $(HANDOFF_DIR)/inputs.sha256
 	cp $(RELEASE_NETLIST) $@
 
 handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
 
-# Copy the built views into views/ before a commit
+# Copy the built views into the level's views folder before a commit
 refresh-views: $(addprefix $(HANDOFF_DIR)/,$(VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 # Abstract against the final layout: outline, pins, keep-out and cover
-check-abstract: $(HANDOFF_DIR)/sfg.lef
+check-abstract: $(HANDOFF_DIR)/$(VIEW_NAME).lef
 	python3 scripts/check_abstract.py --lef $< --def $(RELEASE_DEF) --tech-lef $(VIEW_TECH_LEF) --keepout $(VIEW_KEEPOUT)
 
 # Port timing of the layout at each corner, for the timing views
 $(CHECK_DIR)/liberty/inputs.sha256: FORCE
 	$(call content_stamp,scripts/check_liberty_ports.tcl,$(HANDOFF_CORNERS))
 
-$(CHECK_DIR)/liberty/ports_%.tsv: $(CHECK_DIR)/liberty/inputs.sha256 $(HANDOFF_DIR)/sfg.spef $(VIEW_SDC_DIR)/func.sdc
-	CHECK_CORNER=$* CHECK_DEF=$(RELEASE_DEF) CHECK_SPEF=$(HANDOFF_DIR)/sfg.spef CHECK_SDC=$(VIEW_SDC_DIR)/func.sdc \
-	  CHECK_OUT=$@ CONSTRAINTS_DIR=$(abspath $(VIEW_SDC_DIR)) FLOW_HOME=$(FLOW_HOME) \
+$(CHECK_DIR)/liberty/ports_%.tsv: $(CHECK_DIR)/liberty/inputs.sha256 $(HANDOFF_DIR)/$(VIEW_NAME).spef $(VIEW_SDC)
+	CHECK_CORNER=$* CHECK_DEF=$(RELEASE_DEF) CHECK_SPEF=$(HANDOFF_DIR)/$(VIEW_NAME).spef CHECK_SDC=$(VIEW_SDC) \
+	  CHECK_OUT=$@ CONSTRAINTS_DIR=$(abspath $(VIEW_CONSTRAINTS_DIR)) FLOW_HOME=$(FLOW_HOME) SFG_MACROS='$(MACROS)' \
 	  $(TIMER) scripts/check_liberty_ports.tcl > $(@D)/ports_$*.log 2>&1 || { tail -n 20 $(@D)/ports_$*.log; exit 1; }
 	@grep '^check_liberty_ports:' $(@D)/ports_$*.log
 
 # Each timing view against the port timing of its corner
-check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sfg_$(corner).lib $(CHECK_DIR)/liberty/ports_$(corner).tsv)
+check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(VIEW_NAME)_$(corner).lib $(CHECK_DIR)/liberty/ports_$(corner).tsv)
 	@failed=""; for corner in $(HANDOFF_CORNERS); do \
-	  python3 scripts/check_liberty.py --lib $(HANDOFF_DIR)/sfg_$$corner.lib \
+	  python3 scripts/check_liberty.py --lib $(HANDOFF_DIR)/$(VIEW_NAME)_$$corner.lib \
 	    --reference $(CHECK_DIR)/liberty/ports_$$corner.tsv || failed="$$failed $$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "timing views that differ from the layout:$$failed"; exit 1; fi
 
 # Bad copies of the views for check-cases
-check-cases: $(HANDOFF_DIR)/sfg.lef $(HANDOFF_DIR)/sfg_slow.lib $(CHECK_DIR)/liberty/ports_slow.tsv
+check-cases: $(HANDOFF_DIR)/$(VIEW_NAME).lef $(HANDOFF_DIR)/$(VIEW_NAME)_slow.lib $(CHECK_DIR)/liberty/ports_slow.tsv \
+  $(if $(FLOORPLAN_CASES),$(HANDOFF_DIR)/spare_groups.csv)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR)

@@ -2,14 +2,13 @@
 """Cell budget and outline check of the final layout"""
 
 import argparse
-import glob
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import (PLATFORM, RAM, REGFILE, SPARE_PREFIX, Def, check_outline, core_box,  # noqa: E402
-                             read_lef_masters, read_make_settings)
+from check_floorplan import (SPARE_PREFIX, Def, check_outline, core_box, level_lefs, macro_masters,  # noqa: E402
+                             read_lef_masters, read_level)
 
 HOLD_AREA_LIMIT_PCT = 10.0
 SLVT_LIMIT_PCT = 35.0
@@ -32,11 +31,11 @@ class Results:
             self.failed += 1
 
 
-def standard_cells(design, masters):
+def standard_cells(design, masters, macros):
     """Logic cells of a layout: no macros, taps, fill or decap"""
     cells = []
     for name, (master, _) in design.components.items():
-        if master in (RAM, REGFILE) or PHYSICAL.match(master):
+        if master in macros or PHYSICAL.match(master):
             continue
         if master not in masters:
             raise ValueError("%s (%s) has no LEF size" % (name, master))
@@ -45,8 +44,8 @@ def standard_cells(design, masters):
     return cells
 
 
-def check_budgets(results, design, masters):
-    cells = standard_cells(design, masters)
+def check_budgets(results, design, masters, macros):
+    cells = standard_cells(design, masters, macros)
     area = sum(cell[2] for cell in cells)
     hold = [cell for cell in cells if HOLD_NAME.match(cell[0]) or HOLD_MASTER.match(cell[1])]
     hold_area = sum(cell[2] for cell in hold)
@@ -76,7 +75,7 @@ def check_budgets(results, design, masters):
     return area
 
 
-def check_final_outline(results, design, settings, masters, cell_area):
+def check_final_outline(results, design, settings, masters, macros, cell_area):
     planned = tuple(float(value) for value in settings["DIE_AREA"].split())
     same = design.die is not None and all(abs(a - b) < 0.001 for a, b in zip(design.die, planned))
     results.check("final outline", same, "die %s um, frozen outline %s um"
@@ -84,7 +83,7 @@ def check_final_outline(results, design, settings, masters, cell_area):
 
     core = core_box(design)
     macro_area = sum(masters[master]["size"][0] * masters[master]["size"][1]
-                     for master, _ in design.components.values() if master in (RAM, REGFILE))
+                     for master, _ in design.components.values() if master in macros)
     taps = sum(masters[master]["size"][0] * masters[master]["size"][1]
                for master, _ in design.components.values() if master.startswith("TAPCELL") and master in masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -98,13 +97,12 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the power grid, with scan flops swapped in")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--outline", default="flow/outline.mk")
+    parser.add_argument("--level", help="level of the layout, by default the design of --config")
     args = parser.parse_args()
 
-    settings = {"FLOW_SCRIPTS": os.path.dirname(os.path.abspath(args.config)), "SFG_OUTLINE": args.outline}
-    settings = read_make_settings(args.config, settings)
-    lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs += [os.path.join(PLATFORM, "lef", name + ".lef") for name in (RAM, REGFILE)]
-    masters = read_lef_masters(lefs)
+    settings, plan = read_level(args.config, args.outline, args.level)
+    macros = macro_masters(plan)
+    masters = read_lef_masters(level_lefs(plan))
     results = Results()
 
     try:
@@ -116,8 +114,8 @@ def main():
         final = Def(args.final)
         if not final.components:
             raise ValueError("%s has no components" % args.final)
-        cell_area = check_budgets(results, final, masters)
-        check_final_outline(results, final, settings, masters, cell_area)
+        cell_area = check_budgets(results, final, masters, macros)
+        check_final_outline(results, final, settings, masters, macros, cell_area)
     except (OSError, ValueError, KeyError) as error:
         results.check("readable inputs", False, "cannot run: %s" % error)
 

@@ -13,8 +13,17 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 WEST_PREFIXES = ("fbi_", "fbo_", "fbr_")
 SOUTH_PREFIXES = ("apb_", "act_", "scan_", "rst_")
 SOUTH_CLOCKS = ("clk_core", "clk_apb", "clk_act")
-RAM = "fakeram_256x128"
 REGFILE = "fakeregfile_128x64"
+STORES = 4
+REGFILES = 4
+# Line stores of each level: macro, macros a store and channel width in um.
+# The derivative's outline file sets no utilization, so its plan gives it.
+LEVELS = {
+    "sfg": {"ram": "fakeram_256x128", "store_macros": 4, "channel": 12.0, "utilization": None,
+            "limits": "signoff/sfg.limits.toml"},
+    "sfg_w256": {"ram": "fakeram7_256x256", "store_macros": 2, "channel": 24.0, "utilization": 52.0,
+                 "limits": "signoff/sfg_w256.limits.toml"},
+}
 # side of a macro that holds its pins, by DEF orientation, for pins on the west edge in N
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 # read data sits at the bottom in N, so orientations flipped in y put it at the top
@@ -58,6 +67,34 @@ def read_make_settings(path, settings=None):
             if match and not (match.group(2) == "?" and match.group(1) in settings):
                 settings[match.group(1)] = expand(match.group(3).strip())
     return settings
+
+
+def level_plan(name):
+    if name not in LEVELS:
+        raise ValueError("no level %s, only %s" % (name, " ".join(sorted(LEVELS))))
+    return dict(LEVELS[name], name=name)
+
+
+def read_level(config, outline=None, level=None):
+    """Settings of a flow configuration and the plan of its level, by default the configuration's design"""
+    settings = {"FLOW_SCRIPTS": os.path.dirname(os.path.abspath(config))}
+    if outline:
+        settings["SFG_OUTLINE"] = outline
+    settings = read_make_settings(config, settings)
+    plan = level_plan(level or settings.get("DESIGN_NAME", "sfg"))
+    if "CORE_UTILIZATION_TARGET" not in settings and plan["utilization"] is not None:
+        settings["CORE_UTILIZATION_TARGET"] = "%.2f" % plan["utilization"]
+    return settings, plan
+
+
+def macro_masters(plan):
+    return (plan["ram"], REGFILE)
+
+
+def level_lefs(plan):
+    """Cell LEFs of the kit and the level's macro LEFs"""
+    lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+    return lefs + [os.path.join(PLATFORM, "lef", name + ".lef") for name in macro_masters(plan)]
 
 
 def read_lef_masters(paths):
@@ -241,9 +278,9 @@ def pin_side(design, location):
     return min(distances, key=distances.get)
 
 
-def south_channels(design, masters):
+def south_channels(design, masters, ram):
     rams = [box_of(component, masters) for component in design.components.values()
-            if component[0] == RAM and component[1]]
+            if component[0] == ram and component[1]]
     if not rams:
         return []
     lowest = min(box[1] for box in rams)
@@ -251,7 +288,7 @@ def south_channels(design, masters):
     return [(left[2], right[0]) for left, right in zip(south, south[1:]) if right[0] - left[2] > 1.0]
 
 
-def check_pins(results, design, settings, masters):
+def check_pins(results, design, settings, masters, plan):
     keepout = keepout_box(design, settings)
     wrong = []
     unplaced = []
@@ -290,7 +327,7 @@ def check_pins(results, design, settings, masters):
                   "supply pins on " + (" ".join(sorted(supply_layers)) or "no layer"))
 
     clock = design.pins.get("clk_core", {}).get("location")
-    channels = south_channels(design, masters)
+    channels = south_channels(design, masters, plan["ram"])
     in_channel = clock is not None and any(x0 < clock[0] < x1 for x0, x1 in channels)
     middle = (design.die[0] + design.die[2]) / 2
     near_middle = clock is not None and abs(clock[0] - middle) <= 0.05 * (design.die[2] - design.die[0])
@@ -299,16 +336,19 @@ def check_pins(results, design, settings, masters):
                                                                 len(channels)))
 
 
-def check_macros(results, design, settings, masters):
+def check_macros(results, design, settings, masters, plan):
     core = core_box(design)
     keepout = keepout_box(design, settings)
-    channel = float(settings.get("SFG_RAM_CHANNEL", 12))
+    channel = float(settings.get("SFG_RAM_CHANNEL", plan["channel"]))
+    ram_master = plan["ram"]
+    words = plan["store_macros"]
+    planned = {(store, word) for store in range(STORES) for word in range(words)}
     rams = {}
     regfiles = {}
     boxes = []
     for name, component in design.components.items():
         master, location = component
-        if master not in (RAM, REGFILE):
+        if master not in (ram_master, REGFILE):
             continue
         if location is None:
             results.check("macro placed", False, name + " is not placed")
@@ -316,13 +356,14 @@ def check_macros(results, design, settings, masters):
         boxes.append((name, box_of(component, masters)))
         ram = re.match(r"^u_ls(\d)[./]u_ram(\d)[./]u_macro$", name)
         regfile = re.match(r"^u_readout[./]u_pp(\d)[./]u_macro$", name)
-        if master == RAM and ram:
+        if master == ram_master and ram:
             rams[(int(ram.group(1)), int(ram.group(2)))] = (box_of(component, masters), location[2])
         elif master == REGFILE and regfile:
             regfiles[int(regfile.group(1))] = (box_of(component, masters), location[2])
         else:
             results.check("macro names", False, "%s (%s) has no place in the plan" % (name, master))
-    results.check("macro count", len(rams) == 16 and len(regfiles) == 4,
+    complete = set(rams) == planned and set(regfiles) == set(range(REGFILES))
+    results.check("macro count", complete,
                   "%d line-store and %d ping-pong macros" % (len(rams), len(regfiles)))
 
     clashes = [(first[0], second[0]) for index, first in enumerate(boxes) for second in boxes[index + 1:]
@@ -332,12 +373,12 @@ def check_macros(results, design, settings, masters):
     off_grid = [name for name, box in boxes if any(abs(value * 1000 - round(value * 1000)) > 1e-6 for value in box[:2])]
     results.check("macro legality", not clashes and not outside and not off_grid,
                   "%d overlaps, %d outside the core, %d off the 1 nm grid" % (len(clashes), len(outside), len(off_grid)))
-    if len(rams) != 16 or len(regfiles) != 4:
+    if not complete:
         return
 
     # Rows: line stores 0 and 1 north, 3 under 0 and 2 under 1 south, each flush with its core edge
-    north = [rams[(store, word)] for store in (0, 1) for word in range(4)]
-    south = [rams[(store, word)] for store in (3, 2) for word in range(4)]
+    north = [rams[(store, word)] for store in (0, 1) for word in range(words)]
+    south = [rams[(store, word)] for store in (3, 2) for word in range(words)]
     flush = all(abs(box[3] - core[3]) < 0.3 for box, _ in north) and all(abs(box[1] - core[1]) < 0.3 for box, _ in south)
     results.check("macro rows", flush, "north row on the north core edge, south row on the south core edge")
     order_north = all(first[0][0] < second[0][0] for first, second in zip(north, north[1:]))
@@ -349,14 +390,23 @@ def check_macros(results, design, settings, masters):
     # Pairs face a channel with their pin edges; read data faces the band
     facing = []
     for row in (north, south):
-        for pair in range(4):
+        for pair in range(len(row) // 2):
             left, right = row[2 * pair], row[2 * pair + 1]
             gap = right[0][0] - left[0][2]
             if PIN_SIDE[left[1]] != "east" or PIN_SIDE[right[1]] != "west" or abs(gap - channel) > 1.0:
                 facing.append("%s %s, gap %.2f" % (left[1], right[1], gap))
     results.check("macro pairs", not facing,
-                  "16 macros in facing pairs with %.0f um channels" % channel if not facing
+                  "%d macros in facing pairs with %.0f um channels" % (len(planned), channel) if not facing
                   else "%d pairs wrong, such as %s" % (len(facing), facing[0]))
+
+    # A level with a set gap between its pairs holds it in both rows
+    if "SFG_PAIR_GAP" in settings:
+        pair_gap = float(settings["SFG_PAIR_GAP"])
+        gaps = [row[2 * pair][0][0] - row[2 * pair - 1][0][2]
+                for row in (north, south) for pair in range(1, len(row) // 2)]
+        results.check("macro pair gaps", bool(gaps) and all(abs(gap - pair_gap) <= 1.0 for gap in gaps),
+                      "gaps between the pairs %s um, %.0f um planned"
+                      % (" ".join("%.2f" % gap for gap in gaps) or "none", pair_gap))
     band_side = all(not READ_DATA_AT_TOP[orient] for _, orient in north) and \
         all(READ_DATA_AT_TOP[orient] for _, orient in south)
     results.check("macro read data", band_side, "read-data pins of both rows face the band")
@@ -542,7 +592,7 @@ def check_scan(results, design, settings, masters, sync):
 
 
 def check_spares(results, design, settings, masters):
-    """Spare groups: count by unit, kinds, tied inputs, open outputs and places"""
+    """Spare groups: count by unit, kinds, tied inputs, open outputs, places and reach"""
     netlist = Netlist(design, masters)
     planned_groups = settings.get("SFG_SPARE_GROUPS", "").split()
     planned_kinds = settings.get("SFG_SPARE_KINDS", "").split()
@@ -556,13 +606,26 @@ def check_spares(results, design, settings, masters):
             kinds["%s_%d" % (kind, copy)] = master
 
     # group names as the flow gives them: spare_<unit>_<index>_<kind>
+    found = {name: component for name, component in design.components.items() if name.startswith(SPARE_PREFIX)}
+    counts = {(unit[2:] if unit.startswith("u_") else unit): int(count)
+              for unit, count in zip(planned_groups[0::2], planned_groups[1::2])}
+
+    # Where groups cover the registers by reach, the flow moves groups between
+    # units, so the plan holds the units and the total but not each unit's count
+    if "SFG_SPARE_REACH" in settings:
+        total = sum(counts.values())
+        counts = {unit: 0 for unit in counts}
+        for name in found:
+            group = re.match(r"^%s([a-z0-9]+)_(\d+)_tielo$" % SPARE_PREFIX, name)
+            if group and group.group(1) in counts:
+                counts[group.group(1)] = max(counts[group.group(1)], int(group.group(2)) + 1)
+        results.check("spare total", sum(counts.values()) == total,
+                      "%d groups over %d units, %d planned" % (sum(counts.values()), len(counts), total))
     expected = {}
-    for unit, count in zip(planned_groups[0::2], planned_groups[1::2]):
-        short = unit[2:] if unit.startswith("u_") else unit
-        for index in range(int(count)):
+    for short, count in counts.items():
+        for index in range(count):
             for kind, master in kinds.items():
                 expected["%s%s_%d_%s" % (SPARE_PREFIX, short, index, kind)] = master
-    found = {name: component for name, component in design.components.items() if name.startswith(SPARE_PREFIX)}
     missing = sorted(set(expected) - set(found))
     extra = sorted(set(found) - set(expected))
     wrong = sorted(name for name in set(expected) & set(found) if found[name][0] != expected[name])
@@ -608,6 +671,40 @@ def check_spares(results, design, settings, masters):
                   "%d unplaced and %d in the keep-out or a macro channel, such as %s"
                   % (len(unplaced), len(inside), (unplaced + inside)[0]))
 
+    if "SFG_SPARE_REACH" in settings:
+        check_spare_reach(results, design, masters, netlist, float(settings["SFG_SPARE_REACH"]))
+
+
+def check_spare_reach(results, design, masters, netlist, reach):
+    """Every register within reach of a spare flop on its own clock, centre to centre"""
+    def centre(component):
+        box = box_of(component, masters)
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    flops = {}
+    for name, component in design.components.items():
+        if name.startswith(SPARE_PREFIX) and name.endswith("_flop") and component[1]:
+            clock = netlist.clock_port(netlist.net(name, "CLK"))
+            flops.setdefault(clock, []).append(centre(component))
+    worst = {}
+    for name, component in design.components.items():
+        if name.startswith(SPARE_PREFIX) or not re.match(r"^(SDF|DFF)", component[0]) or not component[1]:
+            continue
+        clock = netlist.clock_port(netlist.net(name, "CLK"))
+        if clock is None:
+            continue
+        x, y = centre(component)
+        nearest = min((((x - fx) ** 2 + (y - fy) ** 2) ** 0.5 for fx, fy in flops.get(clock, [])),
+                      default=float("inf"))
+        if nearest > worst.get(clock, (-1.0, None))[0]:
+            worst[clock] = (nearest, name)
+    far = {clock: entry for clock, entry in worst.items() if entry[0] > reach}
+    results.check("spare reach", bool(worst) and not far,
+                  "farthest register from a spare flop of its clock: %s, reach %.0f um"
+                  % (", ".join("%s %.1f um" % (clock, worst[clock][0]) for clock in sorted(worst)) or "none", reach)
+                  if not far else "%d clocks beyond the reach of %.0f um, such as %s at %.1f um from a %s spare flop"
+                  % (len(far), reach, far[min(far)][1], far[min(far)][0], min(far)))
+
 
 def check_settings(results, settings, limits_path):
     low = settings.get("MIN_ROUTING_LAYER")
@@ -631,28 +728,24 @@ def main():
     parser.add_argument("--outline", help="outline settings, if not flow/outline.mk")
     parser.add_argument("--sync", default="build/flow/sync_instances.txt",
                         help="synchronizer instances, from flow/sync_instances.py")
-    parser.add_argument("--limits", default="signoff/sfg.limits.toml")
+    parser.add_argument("--level", help="level of the layout, by default the design of --config")
+    parser.add_argument("--limits", help="limits of the level, by default its own")
     args = parser.parse_args()
 
-    settings = {"FLOW_SCRIPTS": os.path.dirname(os.path.abspath(args.config))}
-    if args.outline:
-        settings["SFG_OUTLINE"] = args.outline
-    settings = read_make_settings(args.config, settings)
-    lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs += [os.path.join(PLATFORM, "lef", name + ".lef") for name in (RAM, REGFILE)]
-    masters = read_lef_masters(lefs)
+    settings, plan = read_level(args.config, args.outline, args.level)
+    masters = read_lef_masters(level_lefs(plan))
     results = Results()
 
     print("check_floorplan: reading %s" % args.floorplan)
     floorplan = Def(args.floorplan)
-    check_settings(results, settings, args.limits)
+    check_settings(results, settings, args.limits or plan["limits"])
     check_outline(results, floorplan, settings, masters)
 
     print("check_floorplan: reading %s" % args.placed)
     placed = Def(args.placed)
     check_keepout(results, placed, settings, masters)
-    check_pins(results, placed, settings, masters)
-    check_macros(results, placed, settings, masters)
+    check_pins(results, placed, settings, masters, plan)
+    check_macros(results, placed, settings, masters, plan)
     check_scan(results, placed, settings, masters, read_sync_instances(args.sync))
     check_spares(results, placed, settings, masters)
 

@@ -2,13 +2,12 @@
 """Keep-out check of the routed layout"""
 
 import argparse
-import glob
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import PLATFORM, read_lef_masters, read_make_settings  # noqa: E402
+from check_floorplan import PLATFORM, level_lefs, read_lef_masters, read_level  # noqa: E402
 
 BELOW = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4", "V5"]
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
@@ -143,22 +142,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", default="flow/config.mk", help="layout settings with SFG_KEEPOUT")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
+    parser.add_argument("--level", help="level of the layout, by default the design of --config")
     args = parser.parse_args()
 
     findings = Findings()
     if not os.path.isfile(args.layout):
         print("check_keepout: FAIL layout: %s is missing" % args.layout)
         return 1
-    settings = read_make_settings(args.config)
+    settings, plan = read_level(args.config, level=args.level)
     if "SFG_KEEPOUT" not in settings:
         print("check_keepout: FAIL settings: no SFG_KEEPOUT in %s" % args.config)
         return 1
     keepout_width, keepout_height = (float(value) for value in settings["SFG_KEEPOUT"].split())
     technology = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
     widths, vias = read_tech(technology)
-    lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-    lefs += [os.path.join(PLATFORM, "lef", name) for name in ("fakeram_256x128.lef", "fakeregfile_128x64.lef")]
-    masters = read_lef_masters(lefs)
+    masters = read_lef_masters(sorted(level_lefs(plan)))
 
     # Read the layout section by section
     print("check_keepout: reading %s" % args.layout)

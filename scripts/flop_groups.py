@@ -9,7 +9,7 @@ edge (1.0 = clocked every cycle, no gate), and the Q toggles per clock
 cycle. A register that is clocked every cycle and whose Q changes in few
 cycles is a candidate for a clock gate.
 
-Usage: flop_groups.py SIGNOFF_OUT_DIR --netlist FINAL_NETLIST [--min-flops N] [--top N]
+Usage: flop_groups.py SIGNOFF_OUT_DIR --netlist FINAL_NETLIST [--design sfg|sfg_w256] [--min-flops N] [--top N]
 
 Each flop's clock is found by tracing its clock pin in the final netlist
 through the tree's buffers and the clock gates to a clock port, and the
@@ -48,6 +48,7 @@ def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("out")
     ap.add_argument("--netlist", required=True)
+    ap.add_argument("--design", default="sfg", help="top module of the netlist")
     ap.add_argument("--min-flops", type=int, default=8)
     ap.add_argument("--top", type=int, default=40)
     args = ap.parse_args()
@@ -76,7 +77,7 @@ def main():
     if len(clocks) != 4:
         sys.exit("flop_groups: clock ports missing from the activity")
 
-    netlist = Netlist(args.netlist, "sfg")
+    netlist = Netlist(args.netlist, args.design)
 
     def clock_of(inst):
         if inst not in netlist.instances:

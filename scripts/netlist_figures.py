@@ -6,7 +6,7 @@ area from the LEF sizes, the cells with two or more input pins on one net
 (joined inputs), the fractional-drive cells (names with xp or x1p), the clock
 gates and the flops. Fails on a master that no LEF gives.
 
-Usage: netlist_figures.py NETLIST [--top sfg]
+Usage: netlist_figures.py NETLIST [--top sfg|sfg_w256]
 """
 
 import argparse
@@ -16,19 +16,19 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import level_plan, macro_masters  # noqa: E402
 from netlist import Netlist  # noqa: E402
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-MACROS = ("fakeram_256x128", "fakeregfile_128x64")
 FRACTIONAL = re.compile(r"(xp\d|x1p\d)")
 INPUT_PINS = re.compile(r"^(A|B|C|D|A\d|B\d|C\d|D\d|CI|S|S\d|SE|SI|ENA|CLK|D\d)$")
 
 
-def lef_sizes():
+def lef_sizes(macros):
     sizes = {}
     paths = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
-    paths += [os.path.join(PLATFORM, "lef", m + ".lef") for m in MACROS]
+    paths += [os.path.join(PLATFORM, "lef", m + ".lef") for m in macros]
     if not paths:
         sys.exit("netlist_figures: no LEF found under %s" % PLATFORM)
     for path in paths:
@@ -51,12 +51,13 @@ def main():
     args = ap.parse_args()
     if not os.path.isfile(args.netlist):
         sys.exit("netlist_figures: missing %s" % args.netlist)
-    sizes = lef_sizes()
+    macros = macro_masters(level_plan(args.top))
+    sizes = lef_sizes(macros)
     netlist = Netlist(args.netlist, args.top)
     cells = area = joined = fractional = gates = flops = 0
     unknown = set()
     for name, (master, pins) in netlist.instances.items():
-        if PHYSICAL.match(master) or master in MACROS:
+        if PHYSICAL.match(master) or master in macros:
             continue
         if master not in sizes:
             unknown.add(master)

@@ -5,8 +5,9 @@ suppress_message STA 1212
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+set macro_names [expr {[info exists ::env(SFG_MACROS)] ? $::env(SFG_MACROS) : {fakeram_256x128 fakeregfile_128x64}}]
 
-# Read every flavour and both macros, at the platform's library dates
+# Read every flavour and the level's macros, at the platform's library dates
 set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach flavour {LVT RVT SLVT} {
   foreach {group date} $dates {
@@ -17,14 +18,16 @@ foreach flavour {LVT RVT SLVT} {
     read_liberty [lindex $found 0]
   }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+foreach macro $macro_names {
+  read_liberty $lib_dir/$macro.lib
+}
 
 # Read the technology, cells, macros and the layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
   read_lef $lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+foreach macro $macro_names {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $layout_def

@@ -2,13 +2,12 @@
 """Spare cell groups of a placed or final layout, for chip-level ECOs"""
 
 import argparse
-import glob
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import PLATFORM, RAM, REGFILE, SPARE_PREFIX, Def, Netlist, read_lef_masters  # noqa: E402
+from check_floorplan import SPARE_PREFIX, Def, Netlist, level_lefs, level_plan, read_lef_masters  # noqa: E402
 
 GROUP = re.compile(r"^(%s([a-z0-9]+)_(\d+))_(\w+)$" % SPARE_PREFIX)
 
@@ -17,11 +16,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="DEF of the layout")
     parser.add_argument("-o", "--output", required=True, help="CSV to write")
+    parser.add_argument("--level", default="sfg", help="level of the layout, for its macros")
     args = parser.parse_args()
 
-    lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs += [os.path.join(PLATFORM, "lef", name + ".lef") for name in (RAM, REGFILE)]
-    masters = read_lef_masters(lefs)
+    masters = read_lef_masters(level_lefs(level_plan(args.level)))
     print("spare_groups: reading %s" % args.layout)
     design = Def(args.layout)
     netlist = Netlist(design, masters)

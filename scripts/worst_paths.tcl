@@ -11,6 +11,7 @@ puts "worst_paths: $mode mode, $corner corner, $::env(PATHS_DEF)"
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+set macro_names [expr {[info exists ::env(SFG_MACROS)] ? $::env(SFG_MACROS) : {fakeram_256x128 fakeregfile_128x64}}]
 set libraries {}
 set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach flavour {LVT RVT SLVT} {
@@ -22,7 +23,9 @@ foreach flavour {LVT RVT SLVT} {
     lappend libraries [lindex $found 0]
   }
 }
-lappend libraries $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib
+foreach macro $macro_names {
+  lappend libraries $lib_dir/$macro.lib
+}
 
 # Read the sign-off's own copy of a view wherever it keeps one. Its sequential
 # views drop the condition on the clock gate's CLK to GCLK fall arc. With the
@@ -48,8 +51,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
   read_lef $lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+foreach macro $macro_names {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $::env(PATHS_DEF)
 
 # Annotate the sign-off extraction

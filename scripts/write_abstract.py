@@ -19,7 +19,7 @@ LAYERS = sorted(METALS + list(CUTS), key=lambda name: (int(name[1:]), name))
 KEEPOUT_FREE = ["M1", "M2", "M3", "M4", "M5"]
 KEEPOUT_SHAPES_ONLY = ["M6", "M7"]
 
-HEADER = "# Abstract of sfg, written by make handoff from the final layout"
+HEADER = "# Abstract of %s, written by make handoff from the final layout"
 
 # DEF orientation as a turn of (x, y)
 ORIENTATIONS = {
@@ -255,7 +255,7 @@ def microns(value, dbu):
 def write_lef(path, layout, obstruction):
     dbu = layout.dbu
     x0, y0, x1, y1 = layout.die
-    lines = [HEADER, "VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', ""]
+    lines = [HEADER % layout.design, "VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', ""]
     lines += ["MACRO %s" % layout.design,
               "  CLASS BLOCK ;",
               "  FOREIGN %s 0 0 ;" % layout.design,

@@ -3,7 +3,8 @@
 set corner slow
 set mode $::env(VIEW_MODE)
 set layout_def $::env(VIEW_DEF)
-set out_file $::env(VIEW_DIR)/sfg_$mode.sdc
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "sfg"}]
+set out_file $::env(VIEW_DIR)/${view_name}_$mode.sdc
 puts "write_mode_sdc: $mode mode, $layout_def"
 source [file join [file dirname [info script]] read_layout.tcl]
 
@@ -23,7 +24,7 @@ set lines [split [read $source] "\n"]
 close $source
 set kept [lsearch -all -inline -not -regexp $lines {^# (generated-by|libraries):}]
 set sdc [open $out_file w]
-puts $sdc "# Constraints of sfg in $mode mode, written by make handoff"
+puts $sdc "# Constraints of $view_name in $mode mode, written by make handoff"
 puts -nonewline $sdc [join $kept "\n"]
 close $sdc
 file delete $out_file.raw

@@ -3,6 +3,7 @@
 set corner $::env(VIEW_CORNER)
 set layout_def $::env(VIEW_DEF)
 set out_dir $::env(VIEW_DIR)
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "sfg"}]
 puts "write_timing_view: $corner corner, $layout_def"
 source [file join [file dirname [info script]] read_layout.tcl]
 set_thread_count $::env(VIEW_THREADS)
@@ -108,17 +109,17 @@ foreach fold $folds {
 puts "write_timing_view: [llength $folds] arc delays through an output pin, on $instances cells of [llength $chains] types"
 
 # Write the block's model
-write_timing_model -library_name sfg_$corner -cell_name sfg $out_dir/sfg_$corner.lib.raw
+write_timing_model -library_name ${view_name}_$corner -cell_name $view_name $out_dir/${view_name}_$corner.lib.raw
 
 # Replace the writer's first line with one that names the make target, so that equal layouts give equal files
-set source [open $out_dir/sfg_$corner.lib.raw]
+set source [open $out_dir/${view_name}_$corner.lib.raw]
 set text [read $source]
 close $source
 if {[string match "/\* generated-by*" $text]} {
   set text [string range $text [expr {[string first "\n" $text] + 1}] end]
 }
-set view [open $out_dir/sfg_$corner.lib w]
-puts -nonewline $view "/* Timing view of sfg at the $corner corner, written by make handoff */\n$text"
+set view [open $out_dir/${view_name}_$corner.lib w]
+puts -nonewline $view "/* Timing view of $view_name at the $corner corner, written by make handoff */\n$text"
 close $view
-file delete $out_dir/sfg_$corner.lib.raw
-puts "write_timing_view: wrote $out_dir/sfg_$corner.lib"
+file delete $out_dir/${view_name}_$corner.lib.raw
+puts "write_timing_view: wrote $out_dir/${view_name}_$corner.lib"

@@ -43,12 +43,77 @@ def use_spare_output(lines):
     sys.exit("break_def: no spare tie net")
 
 
+def die_of(lines):
+    for line in lines:
+        if line.startswith("DIEAREA"):
+            return [int(value) for value in re.findall(r"-?\d+", line)]
+    sys.exit("break_def: no DIEAREA")
+
+
+def units_of(lines):
+    for line in lines:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            return int(line.split()[3])
+    return 1000
+
+
+def move_cell(lines, name, dx, dy):
+    """Move one component by dx and dy in um"""
+    units = units_of(lines)
+    pattern = re.compile(r"^(\s*- %s \S+ .*\+ (?:PLACED|FIXED|FIRM) \( )(-?\d+) (-?\d+)( \).*)$" % re.escape(name))
+    for index, line in enumerate(lines):
+        match = pattern.match(line.rstrip("\n"))
+        if match:
+            x = int(match.group(2)) + round(dx * units)
+            y = int(match.group(3)) + round(dy * units)
+            lines[index] = "%s%d %d%s\n" % (match.group(1), x, y, match.group(4))
+            print("break_def: moved %s by (%.3f %.3f) um" % (name, dx, dy))
+            return lines
+    sys.exit("break_def: no placed component %s" % name)
+
+
+def move_far(lines, name):
+    """Move one component half the die's width towards the other side"""
+    die = die_of(lines)
+    units = units_of(lines)
+    pattern = re.compile(r"^\s*- %s \S+ .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) " % re.escape(name))
+    for line in lines:
+        match = pattern.match(line)
+        if match:
+            half = (die[2] - die[0]) / 2 / units
+            return move_cell(lines, name, -half if int(match.group(1)) > (die[0] + die[2]) / 2 else half, 0.0)
+    sys.exit("break_def: no placed component %s" % name)
+
+
+def drop_cells(lines, prefix):
+    """Remove every component whose name starts with the prefix"""
+    pattern = re.compile(r"^\s*- %s\S* " % re.escape(prefix))
+    kept = []
+    in_components = False
+    for line in lines:
+        if line.startswith("COMPONENTS "):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            in_components = False
+        elif in_components and pattern.match(line):
+            continue
+        kept.append(line)
+    if len(kept) == len(lines):
+        sys.exit("break_def: no component named %s*" % prefix)
+    print("break_def: removed %d components named %s*" % (len(lines) - len(kept), prefix))
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="final DEF")
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--keepout-wire", metavar="LAYER", help="plant a signal wire in the keep-out")
     mode.add_argument("--spare-output", action="store_true", help="put a spare gate's output to use")
+    mode.add_argument("--move-cell", nargs=3, action="append", metavar=("NAME", "DX", "DY"),
+                      help="move a component by DX and DY um, repeated")
+    mode.add_argument("--move-far", metavar="NAME", help="move a component half the die across")
+    mode.add_argument("--drop-cells", metavar="PREFIX", help="remove the components named PREFIX*")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -56,6 +121,13 @@ def main():
         lines = stream.readlines()
     if args.keepout_wire:
         lines = plant_wire(lines, args.keepout_wire)
+    elif args.move_cell:
+        for name, dx, dy in args.move_cell:
+            lines = move_cell(lines, name, float(dx), float(dy))
+    elif args.move_far:
+        lines = move_far(lines, args.move_far)
+    elif args.drop_cells:
+        lines = drop_cells(lines, args.drop_cells)
     else:
         lines = use_spare_output(lines)
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)

@@ -4,6 +4,8 @@
 
 module reset_x_tb;
 
+  `include "netlist_top.svh"
+
   localparam real CORE_PERIOD = 0.833333;
   localparam real MIR_PERIOD = 1.666667;
   localparam real APB_PERIOD = 10.0;
@@ -60,7 +62,7 @@ module reset_x_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  sfg dut (.*);
+  `NETLIST_TOP dut (.*);
 
   // Run the functional clocks
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;

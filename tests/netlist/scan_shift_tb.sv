@@ -5,6 +5,7 @@
 module scan_shift_tb;
 
   `include "scan_chains.svh"
+  `include "netlist_top.svh"
 
   localparam real SHIFT_PERIOD = 10.0;
 
@@ -54,7 +55,7 @@ module scan_shift_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  sfg dut (.*);
+  `NETLIST_TOP dut (.*);
 
   // Every clock port carries the shift clock
   logic shift_clock = 1'b0;
