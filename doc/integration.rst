@@ -394,3 +394,52 @@ standard cells' (20.4 mW in release 3.0): 9.4 mW in flops and latches,
 4.8 mW in the clock tree and 6.6 mW in combinational cells, with 0.06 mW
 in the spare cells (``runs/spares.rst``). The activity comes from a simulation without
 cell delays, so glitch power is left out.
+
+
+Derivative sfg_w256
+-------------------
+
+``sfg_w256`` is the same block for a chip whose memory offer has 256 x 256
+single-port macros. It drops into the same slot as ``sfg``: the outline,
+the keep-out, the supply straps and every pin's edge are release 3.2's,
+and everything in the sections above holds for it, except what this
+section gives.
+
+Its views are in ``views_w256/`` (``sfg_w256.lef``, ``sfg_w256_slow.lib``,
+``sfg_w256_typical.lib``, ``sfg_w256_fast.lib``, ``sfg_w256_func.sdc``,
+``sfg_w256_shift.sdc``, ``skew_schedule.csv``, ``spare_groups.csv``),
+held by the sign-off of ``signoff/sfg_w256.toml`` to the views that ``make
+LEVEL=sfg_w256 handoff`` builds into ``build/w256/handoff/`` with the GDS,
+netlist and SPEF. The cell is ``sfg_w256``.
+
+``ID`` reads 0x5346570D (``NCOEF`` = 13), against ``sfg``'s 0x5346470D, so
+software and production test can tell the parts apart. ``fbi_ready`` takes
+the input beats in pairs and a framing error counts a few cycles later
+(*Saddleback-SFG interface*, Level sfg_w256). Every other port behaves as on
+``sfg``, cycle for cycle with both streams ready.
+
+Two south pins move east along the south edge into the gap between the
+south line-store pairs, through which the clk_core trunk reaches the band
+(*Saddleback-SFG design plan*, Derivative with 256-bit line stores):
+
+============== ======================= =======================
+Pin            ``sfg``                 ``sfg_w256``
+============== ======================= =======================
+``clk_core``   x = 130.7 um, south     x = 148.9 um, south
+``rst_core_n`` x = 128.7 um, south     x = 146.9 um, south
+============== ======================= =======================
+
+The other 604 pins stand exactly where release 3.2 has them.
+
+The eight line-store macros are counted at 8 mW each and the four ping-pong
+macros at 1.5 mW in the static IR drop, 70 mW in all as in ``sfg``. The
+sign-off's ``ir`` check on flow run 44 reads 1.60% (11.2 mV) on ``VDD`` at
+the ping-pong macro ``u_readout.u_pp2`` and 1.41% (9.9 mV) on ``VSS``, with
+the same feed over the M9 straps as above. The workload run draws 137.1 mW
+at TT, 20.2 mW of it in the logic.
+
+``clk_core`` reaches its flops with 278.2 ps of insertion at SS at most
+(178.6 ps at FF), and the skew schedule clocks the eight line-store macros
+and the four ping-pong write clocks 38 to 56 ps early at SS and 15 to
+34 ps early at FF
+(``views_w256/skew_schedule.csv``). The port budgets are ``sfg``'s.
