@@ -89,8 +89,8 @@ define run_equivalence
 	@touch $(1)/pass
 endef
 
-# Simulator command of the unit testbenches (tests/unit/unit.mk)
-SIM = $(SIM_TOOL) sim
+# Simulator command of the unit testbenches (tests/unit/unit.mk), on two threads
+SIM = $(SIM_TOOL) sim --threads 2 --build-threads 2
 
 # Simulate the testbench once for each run of the design description, and fail after all have run if any failed
 define run_bench
