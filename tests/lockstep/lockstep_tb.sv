@@ -1,4 +1,4 @@
-// Lockstep of two releases of sfg
+// Lockstep of two releases or two levels of sfg
 
 module lockstep_tb;
   timeunit 1ps;
@@ -133,7 +133,17 @@ module lockstep_tb;
     .scan_en, .scan_mode, .scan_in, .scan_out(new_scan_out)
   );
 
-  prev_sfg #(.NCOEF(NCOEF)) u_previous (
+  // The second design is the earlier commit's renamed sfg, or with
+  // LOCKSTEP_LEVELS the working tree's derivative sfg_w256
+`ifdef LOCKSTEP_LEVELS
+  `define LOCKSTEP_SECOND sfg_w256 #(.NCOEF(NCOEF)) u_w256
+  `define LOCKSTEP_SECOND_APB u_w256.u_apb
+`else
+  `define LOCKSTEP_SECOND prev_sfg #(.NCOEF(NCOEF)) u_previous
+  `define LOCKSTEP_SECOND_APB u_previous.u_apb
+`endif
+
+  `LOCKSTEP_SECOND (
     .clk_core, .clk_mir, .clk_apb, .clk_act,
     .rst_core_n, .rst_mir_n, .rst_apb_n, .rst_act_n,
     .fbi_valid(fbi_valid[OLD]), .fbi_ready(fbi_ready[OLD]), .fbi_data(fbi_data[OLD]), .fbi_sof(fbi_sof[OLD]),
@@ -153,7 +163,13 @@ module lockstep_tb;
   // Run settings
   int seed = 1;
   longint run_cycles = 2000000;
+`ifdef LOCKSTEP_LEVELS
+  string current_name = "sfg";
+  string previous_name = "sfg_w256";
+`else
+  string current_name = "working tree";
   string previous_name = "previous";
+`endif
   longint end_time;
 
   Stream control_random, input_random, output_random, fetch_random, act_random, scan_random;
@@ -169,7 +185,7 @@ module lockstep_tb;
     fetch_random = new(64'(seed) * 64'h1000_0001 + 4);
     act_random = new(64'(seed) * 64'h1000_0001 + 5);
     scan_random = new(64'(seed) * 64'h1000_0001 + 6);
-    $display("lockstep: seed %0d, %0d core cycles, working tree against %s", seed, run_cycles, previous_name);
+    $display("lockstep: seed %0d, %0d core cycles, %s against %s", seed, run_cycles, current_name, previous_name);
   end
 
   longint core_first_edge, mir_first_edge, apb_first_edge, act_first_edge;
@@ -274,6 +290,9 @@ module lockstep_tb;
   logic s_fbr_ready = 0;
   logic s_apb_pready = 0, s_apb_pslverr = 0;
   logic [31:0] s_apb_prdata = '0;
+`ifdef LOCKSTEP_LEVELS
+  logic [31:0] s_second_prdata = '0;
+`endif
 
   // Print a mismatch unless the port still shows the same pair of values as
   // at its last report, as a held output would for many cycles
@@ -283,7 +302,7 @@ module lockstep_tb;
 
   task automatic report(string port, string clock, logic [127:0] now_value, logic [127:0] old_value);
     string values;
-    values = $sformatf("working tree %0h, %s %0h", now_value, previous_name, old_value);
+    values = $sformatf("%s %0h, %s %0h", current_name, now_value, previous_name, old_value);
     mismatches++;
     if (first_mismatch < 0)
       first_mismatch = $time;
@@ -501,6 +520,33 @@ module lockstep_tb;
     return loaded_word == REG_IRQ_STATUS[11:2] && loaded_irq_apart == 5'd1 && difference[31:1] == '0;
   endfunction
 
+`ifdef LOCKSTEP_LEVELS
+  // The derivative counts a framing error up to four advances of its filter
+  // later than sfg, and an output stall holds the advances for as long as it
+  // lasts. The counts may therefore stay apart past FRAMING_APART_CYCLES
+  // until each level has sent FRAMING_APART_BEATS fbo_ beats since they
+  // parted, and must agree once the streams have drained. The beats cover
+  // the packer's ten to drain before the filter advances again, and the
+  // synchronizer's delay at the full output rate.
+  localparam longint FRAMING_APART_BEATS = 32;
+  longint parted_beats [2] = '{0, 0};
+  longint longest_apart = 0, long_spells = 0, most_beats_apart = 0;
+
+  function automatic longint beats_since_parting();
+    longint new_beats, old_beats;
+    new_beats = transfers[OUTPUT][NEW] - parted_beats[NEW];
+    old_beats = transfers[OUTPUT][OLD] - parted_beats[OLD];
+    return new_beats < old_beats ? new_beats : old_beats;
+  endfunction
+
+  // Excuse a read of ID only where each level gives exactly its own value
+  longint id_excused = 0;
+
+  function automatic bit id_read(logic [31:0] first, logic [31:0] second);
+    return loaded_word == REG_ID[11:2] && first == 32'h5346_4700 + NCOEF && second == 32'h5346_5700 + NCOEF;
+  endfunction
+`endif
+
   // Register clock: apb_* and scan chain 14
   initial begin
     forever begin
@@ -509,18 +555,25 @@ module lockstep_tb;
       s_apb_pready = new_apb_pready;
       s_apb_pslverr = new_apb_pslverr;
       s_apb_prdata = new_apb_prdata;
+`ifdef LOCKSTEP_LEVELS
+      s_second_prdata = old_apb_prdata;
+`endif
       framing_count[NEW] = binary(u_new.u_apb.fbi_err_sync);
-      framing_count[OLD] = binary(u_previous.u_apb.fbi_err_sync);
+      framing_count[OLD] = binary(`LOCKSTEP_SECOND_APB.fbi_err_sync);
       framing_apart[2] = framing_apart[1];
       framing_apart[1] = framing_apart[0];
       framing_apart[0] = framing_count[NEW] != framing_count[OLD];
       irq_apart_before = irq_apart;
-      irq_apart = u_new.u_apb.irq_status ^ u_previous.u_apb.irq_status;
+      irq_apart = u_new.u_apb.irq_status ^ `LOCKSTEP_SECOND_APB.irq_status;
       if (comparing) begin
         apb_cycles++;
         if (new_apb_prdata !== old_apb_prdata) begin
           if (framing_read(new_apb_prdata ^ old_apb_prdata))
             framing_excused++;
+`ifdef LOCKSTEP_LEVELS
+          else if (id_read(new_apb_prdata, old_apb_prdata))
+            id_excused++;
+`endif
           else
             report("apb_prdata", "clk_apb", 128'(new_apb_prdata), 128'(old_apb_prdata));
         end
@@ -533,11 +586,28 @@ module lockstep_tb;
             report("apb_irq", "clk_apb", 128'(new_apb_irq), 128'(old_apb_irq));
         end
         framing_apart_cycles = framing_apart[0] ? framing_apart_cycles + 1 : 0;
+`ifdef LOCKSTEP_LEVELS
+        if (framing_apart_cycles == 1) begin
+          parted_beats[NEW] = transfers[OUTPUT][NEW];
+          parted_beats[OLD] = transfers[OUTPUT][OLD];
+        end
+        if (framing_apart[0] && longint'(framing_apart_cycles) > longest_apart)
+          longest_apart = longint'(framing_apart_cycles);
+        if (framing_apart[0] && framing_apart_cycles > FRAMING_APART_CYCLES) begin
+          if (framing_apart_cycles == FRAMING_APART_CYCLES + 1)
+            long_spells++;
+          if (beats_since_parting() > most_beats_apart)
+            most_beats_apart = beats_since_parting();
+        end
+        if (8'(framing_count[NEW] - framing_count[OLD] + FRAMING_APART) > 8'(2 * FRAMING_APART)
+            || (framing_apart_cycles > FRAMING_APART_CYCLES && beats_since_parting() > FRAMING_APART_BEATS))
+`else
         if (8'(framing_count[NEW] - framing_count[OLD] + FRAMING_APART) > 8'(2 * FRAMING_APART)
             || framing_apart_cycles > FRAMING_APART_CYCLES)
+`endif
           report("framing error count", "clk_apb", 128'(framing_count[NEW]), 128'(framing_count[OLD]));
         if (irq_apart[0] && !irq_apart_before[0] && !framing_apart[1] && !framing_apart[2])
-          report("irq_status[0]", "clk_apb", 128'(u_new.u_apb.irq_status), 128'(u_previous.u_apb.irq_status));
+          report("irq_status[0]", "clk_apb", 128'(u_new.u_apb.irq_status), 128'(`LOCKSTEP_SECOND_APB.irq_status));
         if (new_scan_out[14] !== old_scan_out[14])
           report("scan_out[14]", "clk_apb", 128'(new_scan_out[14]), 128'(old_scan_out[14]));
       end
@@ -569,6 +639,7 @@ module lockstep_tb;
   end
 
   `undef LOCKSTEP_COMPARE
+  `undef LOCKSTEP_SECOND
 
   // Frame input stream
   function automatic logic [29:0] pixel(int style, int x, int y);
@@ -1238,6 +1309,10 @@ module lockstep_tb;
     apb_read(REG_ID, value);
     if (value != 32'h5346_4700 + NCOEF)
       stimulus_failure($sformatf("ID reads 0x%08h", value));
+`ifdef LOCKSTEP_LEVELS
+    if (s_second_prdata != 32'h5346_5700 + NCOEF)
+      report("ID", "clk_apb", 128'(value), 128'(s_second_prdata));
+`endif
     apb_write(REG_IRQ_ENABLE, 32'h1F, error);
     choose_config(1);
     commit_config();
@@ -1283,6 +1358,10 @@ module lockstep_tb;
     repeat (20)
       apb_step();
     read_counts();
+`ifdef LOCKSTEP_LEVELS
+    if (framing_count[NEW] != framing_count[OLD])
+      report("framing error count after the drain", "clk_apb", 128'(framing_count[NEW]), 128'(framing_count[OLD]));
+`endif
     finish_run();
   end
 
@@ -1336,8 +1415,8 @@ module lockstep_tb;
     $display("lockstep: compared cycles: core %0d, mir %0d, apb %0d, act %0d", core_cycles, mir_cycles,
              apb_cycles, act_cycles);
     for (int stream = 0; stream < 2; stream++)
-      $display("lockstep: %s beats: working tree %0d, %s %0d, %0d compared, at most %0d apart, %0d cut by core resets",
-               stream_name[stream], transfers[stream][NEW], previous_name, transfers[stream][OLD], compared[stream],
+      $display("lockstep: %s beats: %s %0d, %s %0d, %0d compared, at most %0d apart, %0d cut by core resets",
+               stream_name[stream], current_name, transfers[stream][NEW], previous_name, transfers[stream][OLD], compared[stream],
                most_apart[stream], cut_at_resets[stream]);
     $display("lockstep: output frames %0d, output stalls (fbo_ready low) %0d", frames_out, output_stalls);
     $display("lockstep: fetch beats %0d, fetch stalls (fbr_ready low) %0d, idle cycles with fbr_ready high %0d, fetch drops %0d",
@@ -1348,8 +1427,12 @@ module lockstep_tb;
              samples, commits_done, commits_written, framing_errors, irq_cycles);
     $display("lockstep: resets: core %0d, mirror %0d, register %0d, actuator %0d", core_resets, mir_resets,
              apb_resets, act_resets);
-    $display("lockstep: cycles with fbi_ready held back by the lead: working tree %0d, %s %0d; APB samples excused for framing errors apart %0d",
-             held_back[NEW], previous_name, held_back[OLD], framing_excused);
+    $display("lockstep: cycles with fbi_ready held back by the lead: %s %0d, %s %0d; APB samples excused for framing errors apart %0d",
+             current_name, held_back[NEW], previous_name, held_back[OLD], framing_excused);
+`ifdef LOCKSTEP_LEVELS
+    $display("lockstep: APB samples excused for the ID of each level %0d; framing counts apart at most %0d APB cycles in a row, %0d times past %0d, with at most %0d fbo beats of each level since they parted",
+             id_excused, longest_apart, long_spells, FRAMING_APART_CYCLES, most_beats_apart);
+`endif
     if (mismatches > 0)
       $display("lockstep: %0d mismatching port samples from %0d ps, %0d of them reported", mismatches,
                first_mismatch, reports < MAX_REPORTS ? reports : MAX_REPORTS);
@@ -1367,5 +1450,7 @@ module lockstep_tb;
                core_cycles + mir_cycles + apb_cycles + act_cycles);
     $finish;
   endtask
+
+  `undef LOCKSTEP_SECOND_APB
 
 endmodule
