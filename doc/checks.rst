@@ -2,7 +2,7 @@ Saddleback-SFG project checks
 =============================
 
 The sign-off command judges the function, logic, timing and layout of ``sfg``
-(see *Saddleback-SFG design plan* for the targets). A few targets of the
+and of its derivative ``sfg_w256`` (see *Saddleback-SFG design plan* for the targets). A few targets of the
 specification are outside what it measures, and the project checks them with
 its own short scripts. Each script prints its progress and one line per rule
 with PASS or FAIL, and exits with 1 when a rule fails or when it cannot run.
@@ -251,6 +251,38 @@ ac4d0cf), which rounds halves up, and passes only when every seed fails on a
 mismatch; each fails on ``fbo_data`` in the first frame after the halving
 commit. Both need the git history of those commits. Two-state simulation: a
 difference that would only show as X is not seen.
+
+Lockstep of the two levels
+--------------------------
+
+``make lockstep-levels`` runs ``sfg`` and ``sfg_w256`` of the working tree
+side by side in the same testbench (``tests/lockstep/``, with the define
+``LOCKSTEP_LEVELS``), driven by the same stimulus. The ``fbi_``, ``fbo_`` and
+``fbr_`` streams are compared transfer by transfer, since the derivative takes
+its input beats in other cycles, and every other output cycle by cycle. The
+differences that the specification lists are excused and no more: an ``ID``
+read must give each level's own value, and the framing counts may part for as
+long as an output stall holds the derivative's advances, until each level has
+sent 32 output beats, and must agree at the end. Seeds 1 to 3 run 3.5 M core
+cycles each and must end with LOCKSTEP PASS.
+
+``make lockstep-levels-case`` builds the derivative from a copy of its RTL
+with one planted change (``tests/lockstep/plant_fault.py``; by default the
+window's pick one pixel off in phase 4) and passes only when every seed ends
+with LOCKSTEP FAIL and a MISMATCH line.
+
+Floorplan rules of the derivative
+---------------------------------
+
+``scripts/check_floorplan.py`` takes the level from the flow settings' design
+name. For ``sfg_w256`` it expects eight line-store macros, one facing pair
+for each line store with a 24 um channel, two pairs a row, the gap between
+pairs that ``SFG_PAIR_GAP`` gives, 50 spare groups in all, and every register
+within 55 um of a spare flop of its own clock. ``make LEVEL=sfg_w256
+check-cases`` adds three bad inputs: a placed DEF with a pair 5 um apart
+(pair gaps of 17 um against 12), one with a spare group removed (49 against
+50), and one with the ``clk_act`` spare flop moved away (a register 138.7 um
+from its clock's nearest spare flop). Each must fail.
 
 Changed DRC windows
 -------------------
