@@ -348,3 +348,37 @@ A check on internal signals would catch several of these, but the
 sign-off's rules bar a testbench from reaching inside the design, and its
 mutants run on a netlist whose internal names are not the RTL's, so none
 was written. The answers rest on reading the RTL.
+
+Release 3.3: the derivative sfg_w256
+------------------------------------
+
+The derivative's draws mutate its own RTL (``design_w256.json``): its writer,
+line stores and window, and the units it shares with ``sfg``. The default
+draw is from its sign-off run on flow run 44 (``signoff run
+signoff/sfg_w256.toml --record``), and seed 2 from ``signoff run
+signoff/sfg_w256.toml --only bench,mutants --seed 2`` in the work tree at
+commit 0380edc's RTL and the testbench of the same day, with its own
+``--out``.
+
+==================== ================ ================= ================= ================= =================
+Draw                 Run              All, main         All, with the     Control, main     Control, with
+                                      testbench alone   extra benches     testbench alone   the extra benches
+==================== ================ ================= ================= ================= =================
+default              sign-off         27 of 30 (90.0%)  28 of 30 (93.3%)  19 of 20 (95%)    20 of 20 (100%)
+``--seed 2``         record           28 of 30 (93.3%)  29 of 30 (96.7%)  19 of 20 (95%)    20 of 20 (100%)
+==================== ================ ================= ================= ================= =================
+
+Both draws meet the bars of 26 of 30 and 14 of 20 with the main testbench
+alone. Of the derivative's own files the two draws took 15 mutants in the
+writer, 2 in the window, 3 in the line store and 2 in the macro wrapper,
+and the main testbench caught all 22 (most of them in ``+test=rounding``).
+The survivors lie in the readout, which both levels share, and are those that ``sfg``'s draws leave, with the answers above:
+the first stage of a handover synchronizer inverted and the write clock of
+``u_pp0`` inverted (default draw), and the read enable ``pp_read[3]`` held at
+1 (seed 2). The extra benches caught the packer's group opening held open
+(``rate``) and ``u_apb.rst_apb_late`` held at 1 (control,
+``apb_reset_commit``) in the default draw, and ``INC_MIN`` bit 19 inverted
+into the timing generator (``gain``) and ``rst_apb_late`` inverted (control)
+in seed 2, as on ``sfg``. The default draw also drew one mutant that the
+check proved equivalent (the mirror side's ``release_head`` held at 0 in
+``pp_reset | release_head``), which counts for neither side.
