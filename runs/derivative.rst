@@ -99,6 +99,18 @@ The detailed route ended with 0 violations and the final report gives no
 setup or hold violation at either corner. The sign-off's ``slack`` check on
 its own extraction gives the figures in the table below.
 
+Worst paths
+-----------
+
+``runs/worst_paths_w256.rst`` holds the worst paths of every class on the
+sign-off's parasitics. Setup binds at a stream port, ``fbo_ready`` into the
+packer (+39.6 ps at SS), and hold on the scan chains (+13.8 ps at FF), as on
+``sfg``. The derivative's own classes keep room: the read from the macros
++370.8 ps, the read through the 2:1 select from its select registers
++200.2 ps, and the macro inputs +145.0 ps, whose worst path runs from the
+input slice's count through the entry select into line store 0's write
+data. Nothing was done about them beyond the placement repair above.
+
 Figures against release 3.2
 ---------------------------
 
