@@ -1514,6 +1514,11 @@ eight-to-one pixel pick of the five window rows, and the 60-bit tail, less
 ``sfg``'s 120-bit live word. With scan, the tree and repair that gives about
 46,000 placed cells, under the limit of 100,000.
 
+The first synthesis gave 34,421 cells and 10,640 flops, 1,100 cells under
+the estimate. The third slice entry (finding D4) brought it to 35,531 cells and 10,762 flops
+(35,519 in the sign-off's count), and flow run 44 places 44,537 cells with
+its 700 spare cells.
+
 
 Measured figures
 ----------------
