@@ -247,3 +247,50 @@ run of the deck's rules did.
    :width: 224
    :alt: Windows judged (grey) and never judged (red) on release 3.2
 
+
+
+Release 3.3: the derivative sfg_w256 (flow run 44)
+--------------------------------------------------
+
+The derivative's layout is new in every cell and wire, and its own risks
+lie in the line-store channels, where each pair's buses leave the macros,
+and along the wide macros' edges. ``scripts/channel_windows.py`` lists the
+windows that those touch on the final DEF: 144 over the four channels and
+104 more within 1.5 um of a line-store macro's edge, 248 in all::
+
+    python3 scripts/channel_windows.py build/w256/flow/results/asap7/sfg_w256/base/6_final.def -o need.txt
+
+The windows that a draw picks differ from layout to layout, so release 3.2's
+probes could not be reused: the default draw on the derivative shares 64 of
+its 124 windows with release 3.2's. Seeds 2 to 48 were each started on the
+derivative's GDS with ``signoff run signoff/sfg_w256.toml --only drc --seed
+N -j 1`` and stopped once their windows were written, and the six seeds that
+together add the most of the 248 windows were then run in full, each with
+its own ``--out`` (``-j 2``, two at a time, 37 to 48 minutes each). The
+default draw ran in the derivative's release run.
+
+=========================== ============ ======== ============ ========== ================
+Run                         New windows  Judged   Channel and  Markers    Stock markers
+                                         so far   edge windows judged     (not judged)
+                                                  so far
+=========================== ============ ======== ============ ========== ================
+Release run (default draw)  124          124      15           0          53,881
+``--seed 4``                66           190      41           0          49,659
+``--seed 17``               36           226      63           0          49,737
+``--seed 46``               32           258      81           0          50,006
+``--seed 2``                22           280      96           0          51,122
+``--seed 26``               19           299      109          0          51,062
+``--seed 45``               19           318      121          0          49,768
+=========================== ============ ======== ============ ========== ================
+
+No judged marker was found, and in every run the GDS held every wire, via
+and pin of the database. Together the seven runs judged 318 of the 616
+windows and 121 of the 248 channel and edge windows (72 of the 144 in the
+channels, 49 of the 104 on the edges). The other 127, 72 in the channels and
+55 on macro edges, were judged by no run, nor by any other run of the deck's
+rules (``drc_windows.py --need`` fails on them, as it must). A further
+draw among the 47 read would add at most 11 of them.
+
+.. image:: drc_windows_r44.png
+   :width: 224
+   :alt: Windows judged (grey) and never judged (red) on sfg_w256

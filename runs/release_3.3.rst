@@ -112,7 +112,7 @@ File                      SHA-256
 What was not checked
 --------------------
 
-* The DRC deck judged 334 of the derivative's 616 windows over seven
+* The DRC deck judged 318 of the derivative's 616 windows over seven
   draws, and 121 of the 248 windows over its channels and macro edges
   (``runs/drc_coverage.rst``); the others were judged by no run.
 * The macros have typical timing views only, so timing through them is an
