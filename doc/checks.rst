@@ -288,7 +288,8 @@ Changed DRC windows
 -------------------
 
 After an ECO, two scripts tell whether the DRC draws judged every window that
-the ECO touched. ECO 1 (commit c8d4c32) and ECO 2 of release 3.2 used them.
+the ECO touched, and ``channel_windows.py`` lists the windows over a new
+layout's line-store channels and macro edges for the same judgement. ECO 1 (commit c8d4c32) and ECO 2 of release 3.2 used them.
 ``changed_windows.py`` takes the die from the changed layout's DEF and cuts
 it into the sign-off's 28 x 22 windows.
 
@@ -302,6 +303,9 @@ Script                      Rule                                   Bad input
                             drawn DRC runs given.
 ``changed_windows.py``      A die given with ``--die`` must be the The die of release 1.0 (282.69 x 218.70 um)
                             layout's own.                          given for release 3.2's layout stops it.
+``channel_windows.py``      The DEF must hold the level's line-    Release 3.2's DEF with the derivative's
+                            store macros, whose channels and       macro (the default) stops it.
+                            edges it lists.
 =========================== ====================================== ===========================================
 
 Metal-only change
