@@ -8,7 +8,9 @@ synthesis, in release 3.2's outline, with the settings in
 ``flow/config_w256.mk`` and the scripts named ``flow/*_w256.*``. The
 figures below are from that run's reports and from the sign-off run of the
 same layout (``signoff run signoff/sfg_w256.toml --record``), unless a line
-names another run.
+names another run. ``make signoff`` in a clean clone of commit 867ebc3
+rebuilt the same final DEF (SHA-256 81c1fb0d...) from an empty build folder
+(``runs/release_3.3.rst``).
 
 Floorplan
 ---------

@@ -43,4 +43,4 @@ run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast
 41,017656e+f758ef0 filter,make grt,grt,0,0,0,0,307.7,28.7,0,,6744.8,2.11,3.3,spares.rst
 42,9b21430,make finish,final,0,0,0,0,283.6,29.9,0,0,6903.7,3.05,4.3,spares.rst
 43,1d2ed94,make metal-eco,eco2,0,0,0,0,283.6,29.9,,0,6903.7,3.05,4.3,eco2.rst
-44,2b0a727,make LEVEL=sfg_w256 finish,final,0,0,0,0,278.2,29.3,0,0,7149.1,3.00,2.0,derivative.rst
+44,867ebc3,make LEVEL=sfg_w256 finish,final,0,0,0,0,278.2,29.3,0,0,7149.1,3.00,2.0,derivative.rst
