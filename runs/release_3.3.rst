@@ -19,7 +19,11 @@ records, documents and tests outside the sign-off only.
 --release`` gives SIGNOFF PASS with nothing open, and ``make signoff`` in a
 clean clone of 867ebc3 beside the lock, with an empty build folder, signed
 off both levels, passed every project check of both, and rebuilt release
-3.1's and release 3.2's final DEFs and the derivative's exactly.
+3.1's and release 3.2's final DEFs and the derivative's exactly. ``signoff
+run signoff/sfg_eco2.toml --release`` in that clone gives SIGNOFF PASS with
+nothing open for ``sfg`` too, on the tree that release 3.3 leaves it in (its
+register file's ``ID`` parameter, the shared constraints' macro list, the
+testbench's new cases, the level-aware scripts).
 
 What was run
 ------------
@@ -49,6 +53,8 @@ sign-offs with ``--record``, project checks)        lock, empty build folder    
                                                                                       of both passed; no error (144 min
                                                                                       with a 19-minute pause, beside
                                                                                       other runs)
+``signoff run signoff/sfg_eco2.toml --release``     the same clone at 867ebc3         SIGNOFF PASS sfg_eco2, 31
+                                                                                      passed, nothing open (27 min)
 ``bash .ci/run``, empty ``HOME``                    clean clone of bdf7265            9 passed, 0 failed, 44.1 min
                                                                                       (machine shared, load about 19)
 ``--only drc --seed N -j 2``, N = 4, 17, 46, 2,     work tree, flow run 44's GDS      0 judged markers
