@@ -36,12 +36,12 @@ Run                                                 Where                       
 ``signoff run signoff/sfg_w256.toml --record``      work tree, flow run 44            28 passed; ``rebuilt`` failed,
                                                                                       since the views were not yet
                                                                                       committed (44 min)
-``make LEVEL=sfg_w256 handoff pd-checks             work tree, flow run 44            every check passed, and every
-check-cases``                                                                         check failed on its bad input
+``make LEVEL=sfg_w256 handoff pd-checks``,          work tree, flow run 44            every check passed, and every
+``check-cases``                                                                       check failed on its bad input
 ``signoff run signoff/sfg_w256.toml --release``     work tree at 2117978              SIGNOFF PASS, 30 passed,
                                                                                       nothing open (43 min)
-``signoff run signoff/sfg_w256.toml --only          work tree at 0380edc's RTL        PASS, 29 of 30 and 20 of 20
-bench,mutants --seed 2``                                                              (``runs/mutants.rst``)
+``signoff run signoff/sfg_w256.toml``, bench and    work tree at 0380edc's RTL        PASS, 29 of 30 and 20 of 20
+mutants only, ``--seed 2``                                                            (``runs/mutants.rst``)
 ``make lockstep-levels``, seeds 1 to 3              work tree                         LOCKSTEP PASS in each
                                                                                       (``doc/checks.rst``)
 ``make lockstep-levels-case``                       work tree                         LOCKSTEP FAIL in each, as it
