@@ -57,6 +57,8 @@ sign-offs with ``--record``, project checks)        lock, empty build folder    
                                                                                       passed, nothing open (27 min)
 ``bash .ci/run``, empty ``HOME``                    clean clone of bdf7265            9 passed, 0 failed, 44.1 min
                                                                                       (machine shared, load about 19)
+``bash .ci/run``, empty ``HOME``                    clean clone of 014751a, idle      9 passed, 0 failed, 22.6 min
+                                                    machine
 ``--only drc --seed N -j 2``, N = 4, 17, 46, 2,     work tree, flow run 44's GDS      0 judged markers
 26, 45                                                                                (section DRC coverage of
                                                                                       ``runs/drc_coverage.rst``)
@@ -124,6 +126,5 @@ What was not checked
 * The macros have typical timing views only, so timing through them is an
   estimate with a 10% derate.
 * No ATPG was run; the scan chains are checked by shifting (``check-scan``).
-* CI was not timed on an idle machine.
 * ``make lockstep`` against release 2.0 fails on ``WRITE_REFUSED`` (README,
   open items), as it has since release 3.2.
