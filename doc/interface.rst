@@ -394,10 +394,14 @@ A half is handed to the mirror side when it is full, or at the beat with
 ``fbr_data[120]`` = 1, which ends the subframe.
 The next subframe always starts in a new half.
 A beat with ``fbr_sof`` that arrives while a subframe is still being accepted
-ends that subframe: its partly filled half is discarded without a count, and
-the beat is then judged as a new ``fbr_sof``.
+ends that subframe, and the beat is then judged as a new ``fbr_sof``.
+If a half of the ended subframe has already been handed over, its partly filled
+half is discarded without a count.
+Otherwise that half is handed to the mirror side as an empty half, which stands
+for the subframe until its token.
 ``fbr_ready`` is 0 only while the writer has a beat to store and both halves
-are held by the mirror side.
+are held by the mirror side, in the core cycle after that hold ends, and in the
+core cycle after a half is handed over empty.
 ``fbr_eol`` marks the last beat of each line; only it decides where the mirror
 lines end.
 
@@ -411,6 +415,10 @@ generator).
 Mirror side
 ~~~~~~~~~~~
 
+Halves reach the mirror side in the order of their subframes' tokens, and every
+accepted subframe is handed over as its first half or as an empty half.
+So a first half with another index than the token's belongs to a subframe whose
+token has passed.
 At each token the mirror side checks the oldest half that it holds.
 
 * If it is the first half of a subframe whose index equals the token's, the
@@ -418,10 +426,12 @@ At each token the mirror side checks the oldest half that it holds.
   ``mir_valid`` = 1, ``mir_sof`` = 1 and ``mir_sol`` = 1 within 7 ``clk_mir``
   cycles of the token (counted from the first ``clk_mir`` edge after the
   core-clock edge of the token).
+* If it is the empty half of a subframe whose index equals the token's, the
+  half is returned and the token is missed as below.
 * If its oldest half does not match (a half that continues a subframe, or the
-  first half of a subframe with another index), that half is dropped, and the
-  check is repeated on the next one in the following cycle. When no half is
-  left, the token is missed as below.
+  first or empty half of a subframe with another index), that half is dropped,
+  and the check is repeated on the next one in the following cycle. When no
+  half is left, the token is missed as below.
 * If it holds none, the token is missed: the token miss count rises by one,
   and the fetch side abandons the subframe of the token's index if it is
   accepting one (its remaining beats up to the next ``fbr_sof`` are discarded
@@ -432,10 +442,10 @@ that subframe is dropped, the cut count rises by one, and the token is then
 handled as above.
 The fetch side is not told of a cut, and the remaining halves of the cut
 subframe are dropped as they arrive.
-Between tokens, when the oldest held half does not start a subframe, it is
-dropped at once.
-When the mirror side, showing a subframe, finds the first half of another
-subframe where the next half should be (the frame buffer ended the subframe
+Between tokens, when the oldest held half is neither a first half nor an empty
+half, it is dropped at once.
+When the mirror side, showing a subframe, finds the first or empty half of
+another subframe where the next half should be (the frame buffer ended the subframe
 early), it stops there with ``mir_valid`` = 0, and the next token counts the
 subframe as cut.
 
@@ -616,6 +626,9 @@ the slower clock.
 An ``IRQ_STATUS`` bit is set when its count changes.
 A count returns to 0 when its own domain is reset, and that change sets no
 status bit.
+``COUNTS`` shows both counts of a domain as 0 from the ``clk_apb`` cycle in which
+the APB domain sees that domain's reset, through a two-flop synchronizer, until
+it sees the reset end.
 ``COMMIT_DONE`` is set when a pending commit completes.
 ``rst_apb_n`` clears ``WRITE_REFUSED`` and its enable, like every other
 status and enable bit. The core, mirror and actuator resets leave both

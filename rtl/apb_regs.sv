@@ -127,6 +127,8 @@ module apb_regs #(
   logic [7:0]  drop_sync;
   logic [7:0]  miss_sync;
   logic [7:0]  cut_sync;
+  logic [15:0] counts_core;
+  logic [15:0] counts_mir;
   logic [7:0]  fbi_err_last;
   logic [7:0]  drop_last;
   logic [7:0]  miss_last;
@@ -187,6 +189,12 @@ module apb_regs #(
   // Select the read data
   assign coef_read = coef[coef_group][coef_slot];
 
+  // Show a domain's counts as 0 while its reset is seen. The count bits clear
+  // at different times on their way through the synchronizer, and the reset
+  // arrives no later than a mixed sample.
+  assign counts_core = core_reset_seen ? 16'd0 : {gray_to_binary(drop_sync), gray_to_binary(fbi_err_sync)};
+  assign counts_mir  = mir_reset_seen ? 16'd0 : {gray_to_binary(cut_sync), gray_to_binary(miss_sync)};
+
   always_comb begin
     unique case (1'b1)
       hit_id:         read_value = ID_VALUE;
@@ -194,8 +202,7 @@ module apb_regs #(
       hit_status:     read_value = {31'd0, pending};
       hit_irq_status: read_value = {26'd0, irq_status};
       hit_irq_enable: read_value = {26'd0, irq_enable};
-      hit_counts:     read_value = {gray_to_binary(cut_sync), gray_to_binary(miss_sync),
-                                    gray_to_binary(drop_sync), gray_to_binary(fbi_err_sync)};
+      hit_counts:     read_value = {counts_mir, counts_core};
       hit_width:      read_value = {19'd0, width};
       hit_height:     read_value = {19'd0, height};
       hit_loop:       read_value = {12'd0, ki, 4'd0, kp, 7'd0, loop_en};

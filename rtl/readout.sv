@@ -44,6 +44,7 @@ module readout (
 
   logic [1:0]       handover_toggle;
   logic [1:0]       half_first;
+  logic [1:0]       half_empty;
   logic [3:0]       half_index;
   logic [1:0]       release_toggle;
   logic             miss_toggle;
@@ -69,6 +70,7 @@ module readout (
     .pp_write_high    (pp_write_high),
     .handover_toggle  (handover_toggle),
     .half_first       (half_first),
+    .half_empty       (half_empty),
     .half_index       (half_index),
     .release_toggle   (release_toggle),
     .miss_toggle      (miss_toggle),
@@ -85,6 +87,7 @@ module readout (
     .tok_index       (tok_index),
     .handover_toggle (handover_toggle),
     .half_first      (half_first),
+    .half_empty      (half_empty),
     .half_index      (half_index),
     .release_toggle  (release_toggle),
     .miss_toggle     (miss_toggle),

@@ -27,6 +27,7 @@ module readout_fetch (
   // half handover and release
   output logic [1:0]   handover_toggle,
   output logic [1:0]   half_first,
+  output logic [1:0]   half_empty,
   output logic [3:0]   half_index,
   input  logic [1:0]   release_toggle,
 
@@ -80,6 +81,8 @@ module readout_fetch (
   logic [1:0]    mirror_holds;
 
   logic          abandon;
+  logic          first_open;
+  logic          close_empty;
   logic          starts;
   logic          continues;
   logic          store;
@@ -99,12 +102,14 @@ module readout_fetch (
   logic [2:0]    west_marks;
   logic [119:0]  west_pixels;
   logic          west_handover;
+  logic          west_empty;
   logic          east_write;
   logic          east_half;
   logic [6:0]    east_address;
   logic [2:0]    east_marks;
   logic [119:0]  east_pixels;
   logic          east_handover;
+  logic          east_empty;
 
   // Hold the ping-pong state while either domain is in reset and for four
   // cycles after. It also stays held until the mirror side has left its own
@@ -224,13 +229,17 @@ module readout_fetch (
       missed_index <= miss_index;
   end
 
-  // Decide on the head beat
+  // Decide on the head beat. An fbr_sof that ends a subframe before its first
+  // half is full waits one cycle, in which that half is handed over empty. The
+  // empty half stands for the subframe until its token, so that the mirror side
+  // never meets a later subframe's first half before the ended one's token.
   assign abandon       = ~pp_reset & miss_seen & accepting & (accept_index == missed_index);
+  assign close_empty   = ~pp_reset & head_valid & head_sof & accepting & first_open & ~abandon;
   assign starts        = head_sof & head_match;
   assign continues     = ~head_sof & accepting & ~abandon;
   assign store         = ~pp_reset & (starts | continues);
   assign stall         = store & mirror_holds[half_pointer];
-  assign take          = head_valid & ~stall;
+  assign take          = head_valid & ~stall & ~close_empty;
   assign write         = take & store;
   // A subframe starts at word 0, which discards a half that an earlier one left partly filled
   assign write_address = starts ? 7'd0 : address;
@@ -240,15 +249,21 @@ module readout_fetch (
   always_ff @(posedge clk_core) begin
     if (pp_reset) begin
       accepting    <= 1'b0;
+      first_open   <= 1'b0;
       half_pointer <= 1'b0;
       address      <= 7'd0;
     end else begin
       if (take & head_sof)
         accepting <= head_match & ~head_end;
-      else if (abandon | (write & head_end))
+      else if (abandon | close_empty | (write & head_end))
         accepting <= 1'b0;
 
-      if (half_done) begin
+      if (write & starts)
+        first_open <= ~half_done;
+      else if (half_done | abandon | close_empty)
+        first_open <= 1'b0;
+
+      if (half_done | close_empty) begin
         half_pointer <= ~half_pointer;
         address      <= 7'd0;
       end else if (write) begin
@@ -269,7 +284,7 @@ module readout_fetch (
     for (int half = 0; half < 2; half++) begin
       if (pp_reset)
         mirror_holds[half] <= 1'b0;
-      else if (half_done && half_pointer == 1'(half))
+      else if ((half_done | close_empty) && half_pointer == 1'(half))
         mirror_holds[half] <= 1'b1;
       else if (release_pulse[half])
         mirror_holds[half] <= 1'b0;
@@ -284,7 +299,10 @@ module readout_fetch (
     for (int half = 0; half < 2; half++) begin
       if (write && write_address == 7'd0 && half_pointer == 1'(half)) begin
         half_first[half]         <= starts;
+        half_empty[half]         <= 1'b0;
         half_index[2*half +: 2] <= starts ? head_sub : accept_index;
+      end else if (close_empty && half_pointer == 1'(half)) begin
+        half_empty[half] <= 1'b1;
       end
     end
   end
@@ -319,10 +337,13 @@ module readout_fetch (
   // Register the write at the west end. The data loads in every cycle, so
   // that the decision drives the valid bit alone.
   always_ff @(posedge clk_core) begin
-    if (pp_reset)
+    if (pp_reset) begin
       west_write <= 1'b0;
-    else
+      west_empty <= 1'b0;
+    end else begin
       west_write <= write;
+      west_empty <= close_empty;
+    end
     west_half     <= half_pointer;
     west_address  <= write_address;
     west_marks    <= {head_end, starts | line_start, starts};
@@ -332,10 +353,13 @@ module readout_fetch (
 
   // Register it again at the east end, beside the macros
   always_ff @(posedge clk_core) begin
-    if (pp_reset)
+    if (pp_reset) begin
       east_write <= 1'b0;
-    else
+      east_empty <= 1'b0;
+    end else begin
       east_write <= west_write;
+      east_empty <= west_empty;
+    end
     east_half     <= west_half;
     east_address  <= west_address;
     east_marks    <= west_marks;
@@ -349,11 +373,11 @@ module readout_fetch (
   assign pp_write_low     = {1'b0, east_marks, east_pixels[59:0]};
   assign pp_write_high    = {1'b0, east_marks, east_pixels[119:60]};
 
-  // Hand a half over at the edge that writes its last beat
+  // Hand a half over at the edge that writes its last beat, or empty in its turn
   always_ff @(posedge clk_core) begin
     if (pp_reset)
       handover_toggle <= 2'b00;
-    else if (east_write & east_handover)
+    else if ((east_write & east_handover) | east_empty)
       handover_toggle[east_half] <= ~handover_toggle[east_half];
   end
 

@@ -12,6 +12,7 @@ module readout_mirror (
   // half handover and release
   input  logic [1:0]      handover_toggle,
   input  logic [1:0]      half_first,
+  input  logic [1:0]      half_empty,
   input  logic [3:0]      half_index,
   output logic [1:0]      release_toggle,
 
@@ -47,6 +48,7 @@ module readout_mirror (
 
   logic [1:0]  own;
   logic [1:0]  held_first;
+  logic [1:0]  held_empty;
   logic [3:0]  held_index;
   logic        head;
   logic        showing;
@@ -68,11 +70,13 @@ module readout_mirror (
   logic        head_held;
   logic        head_first;
   logic        head_match;
+  logic        head_empty;
   logic        mid_half;
   logic        output_idle;
   logic        cut;
   logic        check;
   logic        start;
+  logic        stand_in;
   logic        miss;
   logic        drop;
   logic        stream;
@@ -152,6 +156,7 @@ module readout_mirror (
   assign head_held   = own[head] & ~pp_reset;
   assign head_first  = held_first[head];
   assign head_match  = head_first & (held_index[2*head +: 2] == token_index);
+  assign head_empty  = held_empty[head];
   assign mid_half    = (position_address != 7'd0) | position_pair;
 
   // Start only after an idle output cycle, so that mir_valid is 0 between subframes
@@ -159,8 +164,10 @@ module readout_mirror (
 
   assign cut    = pending_now & showing_now;
   assign check  = pending_now & ~showing_now;
-  assign start  = check & head_held & head_match & output_idle;
-  assign miss   = check & ~head_held;
+  // An empty first half stands for a subframe that ended early: its token is missed
+  assign start    = check & head_held & head_match & ~head_empty & output_idle;
+  assign stand_in = check & head_held & head_match & head_empty;
+  assign miss     = check & (~head_held | stand_in);
   assign drop   = (check & head_held & ~head_match)
                 | (~pending_now & ~showing_now & head_held & ~head_first);
   assign stream = ~pending_now & showing_now & head_held & (mid_half | ~head_first);
@@ -173,7 +180,7 @@ module readout_mirror (
   // Take the end mark from pixels 0 and 1, which were read in the cycle before pixels 2 and 3
   assign request_end  = show_request & request_pair & word_end;
   assign finish_half  = show_request & request_pair & (word_end | (request_address == 7'd127));
-  assign release_head = drop | (cut & mid_half) | finish_half;
+  assign release_head = drop | stand_in | (cut & mid_half) | finish_half;
   assign head_next    = head ^ release_head;
   assign showing_next = (start | (showing_now & ~cut)) & ~request_end;
 
@@ -241,6 +248,7 @@ module readout_mirror (
       end
       if (handover_pulse[half]) begin
         held_first[half]         <= half_first[half];
+        held_empty[half]         <= half_empty[half];
         held_index[2*half +: 2] <= half_index[2*half +: 2];
       end
     end

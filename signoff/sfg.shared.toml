@@ -128,8 +128,8 @@ reason = "half handover, half release and missed tokens are toggles through a sy
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_readout.u_fetch.half_index", "u_readout.u_fetch.half_first", "u_readout.u_mirror.token_index"]
-reason = "a half's subframe index and first flag are held from its handover toggle to its release, and a missed token's index until the miss toggle is taken"
+from = ["u_readout.u_fetch.half_index", "u_readout.u_fetch.half_first", "u_readout.u_fetch.half_empty", "u_readout.u_mirror.token_index"]
+reason = "a half's subframe index, first flag and empty flag are held from its handover toggle to its release, and a missed token's index until the miss toggle is taken"
 
 # Status counts into the APB domain
 [[crossing]]

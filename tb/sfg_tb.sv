@@ -155,6 +155,7 @@ module sfg_tb;
   logic [59:0] mir_data_last = '0;
   bit         mir_valid_last = 1'b0;
   int         shows_done = 0;
+  int         shows_started = 0;
   realtime    reactive_times[$];
 
   // Actuator stimulus

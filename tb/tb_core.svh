@@ -439,7 +439,7 @@ task automatic process_token(int k);
     release_rec(rec);
   end
 
-  if (held_recs.size() > 0) begin
+  if (held_recs.size() > 0 && !held_recs[0].empty) begin
     rec = held_recs.pop_front();
     expect_show = new();
     expect_show.rec = rec;
@@ -451,7 +451,14 @@ task automatic process_token(int k);
     $display("[%0t] token %0d (index %0d): subframe %0d due", $time, k, index, rec.sf.id);
   end else begin
     count_event(B_MISS);
-    $display("[%0t] token %0d (index %0d): nothing held, miss", $time, k, index);
+    if (held_recs.size() > 0) begin
+      rec = held_recs.pop_front();
+      release_rec(rec);
+      $display("[%0t] token %0d (index %0d): subframe %0d ended early, miss", $time, k, index,
+               rec.sf.id);
+    end else begin
+      $display("[%0t] token %0d (index %0d): nothing held, miss", $time, k, index);
+    end
     if (fetch_cur != null && !fetch_cur.dead && fetch_cur.sf.index == index) begin
       count_event(B_DROP);
       release_rec(fetch_cur);
@@ -660,6 +667,17 @@ function automatic void fetch_store(fetch_rec rec);
     fetch_cur = null;
 endfunction
 
+// Hand over a subframe that the next fbr_sof ended before its first half was full. Its
+// empty half stays held until the subframe's token.
+function automatic void hand_over_empty(fetch_rec rec);
+  rec.empty = 1'b1;
+  rec.halves_done = 1;
+  held_halves++;
+  held_recs.push_back(rec);
+  $display("[%0t] subframe %0d ended after %0d beats, handed over empty", $time, rec.sf.id,
+           rec.beats_in);
+endfunction
+
 function automatic void fetch_model_beat(fetch_item item, int beat);
   fetch_rec rec;
   int index;
@@ -673,6 +691,8 @@ function automatic void fetch_model_beat(fetch_item item, int beat);
     if (in_token_window(core_cycle))
       fail($sformatf("fbr_sof of subframe %0d transferred inside the window of token %0d",
                      item.sf.id, next_token));
+    if (fetch_cur != null && !fetch_cur.dead && fetch_cur.halves_done == 0)
+      hand_over_empty(fetch_cur);
     fetch_cur = null;
     index = next_fetch_index();
     if (!readout_settled()) begin

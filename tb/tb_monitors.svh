@@ -16,6 +16,7 @@ task automatic start_show();
   if (mir_show != null && !mir_show_done && !mir_show_cut)
     fail($sformatf("mir_sof of a new subframe while subframe %0d is at pair %0d", mir_show.sf.id,
                    mir_pair));
+  shows_started++;
   rec = null;
   if (nco_predict) begin
     if (show_q.size() == 0) begin

@@ -95,6 +95,7 @@ class fetch_rec;
   int      halves_released;
   bit      dead;
   bit      probe;
+  bit      empty;
 endclass
 
 // Subframe due at a token

@@ -381,11 +381,111 @@ task automatic test_frames();
   wait_token(next_token);
 endtask
 
+// Subframes ended early by the next fbr_sof
+int phase_counts = 0;
+int phase_shows = 0;
+
+// Queue a fetch that is sent as fast as fbr_ready takes it
+function automatic void send_fast(subframe sf, int first = 0, int last = -1,
+                                  longint start_cycle = 0);
+  fetch_item item;
+
+  item = new_item(sf, first, last);
+  item.pct = 100;
+  item.early = 1'b1;
+  item.start_cycle = start_cycle;
+  fb_items.push_back(item);
+endfunction
+
+// Build a subframe of ten 20-beat lines, a full half and 72 beats more
+function automatic subframe long_subframe(int k);
+  return reference::make_subframe(k % 4, 10, 20);
+endfunction
+
+task automatic phase_start(string where);
+  check_status(where);
+  apb_read(A_COUNTS, phase_counts);
+  phase_shows = shows_started;
+endtask
+
+// Check the shows and the count steps since the last phase at the ports
+task automatic phase_end(string where, int shows, int misses, int drops, int cuts);
+  int counts;
+  int step[4];
+
+  check_status(where);
+  apb_read(A_COUNTS, counts);
+  for (int field = 0; field < 4; field++)
+    step[field] = ((counts >> (8 * field)) - (phase_counts >> (8 * field))) & 255;
+  $display("[%0t] %s: %0d subframes shown, %0d misses, %0d drops, %0d cuts", $time, where,
+           shows_started - phase_shows, step[B_MISS], step[B_DROP], step[B_CUT]);
+  if (shows_started - phase_shows != shows || step[B_MISS] != misses || step[B_DROP] != drops ||
+      step[B_CUT] != cuts)
+    fail($sformatf("%s: %0d subframes shown, %0d misses, %0d drops and %0d cuts, expected %0d, %0d, %0d and %0d",
+                   where, shows_started - phase_shows, step[B_MISS], step[B_DROP], step[B_CUT],
+                   shows, misses, drops, cuts));
+  phase_counts = counts;
+  phase_shows = shows_started;
+endtask
+
+task automatic early_end_cases();
+  subframe sf;
+  int k;
+
+  // Let the planned fetches finish
+  plan_default = A_NONE;
+  wait_token(next_interval - 1);
+  phase_start("before the early ends");
+
+  // Each subframe is accepted shortly after the token before its own, so the one after
+  // the early end is accepted ahead of the ended one's token
+  $display("[%0t] subframe ended by the next fbr_sof before its first half is full", $time);
+  k = next_token;
+  send_fast(long_subframe(k));
+  send_fast(long_subframe(k + 1));
+  send_fast(long_subframe(k + 2), 0, 50);
+  for (int i = 3; i < 7; i++)
+    send_fast(long_subframe(k + i));
+  wait_token(k + 6);
+  phase_end("early end", 6, 1, 0, 0);
+
+  // Restart the ended subframe, which is dropped because the ended one is still counted
+  $display("[%0t] subframe ended early by an fbr_sof that is dropped", $time);
+  k = next_token;
+  send_fast(long_subframe(k), 0, 50);
+  send_fast(reference::make_subframe(k % 4, 1, 20));
+  send_fast(long_subframe(k + 1));
+  send_fast(long_subframe(k + 2));
+  wait_token(k + 2);
+  phase_end("early end by a dropped fbr_sof", 2, 1, 1, 0);
+
+  // End a subframe after its first half and the next one before its first half is full.
+  // The show stops at the empty half, and the next token cuts it and misses.
+  $display("[%0t] shown subframe ended after its first half, the next one before it", $time);
+  k = next_token;
+  send_fast(long_subframe(k), 0, 148);
+  send_fast(long_subframe(k + 1), 0, 50);
+  send_fast(long_subframe(k + 2));
+  wait_token(k + 2);
+  phase_end("cut followed by an empty half", 2, 1, 0, 1);
+
+  // Hold back the rest of the first half until after the token
+  $display("[%0t] subframe abandoned at the miss of its token", $time);
+  k = next_token;
+  sf = long_subframe(k);
+  send_fast(sf, 0, 40);
+  send_fast(sf, 40, 200, tok_hi(k) + 200);
+  send_fast(long_subframe(k + 1));
+  send_fast(long_subframe(k + 2));
+  wait_token(k + 2);
+  phase_end("abandon after a miss", 2, 1, 1, 0);
+endtask
+
 // Readout
 task automatic test_readout();
   sfg_config c;
 
-  watchdog_ns = 400000.0;
+  watchdog_ns = 600000.0;
   c = base_config(32, 4);
   synth_lines = 6;
   synth_beats = 10;
@@ -428,6 +528,8 @@ task automatic test_readout();
   check_status("core reset in mid-subframe");
   wait_token(3);
   check_status("token in the last half of a subframe");
+
+  early_end_cases();
 endtask
 
 // Loop at its correction limits

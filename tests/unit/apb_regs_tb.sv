@@ -71,6 +71,9 @@ module apb_regs_tb;
   int         miss_bumps = 0;
   int         cut_bumps = 0;
   realtime    last_change [4] = '{-1000.0, -1000.0, -1000.0, -1000.0};
+  logic       core_mixed = 1'b0;
+  logic       mir_mixed = 1'b0;
+  logic [7:0] mixed_gray [4] = '{8'd0, 8'd0, 8'd0, 8'd0};
 
   // expected register contents
   logic [12:0] shadow_width;
@@ -176,10 +179,11 @@ module apb_regs_tb;
     end
   end
 
-  assign cnt_fbi_err_gray = to_gray(fbi_err_count);
-  assign cnt_drop_gray    = to_gray(drop_count);
-  assign cnt_miss_gray    = to_gray(miss_count);
-  assign cnt_cut_gray     = to_gray(cut_count);
+  // A mixed value stands for count bits that clear at different times in reset
+  assign cnt_fbi_err_gray = core_mixed ? mixed_gray[0] : to_gray(fbi_err_count);
+  assign cnt_drop_gray    = core_mixed ? mixed_gray[1] : to_gray(drop_count);
+  assign cnt_miss_gray    = mir_mixed ? mixed_gray[2] : to_gray(miss_count);
+  assign cnt_cut_gray     = mir_mixed ? mixed_gray[3] : to_gray(cut_count);
 
   task automatic bump_core_counts(input int fbi_errors, input int drops);
     repeat (fbi_errors > drops ? fbi_errors : drops) begin
@@ -451,6 +455,90 @@ module apb_regs_tb;
 
   task automatic apb_cycles(input int count);
     repeat (count) @(posedge clk_apb);
+  endtask
+
+  // Reset one source domain while COUNTS is read back to back. From the edge at which
+  // its counts clear, its Gray inputs hold a mix of the held and the cleared bits for
+  // ten clk_apb cycles, much longer than wires of different delays would.
+  task automatic mixed_count_reset(input logic mirror, input logic [31:0] held,
+                                   input logic [7:0] mixed_low, input logic [7:0] mixed_high,
+                                   input string name);
+    logic [31:0] reads [$];
+    realtime     read_times [$];
+    logic [31:0] value;
+    logic [7:0]  seen;
+    logic        reading;
+    logic        good;
+    realtime     zero_from;
+    realtime     zero_until;
+    int          zero_reads;
+
+    reading = 1'b1;
+    zero_from = 0.0;
+    zero_until = 0.0;
+    fork
+      while (reading) begin
+        read_value(ADDR_COUNTS, value);
+        reads.push_back(value);
+        read_times.push_back($realtime - 1.0);
+      end
+      begin
+        apb_cycles(3);
+        if (mirror) begin
+          rst_mir_n = 1'b0;
+          @(posedge clk_mir iff rst_mir === 1'b1);
+          mixed_gray[2] <= mixed_low;
+          mixed_gray[3] <= mixed_high;
+          mir_mixed     <= 1'b1;
+        end else begin
+          rst_core_n = 1'b0;
+          @(posedge clk_core iff rst_core === 1'b1);
+          mixed_gray[0] <= mixed_low;
+          mixed_gray[1] <= mixed_high;
+          core_mixed    <= 1'b1;
+        end
+        // The register file sees the reset within three clk_apb edges
+        zero_from = $realtime + 3.0 * APB_PERIOD;
+        apb_cycles(10);
+        core_mixed = 1'b0;
+        mir_mixed  = 1'b0;
+        apb_cycles(4);
+        zero_until = $realtime;
+        if (mirror)
+          rst_mir_n = 1'b1;
+        else
+          rst_core_n = 1'b1;
+        apb_cycles(8);
+        reading = 1'b0;
+      end
+    join
+
+    // Check each read, field by field
+    zero_reads = 0;
+    foreach (reads[i]) begin
+      good = 1'b1;
+      for (int field = 0; field < 4; field++) begin
+        seen = reads[i][8 * field +: 8];
+        if ((field >= 2) == mirror) begin
+          check({name, ": a count reads a value that it held"},
+                seen === held[8 * field +: 8] || seen === 8'd0);
+          good &= (seen === held[8 * field +: 8] || seen === 8'd0);
+        end else begin
+          check({name, ": the other domain's counts are unchanged"}, seen === held[8 * field +: 8]);
+          good &= (seen === held[8 * field +: 8]);
+        end
+      end
+      if (read_times[i] > zero_from && read_times[i] <= zero_until) begin
+        zero_reads++;
+        check({name, ": counts read 0 while the reset is seen"},
+              reads[i][(mirror ? 16 : 0) +: 16] === 16'd0);
+        good &= (reads[i][(mirror ? 16 : 0) +: 16] === 16'd0);
+      end
+      if (!good)
+        $display("    %s: COUNTS read %h at %0t ps, held %h", name, reads[i], read_times[i], held);
+    end
+    check({name, ": reads while the reset is seen"}, zero_reads >= 3);
+    $display("  %s: %0d reads, %0d while the reset is seen", name, reads.size(), zero_reads);
   endtask
 
   task automatic pulse_reset(ref logic pin, input realtime length);
@@ -741,6 +829,24 @@ module apb_regs_tb;
     apb_cycles(8);
     read_register(ADDR_IRQ_STATUS, 32'h0, 1'b0, "no event from an APB reset");
     read_register(ADDR_COUNTS, 32'h0505_0505, 1'b0, "counts kept through an APB reset");
+
+    // Each mixed value keeps the top set bit of the Gray count and clears the others:
+    // misses 77 (0x6B) show 127, cuts 150 (0xDD) 255, framing errors 200 (0xAC) 255
+    // and drops 5 (0x07) 7, values that the counts never held
+    $display("counts: mixed count bits while the domain is in reset");
+    bump_core_counts(195, 0);
+    bump_mir_counts(72, 145);
+    apb_cycles(6);
+    read_register(ADDR_COUNTS, 32'h964D_05C8, 1'b0, "COUNTS before the resets");
+    write_register(ADDR_IRQ_STATUS, 32'h1F, 1'b0, "clear");
+    mixed_count_reset(1'b1, 32'h964D_05C8, 8'h40, 8'h80, "mirror reset with mixed counts");
+    read_register(ADDR_COUNTS, 32'h0000_05C8, 1'b0, "mirror counts cleared, core counts kept");
+    bump_mir_counts(3, 6);
+    apb_cycles(6);
+    write_register(ADDR_IRQ_STATUS, 32'h1F, 1'b0, "clear");
+    mixed_count_reset(1'b0, 32'h0603_05C8, 8'h80, 8'h04, "core reset with mixed counts");
+    read_register(ADDR_COUNTS, 32'h0603_0000, 1'b0, "core counts cleared, mirror counts kept");
+    read_register(ADDR_IRQ_STATUS, 32'h0, 1'b0, "no event from the resets with mixed counts");
 
     $display("counts: set and clear in the same cycle");
     write_register(ADDR_IRQ_ENABLE, 32'h1F, 1'b0, "IRQ_ENABLE");
