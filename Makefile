@@ -31,17 +31,7 @@ design_field = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSO
 RTL_FILES := $(call design_field,' '.join(d['files']))
 SIM_MODELS := $(wildcard models/*.v models/*.sv)
 
-# Release 3.2 is a change in the metal layers of release 3.1, so the layout's
-# base is synthesized from release 3.1's register file, kept beside the
-# patch in eco/. The release's own netlist is synthesized from rtl/ for the
-# sign-off's equivalence check. The derivative's layout is synthesized from
-# its own sources.
-ifeq ($(LEVEL),sfg)
-BASE_RTL_FILES := $(patsubst rtl/apb_regs.sv,eco/release_3.1/apb_regs.sv,$(RTL_FILES))
-else
-BASE_RTL_FILES := $(RTL_FILES)
-endif
-SYNTH_RTL_FILES ?= $(BASE_RTL_FILES)
+SYNTH_RTL_FILES ?= $(RTL_FILES)
 SYNTH_PARAMETERS := NCOEF=$(NCOEF)
 
 # Clock and reset ports
@@ -70,8 +60,6 @@ endif
 BUILD := $(BUILD_$(LEVEL))
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-RELEASE_SYNTH_DIR := $(BUILD)/synth_release
-RELEASE_SYNTH_NETLIST := $(RELEASE_SYNTH_DIR)/$(TOP).v
 FLOW_DIR := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/base
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
@@ -79,12 +67,12 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-# The release's layout: the base's final database with ECO 2 in its metal
-# layers (make metal-eco, flow/eco.mk), and its sign-off configuration
-RELEASE_DEF = $(METAL_ECO_DEF)
-RELEASE_GDS = $(METAL_ECO_GDS)
-RELEASE_NETLIST = $(METAL_ECO_NETLIST)
-SIGNOFF_NAME := $(TOP)_eco2
+# The release's layout is the flow's final layout, and each level's sign-off
+# configuration takes the level's name
+RELEASE_DEF = $(FINAL_DEF)
+RELEASE_GDS = $(FINAL_GDS)
+RELEASE_NETLIST = $(FLOW_RESULTS)/6_final.v
+SIGNOFF_NAME := $(TOP)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 EQUIV_DIR := $(BUILD)/equiv
 BENCH_DIR := $(BUILD)/bench
@@ -100,7 +88,7 @@ BENCH_PERIOD_NS := $(call design_field,d['clocks'][0]['period_ns'])
 BENCH_SEED ?= 1
 SIM_RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth release-synth equiv equiv-placed bench ci-signoff ci-equiv ci-early clean FORCE
+.PHONY: all synth equiv equiv-placed bench ci-signoff ci-equiv ci-early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -116,11 +104,8 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-# Synthesis of the layout's base, and of the release's RTL
+# Synthesis
 synth: $(SYNTH_NETLIST)
-
-release-synth:
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(RELEASE_SYNTH_DIR) SYNTH_RTL_FILES='$(RTL_FILES)'
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
@@ -167,16 +152,6 @@ ci-early: $(PLACED_DEF)
 # Project checks of the final layout, beside the sign-off. Each target can be
 # pointed at an earlier stage, as in CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST).
 # They take the layout as it stands and never start the flow.
-
-# The derivative has no metal-only ECO, so its release is the base flow's
-# final layout, and its sign-off takes the level's own name
-ifeq ($(LEVEL),sfg_w256)
-RELEASE_DEF = $(FINAL_DEF)
-RELEASE_GDS = $(FINAL_GDS)
-RELEASE_NETLIST = $(FLOW_RESULTS)/6_final.v
-SIGNOFF_NAME := $(TOP)
-SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-endif
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_DEF ?= $(RELEASE_DEF)
@@ -441,25 +416,14 @@ signoff:
 
 .PHONY: signoff-level
 
-# Sign-off of release 3.2: the base flow to GDS, ECO 2 in its metal layers,
-# the release's synthesis, the sign-off command and the project checks. The
-# derivative's is its base flow to GDS, the sign-off command with its own run
-# folder and the project checks.
-ifeq ($(LEVEL),sfg)
-signoff-level: finish metal-eco release-synth
-	$(MAKE) --no-print-directory handoff
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
-	$(MAKE) --no-print-directory pd-checks || status=1; \
-	exit $$status
-else
+# Sign-off of a level: its flow to GDS, the hand-off views, the sign-off
+# command with the level's own run folder and the project checks
 signoff-level: finish
 	$(MAKE) --no-print-directory handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) --no-print-directory pd-checks || status=1; \
 	exit $$status
-endif
 
 # Hand-off views of the final layout. Like the checks above, they take the
 # layout as it stands and never start the flow: make signoff finishes the

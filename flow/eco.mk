@@ -85,8 +85,8 @@ eco-plant: $(FLOW_DIR)/route.def
 # repaired, and the fill stays. The result is a flow variant of its own,
 # finished by the flow's final report and GDS steps, and the next release's
 # sign-off judges it with [frozen] base_layers against this one.
-METAL_ECO_PATCH ?= eco/eco2.tcl
-METAL_ECO_VARIANT ?= eco2
+METAL_ECO_PATCH ?=
+METAL_ECO_VARIANT ?= metal_eco
 METAL_ECO_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/$(METAL_ECO_VARIANT)
 METAL_ECO_LOGS = $(FLOW_DIR)/logs/asap7/$(TOP)/$(METAL_ECO_VARIANT)
 METAL_ECO_DEF = $(METAL_ECO_RESULTS)/6_final.def
@@ -100,6 +100,7 @@ METAL_ECO_INPUTS = $(FINAL_DEF) $(METAL_ECO_PATCH) flow/metal_eco.tcl flow/eco.m
 metal-eco: $(METAL_ECO_DEF) $(METAL_ECO_GDS) $(FLOW_DIR)/$(METAL_ECO_VARIANT).png
 
 $(FLOW_DIR)/stamps/$(METAL_ECO_VARIANT): $(METAL_ECO_INPUTS) FORCE
+	@test -n "$(METAL_ECO_PATCH)" || { echo "metal-eco: give the patch as METAL_ECO_PATCH=FILE"; exit 1; }
 	$(call flow_stamp,$(METAL_ECO_INPUTS))
 
 # Patch and reroute

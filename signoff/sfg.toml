@@ -1,25 +1,17 @@
-# Saddleback-SFG sign-off, release 3.2: ECO 2 in the metal layers of release 3.1
+# Saddleback-SFG sign-off, level sfg
 
 include = "signoff/sfg.common.toml"
 design = "design.json"
 
-# Build products, as the Makefile names them (RELEASE_SYNTH_NETLIST, FLOW_RESULTS
-# for the base, METAL_ECO_RESULTS for the release)
+# Build products, as the Makefile names them (SYNTH_NETLIST, FLOW_RESULTS)
 [vars]
-base = "build/flow/results/asap7/sfg/base"
-results = "build/flow/results/asap7/sfg/eco2"
+results = "build/flow/results/asap7/sfg/base"
 handoff = "build/handoff"
 
 [files]
-synth = "build/synth_release/sfg.v"
+synth = "build/synth/sfg.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
-
-# Release 3.2 changes only wires and vias of release 3.1's final layout,
-# which make rebuilds as the base
-[frozen]
-start = "$base/6_final.def"
-keep = ["base_layers", "pins", "outline", "clock_tree"]
 
 # Hand-off views: each committed view equals the one that make handoff builds from the final layout
 [[rebuilt]]
@@ -53,29 +45,6 @@ max = 27.7
 [[goal]]
 figure = "cell_area_um2"
 max = 7700
-
-# A metal-only change: no cell added, removed, resized or moved. The patch
-# (eco/eco2.tcl) changes the pins of 36 nets, and the detailed router may
-# move a few neighbours to clear its own markers (one in release 3.2).
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
 
 # Extra benches beside the locked bench: cases for the registers behind the
 # clock gates of release 2.0 (loop settings, coefficient banks, output skid,
