@@ -147,7 +147,7 @@ ci-signoff:
 ci-equiv: equiv-placed
 
 ci-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4 --out $(BUILD)/signoff_early
 
 # Project checks of the final layout, beside the sign-off. Each target can be
 # pointed at an earlier stage, as in CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST).
