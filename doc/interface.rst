@@ -362,6 +362,9 @@ and (2, 3) from row to row.
 ``fbo_sub``, ``fbo_sof`` and ``fbo_eol`` are 0 while ``fbo_valid`` is 0.
 When ``fbo_ready`` is held at 0, the filter stops and ``fbi_ready`` falls until
 the output stream moves again, and no pixel is lost.
+After ``fbo_ready`` falls, the writer takes at most 13 more beats, not counting
+beats of a frame's first two rows, which give no output, so at most
+``WIDTH/2`` + 13 beats in all.
 
 
 Readout
@@ -380,7 +383,9 @@ beat's transfer.
 The number rises by one at each accepted ``fbr_sof`` transfer and falls by one
 at each token while it is above 0, because the oldest accepted subframe has that
 token's index and is then either shown or lost.
-In a token's own cycle the fall is applied before the judgement.
+A beat transferred at the first core edge after the top two phase bits change
+is judged after the token's fall, and against the index of the token that
+follows.
 The number stays at 4 or below unless the frame buffer ends subframes early, and
 it is kept modulo 8.
 Any other ``fbr_sof`` beat starts a subframe that is dropped: its beats are
@@ -422,10 +427,10 @@ token has passed.
 At each token the mirror side checks the oldest half that it holds.
 
 * If it is the first half of a subframe whose index equals the token's, the
-  subframe is shown: the first pixel pair leaves on ``mir_data`` with
-  ``mir_valid`` = 1, ``mir_sof`` = 1 and ``mir_sol`` = 1 within 7 ``clk_mir``
-  cycles of the token (counted from the first ``clk_mir`` edge after the
-  core-clock edge of the token).
+  subframe is shown: the mirror formatter samples the first pixel pair, with
+  ``mir_valid`` = 1, ``mir_sof`` = 1 and ``mir_sol`` = 1, at or before the
+  seventh ``clk_mir`` rising edge after the first ``clk_mir`` edge that
+  follows the core-clock edge of the token.
 * If it is the empty half of a subframe whose index equals the token's, the
   half is returned and the token is missed as below.
 * If its oldest half does not match (a half that continues a subframe, or the
@@ -459,6 +464,13 @@ The subframe ends after the pair that holds pixel 3 of the beat with
 ``fbr_data[120]`` = 1.
 If the next half is not yet there, ``mir_valid`` stays 0 until it arrives;
 the order of pairs is never broken.
+A half is there from the third ``clk_mir`` edge after the core edge that stores
+its last beat, and its first pair can be driven at the fifth.
+Unless it waits for a free half, a beat is stored at the third core edge after
+its transfer.
+Beats that waited because both halves were held are stored one per core cycle
+from the fourth core edge after the ``clk_mir`` edge that drives the last pair
+of the half that is freed.
 ``mir_valid`` is 0 between subframes, and there is at least one cycle with
 ``mir_valid`` = 0 before every ``mir_sof``.
 ``mir_sol`` and ``mir_sof`` are 0 whenever ``mir_valid`` is 0, and ``mir_data``
@@ -626,6 +638,9 @@ the slower clock.
 An ``IRQ_STATUS`` bit is set when its count changes.
 A count returns to 0 when its own domain is reset, and that change sets no
 status bit.
+A count change during an APB reset sets no status bit, unless it reaches the
+APB domain in the last two ``clk_apb`` cycles of the reset, when its bit is set
+after the reset.
 ``COUNTS`` shows both counts of a domain as 0 from the ``clk_apb`` cycle in which
 the APB domain sees that domain's reset, through a two-flop synchronizer, until
 it sees the reset end.
@@ -680,8 +695,9 @@ assert ``rst_core_n``, or commit again after the reset.
 If ``rst_apb_n`` is asserted while a commit is pending, the loop settings of
 that commit may already be in force, and the geometry and coefficients are
 either taken whole or not at all; which one happens is free.
-``COMMIT_DONE`` is not set for that commit, and ``COMMIT`` and shadow writes are
-refused until the core domain has lowered its acknowledge.
+``COMMIT_DONE`` is not set for that commit.
+The core domain's acknowledge falls within a reset of minimum length, so the
+first access after the reset is accepted.
 
 
 Resets
@@ -734,14 +750,21 @@ valid outputs are 0, so no port transfers anything.
        holds, and the fetch side discards beats up to the next accepted
        ``fbr_sof``. No token, sample, count change or interrupt appears
        because of the reset. A pending commit is taken again afterwards.
-       Until a few cycles after both readout domains have left reset, fetched
-       beats are discarded without a count and tokens are ignored without a
-       miss.
+       Until 7 ``clk_mir`` and then 2 ``clk_core`` cycles after the later of
+       the two readout domains leaves reset (5 and 2 when the mirror domain
+       leaves last), or one cycle of each clock later where a synchronizer
+       resolves late, fetched beats are discarded without a count.
    * - mir
      - Every mirror output (``mir_data`` and ``mir_sub`` included) falls to 0 on
        the edge at which the domain enters reset, and its counts return to 0. The ping-pong
-       buffer is emptied on both sides as for a core reset. The NCO, the
-       filter and both other streams go on.
+       buffer is emptied on both sides as for a core reset, and the fetch
+       side's count of accepted subframes returns to 0. ``fbr_ready`` stays 1,
+       and fetched beats are discarded without a count until the time given
+       for a core reset. If both halves were held, ``fbr_ready`` rises at the
+       third or fourth ``clk_core`` edge after the domain enters reset. A
+       token is ignored without a miss when the first ``clk_mir`` edge after
+       its core-clock edge comes no later than the second edge after the
+       domain leaves reset. The NCO, the filter and both other streams go on.
    * - apb
      - Registers return to their reset values and ``apb_irq`` falls. The core
        keeps the values in force. A pending commit is taken whole or not at
