@@ -44,3 +44,5 @@ run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast
 42,9b21430,make finish,final,0,0,0,0,283.6,29.9,0,0,6903.7,3.05,4.3,spares.rst
 43,1d2ed94,make metal-eco,eco2,0,0,0,0,283.6,29.9,,0,6903.7,3.05,4.3,eco2.rst
 44,867ebc3,make LEVEL=sfg_w256 finish,final,0,0,0,0,278.2,29.3,0,0,7149.1,3.00,2.0,derivative.rst
+45,15d98bb,make finish,final,0,0,0,0,294.8,29.9,0,0,6904.4,2.67,2.7,release_3.4.rst
+46,47d6d36,make LEVEL=sfg_w256 finish,final,0,0,0,0,294.3,28.4,2,0,7153.8,2.34,2.8,derivative.rst

@@ -1,19 +1,19 @@
 name,figure,value
 sfg,bench_filter_mpix_per_s,1200
-sfg,cell_area_um2,6925.34
+sfg,cell_area_um2,6926.1
 sfg,core_area_um2,57351.4
 sfg,die_area_um2,59457
-sfg,excepted_endpoints,8310
+sfg,excepted_endpoints,8318
 sfg,exceptions,24
-sfg,hold_slack_ns,0.013778
-sfg,logic_power_mw,20.8874
+sfg,hold_slack_ns,0.013748
+sfg,logic_power_mw,20.9914
 sfg,max_delays_ns,52.5
 sfg,period_ns,0.833333
-sfg,power_mw,164.744
-sfg,setup_slack_ns,0.027843
-sfg,synth_cells,34003
-sfg,timed_endpoints,46635
-sfg,wire_length_um,508378
+sfg,power_mw,164.851
+sfg,setup_slack_ns,0.019651
+sfg,synth_cells,34275
+sfg,timed_endpoints,46671
+sfg,wire_length_um,517318
 sfg-eco1,bench_filter_mpix_per_s,1062.5
 sfg-eco1,cell_area_um2,7984.43
 sfg-eco1,core_area_um2,59677
@@ -44,17 +44,17 @@ sfg_eco2,synth_cells,34182
 sfg_eco2,timed_endpoints,46639
 sfg_eco2,wire_length_um,508689
 sfg_w256,bench_filter_mpix_per_s,1200
-sfg_w256,cell_area_um2,7149.11
+sfg_w256,cell_area_um2,7175.49
 sfg_w256,core_area_um2,57351.4
 sfg_w256,die_area_um2,59457
-sfg_w256,excepted_endpoints,8310
+sfg_w256,excepted_endpoints,8318
 sfg_w256,exceptions,24
-sfg_w256,hold_slack_ns,0.013786
-sfg_w256,logic_power_mw,20.1958
+sfg_w256,hold_slack_ns,0.013594
+sfg_w256,logic_power_mw,20.6313
 sfg_w256,max_delays_ns,52.5
 sfg_w256,period_ns,0.833333
-sfg_w256,power_mw,137.108
-sfg_w256,setup_slack_ns,0.039649
-sfg_w256,synth_cells,35519
-sfg_w256,timed_endpoints,48579
-sfg_w256,wire_length_um,560460
+sfg_w256,power_mw,137.543
+sfg_w256,setup_slack_ns,0.04959
+sfg_w256,synth_cells,35312
+sfg_w256,timed_endpoints,48607
+sfg_w256,wire_length_um,570745
