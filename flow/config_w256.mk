@@ -77,7 +77,9 @@ export SFG_SYNC_INSTANCES ?= $(PROJECT_ROOT)/build/w256/flow/sync_instances.txt
 # register must find a spare flop on its own clock. Groups stay out of the
 # channels and 3 um off the macros, so a register at the far end of the
 # north-east channel stands about 53 um from the nearest place for a group,
-# and 55 um is the least reach that the floorplan allows.
+# and 55 um is the least reach that the floorplan allows. The groups are
+# placed for a reach 5 um shorter, since legalization and the placement repair
+# still move registers after the groups are placed.
 export SFG_SPARE_GROUPS = u_apb 8 u_packer 6 u_filter 7 u_readout 7 u_lsw 5 u_timing 5 u_window 4 \
                           u_ls0 2 u_ls1 2 u_ls2 2 u_ls3 2
 export SFG_SPARE_KINDS = inv INVx1_ASAP7_75t_R 2 nand2 NAND2xp5_ASAP7_75t_R 2 nor2 NOR2xp33_ASAP7_75t_R 2 \
@@ -90,6 +92,7 @@ export SFG_SPARE_CLEARANCE = 3
 export SFG_SPARE_BIN = 5
 export SFG_SPARE_SEEK = 10
 export SFG_SPARE_REACH = 55
+export SFG_SPARE_REACH_MARGIN = 5
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair_w256.tcl
 
 # Reports and power analysis

@@ -100,9 +100,34 @@ foreach inst [$block getInsts] {
   incr ::spare_cells_in($key)
 }
 
-# Registers at their placed centres, by unit and by clock
+# Move a point over a macro to the nearest edge of that macro. Global
+# placement leaves some registers over a macro, and legalization then takes
+# them to its nearest edge, up to 20 um away.
+set ::spare_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::spare_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc off_macros {x y} {
+  foreach box $::spare_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+# Registers at their placed centres, moved off the macros, by unit and by clock
 set registers [dict create]
 set clock_registers [dict create]
+set moved 0
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     continue
@@ -111,12 +136,19 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [off_macros $x $y] edge_x edge_y
+  if {$edge_x != $x || $edge_y != $y} {
+    incr moved
+    set x $edge_x
+    set y $edge_y
+  }
   set clock [spare_clock_port [[$inst findITerm CLK] getNet]]
   dict lappend registers $unit [list $x $y $clock]
   if {$clock ne ""} {
     dict lappend clock_registers $clock [list $x $y $unit]
   }
 }
+puts "spare_cells: $moved registers over a macro counted at its nearest edge"
 
 proc spare_rank_less {first second} {
   foreach a $first b $second {
@@ -335,7 +367,9 @@ proc choose_sites {points fixed count candidates} {
 }
 
 # Read the groups of each unit
-set reach [expr {round($::env(SFG_SPARE_REACH) * $dbu)}]
+# Aim inside the reach, since legalization and the placement repair still
+# move registers after the groups are placed
+set reach [expr {round(($::env(SFG_SPARE_REACH) - $::env(SFG_SPARE_REACH_MARGIN)) * $dbu)}]
 set unit_counts [dict create]
 set total 0
 foreach {unit count} $::env(SFG_SPARE_GROUPS) {
