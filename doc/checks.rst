@@ -271,6 +271,18 @@ with one planted change (``tests/lockstep/plant_fault.py``; by default the
 window's pick one pixel off in phase 4) and passes only when every seed ends
 with LOCKSTEP FAIL and a MISMATCH line.
 
+Global-route gate
+-----------------
+
+The flow's global-route stage (``flow/flow.mk``) fails when a gcell edge is
+over its reserve in the final global route or in the incremental routes
+after the repairs, as the stage's congestion reports give them. A level may
+allow ``GRT_RESERVE_EDGES`` edges that are one track over the reserve, which
+lies within their real tracks. ``sfg`` allows none and ``sfg_w256`` two
+(``runs/derivative.rst``). With ``GRT_RESERVE_EDGES=1`` the derivative's
+global route of flow run 46 stops the stage (``congestion.rpt: 2 edges over
+the reserve, 0 by more than one track``, then ``overflow left``).
+
 Floorplan rules of the derivative
 ---------------------------------
 
@@ -289,9 +301,10 @@ Changed DRC windows
 
 After an ECO, two scripts tell whether the DRC draws judged every window that
 the ECO touched, and ``channel_windows.py`` lists the windows over a new
-layout's line-store channels and macro edges for the same judgement. ECO 1 (commit c8d4c32) and ECO 2 of release 3.2 used them.
-``changed_windows.py`` takes the die from the changed layout's DEF and cuts
-it into the sign-off's 28 x 22 windows.
+layout's line-store channels and macro edges for the same judgement. The
+layouts of ECO 1 and ECO 2 in the bad inputs below stay at commits c8d4c32
+and 7cc8b15. ``changed_windows.py`` takes the die from the changed layout's
+DEF and cuts it into the sign-off's 28 x 22 windows.
 
 =========================== ====================================== ===========================================
 Script                      Rule                                   Bad input
@@ -302,8 +315,8 @@ Script                      Rule                                   Bad input
                             changed net) was judged by one of the
                             drawn DRC runs given.
 ``changed_windows.py``      A die given with ``--die`` must be the The die of release 1.0 (282.69 x 218.70 um)
-                            layout's own.                          given for release 3.2's layout stops it.
-``channel_windows.py``      The DEF must hold the level's line-    Release 3.2's DEF with the derivative's
+                            layout's own.                          given for the layout of ECO 2 stops it.
+``channel_windows.py``      The DEF must hold the level's line-    The DEF of ECO 2 with the derivative's
                             store macros, whose channels and       macro (the default) stops it.
                             edges it lists.
 =========================== ====================================== ===========================================
@@ -311,11 +324,14 @@ Script                      Rule                                   Bad input
 Metal-only change
 -----------------
 
-The patch of a metal-only change (``eco/eco2.tcl``) checks each tap against
-the cell and pin of release 3.1 that it feeds and takes only free spare cells,
-so it stops instead of wiring a wrong net. ``make metal-eco-case`` applies it
-to release 3.2's own final database, which already holds it, and must see it
-stop; it stops at the check of ``rebuffer3577``'s load.
+The tree holds no metal-only patch. A patch should check each net that it
+taps against the cell and pin that the net feeds, and take only free spare
+cells, so that it stops instead of wiring a wrong net. ``make metal-eco-case
+METAL_ECO_PATCH=FILE`` sources the patch again on the final database of
+``make metal-eco``, which already holds it, and passes only if the patch stops
+there with an error. Without ``METAL_ECO_PATCH`` both targets stop with an
+error. Release 3.2 (commit 7cc8b15) last ran the case, with the patch of
+ECO 2, which stopped at the check of ``rebuffer3577``'s load.
 
 
 Hand-off views
@@ -456,6 +472,15 @@ start at a joined input, so it would not have covered this path either. It
 now counts every arc of a gate with joined inputs. The figure needed 50% of
 the 27.96 ps of such arcs, and a copy of the view with that hold 30 ps higher
 or lower still fails (``make check-cases``).
+
+On flow run 45 (release 3.4 of ``sfg``) the check fails at one figure of
+the slow view: it asks 9.5 ps more hold at ``act_valid`` than OpenSTA
+gives (-45.84 against -55.36 ps, allowed 8.55 ps), 0.97 ps past the
+tolerance and on the safe side for the chip. The worst path runs from the
+port through its input buffer, a hold buffer and input ``A2`` of an
+``AOI221xp5`` into ``u_timing.sample_toggle``, with no gate of joined inputs
+on it; with 2,000 early paths in place of 50 the port's figures stay the
+same. The cause is not found, and the failure stands (README, open items).
 
 You can expect these figures from flow run 22:
 

@@ -30,15 +30,18 @@ cells). A review of that section against the requirements worked cases
 through flow run 42's layout and gave S6 to S14 (S1 to S5 are the second
 review's). Its figures are measured on that layout or estimated from
 placement, as each row says. The review's measurement scripts were not
-kept in the project.
+kept in the project. A run on the ECO's layout or netlist was made on
+release 3.2 (commit 7cc8b15), whose files stay there.
 
 Release 3.2 adds the refused-write flag in the metal layers of release 3.1
-(plan, section ECO 2). A review given the requirements, the specification's
-change and that section worked cases through the patch and release 3.2's
-patched netlist and layout, and gave E1 to E20. Its figures come from the
-sign-off runs of release 3.2's layout and from its own measurements, as
-each row says. The review's directed simulation and measurement scripts
-were not kept in the project.
+(ECO 2, ``runs/eco2.rst``). A review given the requirements, the
+specification's change and the plan's section on ECO 2 worked cases through
+the patch and release 3.2's patched netlist and layout, and gave E1 to E20.
+Its figures come from the sign-off runs of release 3.2's layout and from its
+own measurements, as each row says. The review's directed simulation and
+measurement scripts were not kept in the project. These rows' runs were made
+on release 3.2, whose patch, sign-off configuration and plan section stay at
+commit 7cc8b15.
 
 The derivative ``sfg_w256`` (plan, section Derivative with 256-bit line
 stores) went through two reviews. The review of the plan gave D1, whose fix

@@ -714,10 +714,10 @@ activity of the workload run and added to the macro load when it is measured.
 Spare cells
 -----------
 
-From release 3.1 the base layers carry groups of spare cells, so that a
-later functional change can be made in the metal layers alone. The spares
-are created after global placement (``flow/spare_cells.tcl``), so the outline
-and the floorplan utilization stay those of the frozen netlist (52%).
+The base layers carry 50 groups of spare cells, so that a later functional
+change can be made in the metal layers alone. None of them is in use. The
+spares are created after global placement (``flow/spare_cells.tcl``), so the
+outline and the floorplan utilization stay those of the frozen netlist (52%).
 
 Contents of a group
 ~~~~~~~~~~~~~~~~~~~
@@ -786,24 +786,35 @@ Unit           Registers  Groups Registers a group  Farthest register from
 All            10,228     50     205
 ============== ========== ====== ================== ========================
 
-The distances are those of flow run 42's final layout, from each register
-to the centre of the nearest group of any unit, as ``make handoff`` prints
-them (``scripts/spare_groups.py``). The flow clusters each unit's registers
-at their global placement into the unit's number of groups (k-means, started
-from registers spread along the unit's longer side). Each group then takes
-the place of one of its registers near the cluster's mean: among those
-within 10 um, the one whose 5 um bin holds the fewest cells, one group to a
-bin. That site lies at least 3 um from a macro, the core edge, the keep-out
-and the soft placement blockage of a macro channel, so no group sits in a
-channel, whose tracks the line-store buses need, or in the keep-out.
-Detailed placement then spreads the group's cells about 1 um round the
-site, so a cell can stand 2 um from a macro.
+The register counts and distances are those of flow run 42, release 3.1's
+layout. A distance runs from a register to the centre of the nearest group of
+any unit on the final layout, as ``make handoff`` prints it
+(``scripts/spare_groups.py``). The flow clusters each unit's registers at
+their global placement into the unit's number of groups (k-means, started from
+registers spread along the unit's longer side). Each group then takes the
+place of one of its registers near the cluster's mean: among those within
+10 um, the one whose 5 um bin holds the fewest cells, one group to a bin. That
+site lies at least 3 um from a macro, the core edge, the keep-out and the soft
+placement blockage of a macro channel, so no group sits in a channel, whose
+tracks the line-store buses need, or in the keep-out. Detailed placement then
+spreads the group's cells about 1 um round the site, so a cell can stand 2 um
+from a macro.
 
-The clustering spends some groups on outlying registers: five groups serve
-fewer than 20 registers each, while ``spare_filter_5`` serves 796. The line
-stores' address and word registers sit beside their macros along both rows,
-up to 80 um from a group, and the readout's mirror side lies along the east
-edge, 40 um from a group, with one ``clk_mir`` flop among all the groups.
+In flow run 42 the clustering spends some groups on outlying registers.
+Five groups serve fewer than 20 registers each, while ``spare_filter_5``
+serves 796. The line stores' address and word registers sit beside their
+macros along both rows, up to 80 um from a group, and the readout's mirror
+side lies along the east edge, 40 um from a group, with one ``clk_mir`` flop
+among all the groups.
+
+On flow run 45, release 3.4's layout of ``sfg``, the farthest register of a
+unit lies within 25 um of a group in every unit but the line stores (50 to
+85 um, the farthest in ``u_ls2``) and the readout (44 um).
+
+The 50 groups hold 700 cells of 60.5 um2, 1.6% of the placed cells and 0.9%
+of the cell area of release 3.1 (flow run 42). With repair and the clock
+tree, flow run 42's final layout fills 53.7% of the core, against 53.5% for
+release 3.0.
 
 Timing of a change
 ~~~~~~~~~~~~~~~~~~
@@ -817,49 +828,38 @@ a register will rarely fit in metal and needs new base layers. Every change
 must be timed on its routed and extracted wires at SS and FF, in every unit,
 before it is accepted.
 
-ECO 2 of release 3.2 (section ECO 2) measured both figures on a real change.
-Its read term of ``apb_prdata[5]`` went through two spare gates 3 um off the
-path (a NOR2 and an OAI21 of ``spare_readout_5``), which delayed the term at
-the gate that it feeds by 65 ps at SS on the sign-off's rules, against the
-31 ps for one inverter 7 um off and 81 to 144 ps for two gates 15 to 25 um
-off estimated in the review (*Saddleback-SFG design review*, S6). The
-change needed 16 gates and two flops. Eleven gates and the flop came from
-one group, ``spare_apb_7``, which matches the size of change that one group
-serves (S8), five gates from a second group, and the second flop with a
-buffer from a third 72 um away, since only the ``u_apb`` groups have
-``clk_apb`` flops. The delays were read from a timing session at SS on
-release 3.1's and release 3.2's final layouts, each with its own extraction
-by ``scripts/write_parasitics.tcl``; that session was not kept.
+ECO 2 of release 3.2 measured 65 ps at SS for two spare gates 3 um off the
+path, and took its 16 gates and two flops from three groups, one of them 72 um
+away, because only the ``u_apb`` groups have ``clk_apb`` flops
+(``runs/eco2.rst``).
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
 
 A metal-only change is made with ``make metal-eco METAL_ECO_PATCH=FILE`` on
-the final database of the release. The patch rewires spare cells and nets
-with database commands and frees the spares that it uses with
-``use_spares``, which clears their dont_touch and their tie net's. The stage
-routes only the nets whose pins changed. It places, sizes and repairs
-nothing, and keeps the fill, so the release that follows can be signed off
-with ``[frozen]`` and ``base_layers`` against this one. The post-route ECO
-stage of the normal flow repairs and moves cells, so it must not be used
-for such a change.
-
-The 50 groups hold 700 cells of 60.5 um2, 1.6% of the placed cells and 0.9%
-of the cell area of release 3.1 (flow run 42). With repair and the clock
-tree, the final layout fills 53.7% of the core, against 53.5% for release
-3.0.
+the final database of the release, and its layout is the flow variant
+``metal_eco``. The patch rewires spare cells and nets with database commands
+and frees the spares that it uses with ``use_spares``, which clears their
+dont_touch and their tie net's. The stage routes only the nets whose pins
+changed. It places, sizes and repairs nothing, and keeps the fill, so the
+release that follows can be signed off with ``[frozen]`` and ``base_layers``
+against this one. The post-route ECO stage of the normal flow repairs and
+moves cells, so it must not be used for such a change.
 
 Clock and scan of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each spare flop is clocked. Its ``CLK`` joins the root net of the clock that
-most of its group's registers use, before the clock tree is built, so the
-tree builder balances it with the other sinks (40 on ``clk_core``, 8 on
-``clk_apb`` and one each on ``clk_mir`` and ``clk_act``). A change that uses
-the flop then moves only data wires, and the flop's arrival is known from
-the release's own timing. This costs 50 sinks (0.5% of the tree's 10,286
-flop sinks) and three leaf buffers that drive only spare flops, about
-83 uW at the typical corner (estimate). A flop with its clock tied off
-would save that, but a change would have to add a sink to a leaf of the
-tree in metal, which the ``[frozen]`` check's ``clock_tree`` item reports,
-and would need new hold and skew figures.
+most of its group's registers use, before the clock tree is built, so the tree
+builder balances it with the other sinks (40 on ``clk_core``, 8 on ``clk_apb``
+and one each on ``clk_mir`` and ``clk_act``). A change that uses the flop then
+moves only data wires, and the flop's arrival is known from the release's own
+timing. In flow run 42 this costs 50 sinks (0.5% of the tree's 10,286 flop
+sinks) and three leaf buffers that drive only spare flops, about 83 uW at the
+typical corner (estimate). A flop with its clock tied off would save that, but
+a change would have to add a sink to a leaf of the tree in metal, which the
+``[frozen]`` check's ``clock_tree`` item reports, and would need new hold and
+skew figures.
 
 The spare flop has only ``QN``. A delayed flag that must hold the RTL
 register's value takes an inverter after ``QN``, or one before ``D`` and
@@ -871,160 +871,6 @@ spare flop to use leaves it off the chains, with the reason in its record,
 unless it also restitches a chain, whose new length and inversion the
 layout records must then give.
 
-ECO 2: the refused-write flag in metal
---------------------------------------
-
-Release 3.2 adds ``WRITE_REFUSED`` (``IRQ_STATUS`` bit 5) and its enable
-(``IRQ_ENABLE`` bit 5) to release 3.1 in the metal layers alone. The base
-layers, pins, outline and clock tree stay those of release 3.1's final
-layout (flow run 42), which ``make`` rebuilds from the committed files, with
-release 3.1's register file kept in ``eco/release_3.1``. The patch
-``eco/eco2.tcl`` runs in ``make metal-eco`` and takes 18 spare cells, two of
-them flops. The RTL of release 3.2 in ``rtl/apb_regs.sv`` is the reference:
-its synthesis is the sign-off's ``files.synth``, and equivalence proves the
-patched netlist equal to it.
-
-Function as gates
-~~~~~~~~~~~~~~~~~
-
-The register file resets synchronously on ``rst_apb``, so each new flag is
-a spare flop whose ``D`` is its next value in true polarity, with the reset
-as a term of the logic in front of it. The flop's ``QN`` gives the
-complement, which every gate behind it takes. With ``s`` and ``e`` for the
-two flags:
-
-* ``s`` next = (``s`` and not (clear strobe and ``pwdata[5]``) and not
-  ``rst_apb``) or (``psel`` and ``penable`` and ``pwrite`` and not
-  ``rst_apb`` and ``loaded`` and ``pslverr``). The second term is the RTL's
-  write strobe with the registered ``pslverr`` taken true, that is, a write
-  that completes with an error.
-* ``e`` next = ``pwdata[5]`` when the write strobe hits ``IRQ_ENABLE``, 0 in
-  reset, else ``e``. The select is the one that loads bits 4:0.
-* ``apb_irq`` next adds ``s`` and ``e`` to the OR of the other five pairs.
-* Read data bit 5 adds ``s`` where ``IRQ_STATUS`` is read and ``e`` where
-  ``IRQ_ENABLE`` is read to the read term of bit 5.
-
-Taps
-~~~~
-
-Each tap is a net of release 3.1's final netlist, which the patch finds by
-name and checks against the cell and pin that it feeds, so a base with other
-names stops the patch instead of wiring a wrong net.
-
-================== ============================== ================================================
-Signal             Net (driver)                   Why this net
-================== ============================== ================================================
-not ``rst_apb``    ``net1812`` (``rebuffer1812``) The reset term that the ``apb_irq`` gate
-                                                  (``_64290_``) and the write strobe's NAND5
-                                                  (``_41868_``) already take
-``psel``           ``net440`` (``input440``)      The input buffer's output that the strobe and
-                                                  the read load take; behind port buffer
-                                                  ``port_apb_psel5730`` and no hold buffer
-``penable``        ``net439`` (``input439``)      Behind the hold buffer ``input439`` (HB1xp67),
-                                                  which the strobe's paths already need
-``pwrite``         ``net473`` (``input473``)      As ``psel``
-``pwdata[5]``      ``port_apb_pwdata_5_5748``     The port buffer's output, true polarity, no hold
-                   (``port_apb_pwdata_5_5747``)   buffer, as for the other data bits' first gate
-not ``loaded``     ``_10122_`` (``QN`` of         The register's own output
-                   ``u_apb.loaded``)
-not ``pslverr``    ``_10121_`` (``QN`` of         The register's own output
-                   ``u_apb.apb_pslverr``)
-clear strobe       ``_32904_`` (``_56460_``)      Write strobe and ``IRQ_STATUS`` hit, which
-                                                  clears bits 4:0
-write strobe       ``_30279_`` (``_53897_``)      The strobe in true polarity
-not ``IRQ_STATUS`` ``_31572_`` (``_55128_``)      The address decode of the clear strobe
-not ``IRQ_ENABLE`` ``_31574_`` (``_55130_``)      The address decode of the enable's select
-enable select      ``_32962_`` (``_56518_``)      Write to ``IRQ_ENABLE`` or reset; selects new
-                                                  data for bits 4:0
-enable hold        ``net3222`` (``rebuffer3222``) Its complement
-``apb_irq`` terms  ``_40762_`` (``_64289_``)      Pairs 0 and 1 into input A2 of ``_64290_``,
-                                                  which the new term takes over
-read term of bit 5 ``net3577`` (``rebuffer3577``) Input A2 of ``_55697_``, whose output selects
-                                                  read data bit 5 at the load
-================== ============================== ================================================
-
-Spare cells
-~~~~~~~~~~~
-
-The patch takes, for each function, the nearest free spare of each kind to
-the cells that it taps, and spare flops from the ``u_apb`` groups, since only
-those are clocked by ``clk_apb``.
-
-=================== ============================================= ===========================
-Group               Cells                                         Function
-=================== ============================================= ===========================
-``spare_apb_7``     flop, two ``nand2``, two ``nor2``, ``aoi21``, ``WRITE_REFUSED`` with its
-                    ``aoi22``, one ``inv``                        logic
-``spare_apb_7``     ``inv``, ``oai21``                            ``apb_irq``
-``spare_apb_7``     ``buf``                                       Drives the enable's next
-                                                                  value to its flop
-``spare_readout_5`` ``nand2``, ``aoi22``                          The enable's next value
-``spare_readout_5`` two ``nor2``, ``oai21``                       Read data bit 5
-``spare_apb_6``     flop, ``buf``                                 The enable, 72 um west,
-                                                                  with a buffer on its return
-=================== ============================================= ===========================
-
-``spare_apb_7`` lies among the register file's control registers, and is the
-only ``clk_apb`` group within 70 um of them, so the second flop comes from
-``spare_apb_6``. Its two nets, out and back, span about 78 um each, and the
-groups' buffers drive them. The metal-only stage removes the whole wire of
-every net whose pins change and routes it again, so the tapped nets are
-rerouted end to end too: the ``pwdata[5]`` tap (131 um of span), ``psel``
-and ``pwrite`` (96 um) and the read term from ``rebuffer3577``, which stands
-88 um from the gate that it feeds. These are the longest nets of the change.
-The detailed router may also move a neighbouring net to clear its own
-markers, which the sign-off's ``nets_rerouted`` counts and the stage's own
-count of nets with changed pins does not.
-
-After the change, ``spare_apb_7`` keeps only its ``xnor2`` and tie cells, and
-the nearest free ``clk_apb`` flop is in ``spare_apb_5``, about 95 um from the
-control registers. A further change to the register file's control logic
-will therefore need new base layers or long nets.
-
-Timing of the new paths
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Every path through a used spare output was timed with wires estimated from
-the placement (``make eco-paths``, sessions ``estimate_*``), with the
-sign-off's constraints, before the change was routed. The worst of each:
-
-====== ======= ===================== =========================================================
-Mode   Corner  Check, slack          Path
-====== ======= ===================== =========================================================
-func   SS      setup +3008.6 ps      ``apb_paddr[2]`` to ``apb_prdata[5]``, through the read OR
-func   SS      hold +87.0 ps         ``apb_pwdata[5]`` to ``spare_apb_7_flop``
-func   FF      hold +36.9 ps         ``spare_apb_7_flop`` to ``apb_prdata[5]``
-shift  SS      setup +2993.5 ps      ``apb_paddr[2]`` to ``apb_prdata[5]``
-shift  FF      hold +37.5 ps         ``spare_apb_7_flop`` to ``apb_prdata[5]``
-====== ======= ===================== =========================================================
-
-The setup margin is that of a 10 ns clock with APB input budgets. Hold from
-the APB inputs is met at FF with no hold buffer added, because the new paths
-have as many gates as the strobe's own and start from the same buffered
-nets. The highest estimated slew is 125 ps, on the return buffer's 78 um
-net. The routed and extracted figures of the same paths are in the run
-record of ECO 2 (``runs/eco2.rst``): the worst hold there is 39.7 ps at FF,
-from ``apb_pwdata[5]`` to ``spare_apb_7_flop``, against 40.1 ps estimated.
-
-Clock, reset and scan of the flops
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Both spare flops have been clocked since release 3.1 (``spare_apb_7_flop`` on
-``clknet_leaf_14_clk_apb``, the leaf of the interrupt registers, and
-``spare_apb_6_flop`` on ``clknet_leaf_11_clk_apb``), so the change moves no
-clock wire. They have no reset pin. ``rst_apb`` enters their ``D`` logic as
-it enters the RTL's, which resets the register file synchronously, and
-equivalence compares them as registers with that reset. Their ``SE`` and
-``SI`` stay on the group's tie-low net, so they stay off the 16 chains,
-whose lengths and inversions do not change. The cost is test coverage. The
-faults of the 18 cells were untestable in release 3.1 too, since their
-inputs were tied. The new loss is behind the flops: in a scan pattern both
-flags are unknown, so the term that ``_64289_`` gives ``apb_irq`` for pairs
-0 and 1 (``_40762_``, which has no other load) can no longer be observed,
-and the faults of ``_64289_`` and of the ``irq_status[1:0]`` and
-``irq_enable[1:0]`` branches into it become untestable. Read data bit 5
-keeps its coverage, since a pattern can read another address. No pattern
-generation is run for the block, so the loss is not counted.
 
 Test
 ----

@@ -71,14 +71,14 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="DEF of the changed layout")
-    parser.add_argument("--prefix", default="eco2_", help="prefix of the nets that the change created")
+    parser.add_argument("--prefix", help="prefix of nets that the change created, listed beside those on a used spare pin")
     args = parser.parse_args()
 
     places, nets = read_def(args.layout)
     if not nets:
         sys.exit("eco_nets: no nets read from %s" % args.layout)
     chosen = sorted(name for name, net in nets.items()
-                    if name.startswith(args.prefix)
+                    if (args.prefix and name.startswith(args.prefix))
                     or any(SPARE.match(inst) and not inst.endswith(("tielo", "tiehi")) and pin not in CLOCK_AND_SCAN
                            for inst, pin in net["pins"]))
     chosen = [name for name in chosen if not name.startswith("spare_")]
