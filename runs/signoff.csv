@@ -44,17 +44,17 @@ sfg_eco2,synth_cells,34182
 sfg_eco2,timed_endpoints,46639
 sfg_eco2,wire_length_um,508689
 sfg_w256,bench_filter_mpix_per_s,1200
-sfg_w256,cell_area_um2,7175.49
+sfg_w256,cell_area_um2,7185.18
 sfg_w256,core_area_um2,57351.4
 sfg_w256,die_area_um2,59457
 sfg_w256,excepted_endpoints,8318
 sfg_w256,exceptions,24
-sfg_w256,hold_slack_ns,0.013594
-sfg_w256,logic_power_mw,20.6313
+sfg_w256,hold_slack_ns,0.01379
+sfg_w256,logic_power_mw,20.6104
 sfg_w256,max_delays_ns,52.5
 sfg_w256,period_ns,0.833333
-sfg_w256,power_mw,137.543
-sfg_w256,setup_slack_ns,0.04959
+sfg_w256,power_mw,137.523
+sfg_w256,setup_slack_ns,0.068632
 sfg_w256,synth_cells,35312
 sfg_w256,timed_endpoints,48607
-sfg_w256,wire_length_um,570745
+sfg_w256,wire_length_um,573013
