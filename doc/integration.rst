@@ -7,40 +7,43 @@ must provide and what the block assumes of its neighbours. The ports and
 registers are specified in *Saddleback-SFG interface*, and the sizes and
 budgets are derived in *Saddleback-SFG design plan*.
 
-The figures below are those of release 3.2, and the sign-off and project
-checks of its layout, unless a row names another run. Release 3.2 is
-release 3.1's layout (flow run 42) with a change in the metal layers alone,
-ECO 2 (flow run 43), which adds the refused-write flag to the register file
-(section Spare cells). Release 3.1 is release 3.0, the 1200 MHz grade of
-``clk_core``, with spare cells in its base layers, and is signed off at
-commit b4523af. Release 3.0 is signed off at commit e0ef4af. Release 2.0 is the signed-off
-1062.5 MHz grade, rebuilt from commit d80af6d with its own views. The
-release record in ``runs/`` names the commit of the released layout and the
-checksums of its GDS, netlist and SPEF.
+The figures below are those of release 3.4 (flow run 45) and of the
+sign-off and project checks of its layout, unless a row names another run.
+Release 3.4 is a new layout, placed and routed from the RTL, with 50 groups of
+spare cells in its base layers, none of them in use. The release record in
+``runs/`` names the commit of the released layout and the checksums of its
+GDS, netlist and SPEF.
 
 
 Views
 -----
 
-``views/`` holds the views of release 3.2. Release 3.1's views stay at
-commit b4523af in ``views/``, release 3.0's at commit e0ef4af, and release 2.0's at
-commit d80af6d in ``views/``. Release 1.1 (commit c8d4c32) is the layout of
-ECO 1, which rounds the filter's ties to even; its views stay at that commit
-in ``views/eco1/``, and release 1.0's in ``views/`` at commit ac4d0cf.
+``views/`` holds the views of release 3.4. The views of earlier releases stay
+in ``views/`` at the commit of each release: release 3.2 at 7cc8b15 (release
+3.3 added the derivative and kept ``sfg`` at 3.2), release 3.1 at b4523af,
+release 3.0 at e0ef4af, release 2.0 at d80af6d and release 1.0 at ac4d0cf.
+Release 1.1, the layout of ECO 1, which rounds the filter's ties to even,
+keeps its views in ``views/eco1/`` at commit c8d4c32.
 
-Changes against release 3.1. ``IRQ_STATUS`` bit 5 is ``WRITE_REFUSED``,
-set by every write that completes with ``apb_pslverr`` = 1, and
-``IRQ_ENABLE`` bit 5 enables it into ``apb_irq`` (*Saddleback-SFG
+Changes against release 3.2. Two behaviours at the ports are mended in the
+RTL. A subframe that the frame buffer ends before its first half is full
+costs only its own token, and the subframes after it are shown at their own
+tokens (*Saddleback-SFG interface*, Readout). ``COUNTS`` reads both counts of
+a domain as 0 while the APB domain sees that domain's reset, so a core or
+mirror reset never shows a value that a count did not hold
+(*Saddleback-SFG interface*, Registers, Status events). ``ID``, the ports,
+their timing budgets, the outline, the pin places, the keep-out and the
+supply pins are those of release 3.2. The layout is new, so replace every
+view, and the GDS, netlist and SPEF. The ``used`` column of
+``views/spare_groups.csv`` is empty. The worst setup slack at SS is
++19.7 ps and the worst hold slack at FF +13.7 ps.
+
+Changes of release 3.2 against release 3.1. ``IRQ_STATUS`` bit 5 is
+``WRITE_REFUSED``, set by every write that completes with ``apb_pslverr`` = 1,
+and ``IRQ_ENABLE`` bit 5 enables it into ``apb_irq`` (*Saddleback-SFG
 interface*, Registers and Status events). ``ID`` is unchanged, so software
-tells release 3.2 from 3.1 by the probe that the specification gives. The
-base layers, outline, pins, keep-out, supply and clock tree are release
-3.1's, so the LEF, the SDC views and the skew schedule are unchanged byte
-for byte. Wires changed on 37 nets, among them the APB inputs ``apb_psel``,
-``apb_pwrite`` and ``apb_pwdata[5]`` inside the block, so the timing views
-were rebuilt: replace them, and the GDS, netlist and SPEF.
-``views/spare_groups.csv`` gains a column ``used`` that lists the 18 spare
-cells that ECO 2 took. The worst setup slack at SS is +27.8 ps and the worst
-hold slack at FF +13.8 ps, as in release 3.1.
+tells release 3.2 and later from 3.1 by the probe that the specification
+gives.
 
 Changes of release 3.1 against release 3.0. The ports, their functions and timing budgets,
 the outline, the pin places, the keep-out and the supply pins are
@@ -67,7 +70,7 @@ M6 pairs, which lowered the IR drop (section Supply and IR drop). The slow
 view now carries the delay through the full adders' carry output (section
 below), and the abstract obstructs the cut layers V1 to V6.
 
-Changes against release 1.1. The ports, their functions and timing budgets,
+Changes of release 2.0 against release 1.1. The ports, their functions and timing budgets,
 the pin edges, the keep-out, the supply pins' layer and pitch and the SDC
 views are unchanged. The outline is smaller (278.748 x 215.460 um instead
 of 282.69 x 218.70 um), so every pin has moved and the LEF and Liberty views
@@ -105,11 +108,15 @@ View                        Committed     Contents
 ``make check-abstract`` compares the LEF with the final DEF, and ``make
 check-liberty`` compares each Liberty file's port timing with the timer's
 timing of the routed layout at that corner (*Saddleback-SFG project checks*).
-On release 3.0 every figure passes. The views ask for more hold
-than OpenSTA at ports whose early paths pass a gate with two inputs on one
-net, because the view's writer speeds up every early arc of such a gate for
+On release 3.4 every figure passes but one, and each failing or
+stretched figure is on the safe side. The views ask for more hold than
+OpenSTA at ports whose early paths pass a gate with two inputs on one net,
+because the view's writer speeds up every early arc of such a gate for
 inputs that switch together. The largest case is ``fbo_ready`` in the slow
-view, 127.6 ps against OpenSTA's 116.0 ps, which is on the safe side. The view's writer
+view, 172.4 ps against OpenSTA's 163.8 ps. The slow view also asks 9.5 ps
+more hold at ``act_valid`` than OpenSTA gives (-45.8 against -55.4 ps), 1 ps
+past the check's tolerance, on a path with no such gate; the cause is not
+found. The view's writer
 follows no arc that starts at an output pin, such as the carry output that
 feeds the sum inside the kit's full adders, so the views script sets each
 such direct arc to the delay through the carry output before the view is
@@ -138,7 +145,7 @@ Pins                            Count Edge
                                       fabric
 ``mir_``, ``clk_mir``           66    East, y = 27.7 to 160.1 um, below the keep-out,
                                       toward the mirror PHY
-``apb_``, ``act_``, ``scan_``,  140   South; ``clk_core`` at x = 132.1 um
+``apb_``, ``act_``, ``scan_``,  140   South; ``clk_core`` at x = 130.7 um
 clocks and resets
 ``VDD``, ``VSS``                38    M9 straps, 1.6 um wide, every 21.6 um
                                 each
@@ -178,8 +185,8 @@ limit of 2.5% of the supply on its own grid.
 =============== ======================= ======================================
 Net             Worst static drop       Where
 =============== ======================= ======================================
-``VDD``         1.63% (11.4 mV)         ping-pong macro ``u_readout.u_pp3``
-``VSS``         1.32% (9.2 mV)          ping-pong macro ``u_readout.u_pp2``
+``VDD``         1.63% (11.4 mV)         ping-pong macro ``u_readout.u_pp2``
+``VSS``         1.32% (9.3 mV)          ping-pong macro ``u_readout.u_pp2``
 =============== ======================= ======================================
 
 The chip's drop down to the M9 straps adds to the block's. You must deliver
@@ -199,28 +206,28 @@ clock tree check.
 =========== =========== ============== ================== ================== ===========
 Clock       Frequency   Entry pin      Insertion SS (ps)  Insertion FF (ps)  Flops
 =========== =========== ============== ================== ================== ===========
-clk_core    1200 MHz    south, M5,     259.7 mean,        162.1 mean,        7,975
-                        x = 130.7 um   273.2 latest       171.6 latest
-clk_mir     600 MHz     east, M4,      101.1 mean,        60.8 mean,         127
-                        y = 94.4 um    102.8 latest       62.1 latest
-clk_apb     100 MHz     south, M5,     228.7 mean,        138.1 mean,        2,164
-                        x = 187.6 um   235.0 latest       143.5 latest
-clk_act     25 MHz      south, M5,     29.4 mean,         17.5 mean,         20
-                        x = 260.1 um   29.6 latest        17.7 latest
+clk_core    1200 MHz    south, M5,     273.7 mean,        173.8 mean,        7,980
+                        x = 130.7 um   283.3 latest       183.7 latest
+clk_mir     600 MHz     east, M4,      88.5 mean,         53.0 mean,         129
+                        y = 94.4 um    89.4 latest        54.0 latest
+clk_apb     100 MHz     south, M5,     233.9 mean,        142.0 mean,        2,166
+                        x = 187.6 um   238.0 latest       145.9 latest
+clk_act     25 MHz      south, M5,     29.8 mean,         17.7 mean,         20
+                        x = 260.1 um   30.1 latest        18.1 latest
 =========== =========== ============== ================== ================== ===========
 
 The flop counts include the 50 spare flops. The ``clk_core`` flops arrive
-within 28.6 ps of each other at SS and 20.9 ps at FF outside the skew
-schedule, the flops behind the clock gates included. The
-skew schedule clocks the 16 line-store macros and the write clocks of the
-4 ping-pong macros earlier than the flops, by 43 to 51 ps at SS and 22 to
-32 ps at FF (``views/skew_schedule.csv``). This is inside the
-block and needs nothing from the chip's tree. The chip's tree should deliver
-each clock to its pin with the skew that the chip's own paths into and out
-of the block allow. The block's port budgets count from the mean arrival of
-its registers, which the timing views carry as the clock pins' insertion
-delay (``min_clock_tree_path`` and ``max_clock_tree_path``), so balance the
-chip's registers that talk to the block to that insertion.
+within 29.4 ps of each other at SS and 23.9 ps at FF outside the
+skew schedule, the flops behind the clock gates included. The skew schedule
+clocks the 16 line-store macros and the write clocks of the 4 ping-pong macros
+earlier than the flops, by 43 to 51 ps at SS and 22 to 32 ps at FF
+(``views/skew_schedule.csv``). This is inside the block and needs nothing from
+the chip's tree. The chip's tree should deliver each clock to its pin with the
+skew that the chip's own paths into and out of the block allow. The block's
+port budgets count from the mean arrival of its registers, which the timing
+views carry as the clock pins' insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path``), so balance the chip's registers that talk to the
+block to that insertion.
 
 In scan shift every clock pin carries the 100 MHz shift clock.
 
@@ -322,33 +329,32 @@ random pattern through every chain in simulation.
 =========== ========== ============== =========== ====================
 Chains      Clock      Length each    Inverted    Pins
 =========== ========== ============== =========== ====================
-0 to 12     clk_core   610 or 611     4, 8 and 12 ``scan_in[0..12]``,
-                                                  ``scan_out[0..12]``
-13          clk_mir    124            no          ``scan_in[13]``,
+0 to 12     clk_core   610 or 611     1, 3, 4, 6, ``scan_in[0..12]``,
+                                      8, 9, 11    ``scan_out[0..12]``
+                                      and 12
+13          clk_mir    126            no          ``scan_in[13]``,
                                                   ``scan_out[13]``
-14          clk_apb    2,154          no          ``scan_in[14]``,
+14          clk_apb    2,156          no          ``scan_in[14]``,
                                                   ``scan_out[14]``
 15          clk_act    17             yes         ``scan_in[15]``,
                                                   ``scan_out[15]``
 =========== ========== ============== =========== ====================
 
-Chains 4, 8 and 12 are 611 flops long and the other ``clk_core`` chains 610
-(``make check-scan`` on flow run 42). The 50 spare flops are on no chain.
-A full load takes 2,154 shift cycles, set by chain 14, which holds the shadow
-coefficients.
+The 50 spare flops are on no chain. A full load takes 2,156 shift
+cycles, set by chain 14, which holds the shadow coefficients.
 
 
 Spare cells
 -----------
 
-The base layers of release 3.1 hold 50 groups of spare cells for a later
-change in metal alone, 700 cells of 60.5 um2 in all. Each group has two
-inverters, two NAND2, two NOR2, an AOI21, an OAI21, an AOI22, an XNOR2 and a
-buffer (RVT), a scan flop SDFHx1 (LVT), and tie-low and tie-high cells.
+The base layers hold 50 groups of spare cells for a later change in metal
+alone, 700 cells of 60.5 um2 in all, and none of them is in use. Each group
+has two inverters, two NAND2, two NOR2, an AOI21, an OAI21, an AOI22, an XNOR2
+and a buffer (RVT), a scan flop SDFHx1 (LVT), and tie-low and tie-high cells.
 Every input is on the group's tie-low cell through the net
-``spare_<unit>_<group>_low``, and every output is open. The flop's clock
-pin is on the clock that most of the group's registers use, so the block's
-trees balance it; it stays off the scan chains.
+``spare_<unit>_<group>_low``, and every output is open. The flop's clock pin
+is on the clock that most of the group's registers use, so the block's trees
+balance it; it stays off the scan chains.
 
 ``views/spare_groups.csv`` lists each group: its name
 (``spare_<unit>_<group>``, as ``spare_apb_3``), the unit that it serves, the
@@ -359,18 +365,13 @@ register file, 7 by the readout, 7 by the filter, 6 by the packer, 5 each by
 the writer and the timing generator, 4 by the window and 2 by each line
 store. None lies in the keep-out or in a channel between line-store macros.
 
-A change with them is made inside the block with ``make metal-eco`` on its
-final database and signed off against this release with the sign-off's
-frozen check (*Saddleback-SFG design plan*, Spare cells). Such a change
-keeps every cell in place, so the block's LEF stays valid, but its timing
-views and SDC views must be rebuilt and replaced.
-
-Release 3.2 used 18 of the 700 spare cells for ECO 2: eleven gates and the
-flop of ``spare_apb_7``, five gates of ``spare_readout_5`` and the flop and
-buffer of ``spare_apb_6`` (*Saddleback-SFG design plan*, ECO 2). The
-``used`` column of ``views/spare_groups.csv`` names them. ``spare_apb_7``
-has only its XNOR2 left, so a further change to the register file's control
-needs long nets to other groups or new base layers.
+A change with them is made inside the block with ``make metal-eco
+METAL_ECO_PATCH=FILE`` on its final database and signed off against this
+release with the sign-off's frozen check (*Saddleback-SFG design plan*, Spare
+cells). Such a change keeps every cell in place, so the block's LEF stays
+valid, but its timing views and SDC views must be rebuilt and replaced. The
+``used`` column of ``views/spare_groups.csv`` names the spare cells that a
+change takes.
 
 
 SRAM macros
@@ -386,31 +387,34 @@ no shapes of their own.
 Power
 -----
 
-The sign-off's ``power`` check gives 164.7 mW at the typical corner on the
-testbench's workload run at 1200 MHz (164.3 mW for release 3.0). Of this,
-143.9 mW are the macros', each counted at its Liberty power plus the
-specification's 4 mW (line store) or 1.5 mW (ping-pong), and 20.9 mW the
-standard cells' (20.4 mW in release 3.0): 9.4 mW in flops and latches,
-4.8 mW in the clock tree and 6.6 mW in combinational cells, with 0.06 mW
-in the spare cells (``runs/spares.rst``). The activity comes from a simulation without
-cell delays, so glitch power is left out.
+The sign-off's ``power`` check gives 164.9 mW at the typical corner on
+the testbench's workload run at 1200 MHz. Of this, 143.9 mW are the
+macros', each counted at its Liberty power plus the specification's 4 mW
+(line store) or 1.5 mW (ping-pong), and 21.0 mW the standard cells': 9.3 mW
+in flops and latches, 4.4 mW in the clock tree and 7.3 mW in combinational
+cells. The spare cells drew 0.06 mW on flow run 42 (``runs/spares.rst``). The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
 
 
 Derivative sfg_w256
 -------------------
 
 ``sfg_w256`` is the same block for a chip whose memory offer has 256 x 256
-single-port macros. It drops into the same slot as ``sfg``: the outline,
-the keep-out, the supply straps and every pin's edge are release 3.2's,
-and everything in the sections above holds for it, except what this
-section gives.
+single-port macros. It drops into the same slot as ``sfg``: the outline, the
+keep-out, the supply straps and every pin's edge are ``sfg``'s, and everything
+in the sections above holds for it, except what this section gives. Its
+release 3.4 is a new layout (flow run 48) with the same two mended
+behaviours as ``sfg``, and its views of release 3.3 stay in ``views_w256/`` at
+commit 867ebc3.
 
-Its views are in ``views_w256/`` (``sfg_w256.lef``, ``sfg_w256_slow.lib``,
-``sfg_w256_typical.lib``, ``sfg_w256_fast.lib``, ``sfg_w256_func.sdc``,
-``sfg_w256_shift.sdc``, ``skew_schedule.csv``, ``spare_groups.csv``),
-held by the sign-off of ``signoff/sfg_w256.toml`` to the views that ``make
-LEVEL=sfg_w256 handoff`` builds into ``build/w256/handoff/`` with the GDS,
-netlist and SPEF. The cell is ``sfg_w256``.
+Its views of release 3.4 are in ``views_w256/`` (``sfg_w256.lef``,
+``sfg_w256_slow.lib``, ``sfg_w256_typical.lib``, ``sfg_w256_fast.lib``,
+``sfg_w256_func.sdc``, ``sfg_w256_shift.sdc``, ``skew_schedule.csv``,
+``spare_groups.csv``), held by the sign-off of ``signoff/sfg_w256.toml`` to
+the views that ``make LEVEL=sfg_w256 handoff`` builds into
+``build/w256/handoff/`` with the GDS, netlist and SPEF. The cell is
+``sfg_w256``.
 
 ``ID`` reads 0x5346570D (``NCOEF`` = 13), against ``sfg``'s 0x5346470D, so
 software and production test can tell the parts apart. ``fbi_ready`` takes
@@ -429,17 +433,18 @@ Pin            ``sfg``                 ``sfg_w256``
 ``rst_core_n`` x = 128.7 um, south     x = 146.9 um, south
 ============== ======================= =======================
 
-The other 604 pins stand exactly where release 3.2 has them.
+The other 604 pins stand exactly where ``sfg`` has them.
 
 The eight line-store macros are counted at 8 mW each and the four ping-pong
 macros at 1.5 mW in the static IR drop, 70 mW in all as in ``sfg``. The
-sign-off's ``ir`` check on flow run 44 reads 1.60% (11.2 mV) on ``VDD`` at
-the ping-pong macro ``u_readout.u_pp2`` and 1.41% (9.9 mV) on ``VSS``, with
-the same feed over the M9 straps as above. The workload run draws 137.1 mW
-at TT, 20.2 mW of it in the logic.
+sign-off's ``ir`` check reads 1.72% (12.1 mV) on ``VDD`` at the buffer of the
+ping-pong pair's scheduled write clock beside ``u_readout.u_pp2``
+(``sched_pp_wclk_pair1_buf``) and 1.38% (9.6 mV) on ``VSS`` at the same buffer, with the same feed
+over the M9 straps as above. The workload run draws 137.5 mW at TT, 20.6 mW
+of it in the logic.
 
-``clk_core`` reaches its flops with 278.2 ps of insertion at SS at most
-(178.6 ps at FF), and the skew schedule clocks the eight line-store macros
-and the four ping-pong write clocks 38 to 56 ps early at SS and 15 to
-34 ps early at FF
-(``views_w256/skew_schedule.csv``). The port budgets are ``sfg``'s.
+``clk_core`` reaches its flops with 277.3 ps of insertion at SS at most
+(172.1 ps at FF), and the skew schedule clocks the eight line-store macros
+and the four ping-pong write clocks 38 to 56 ps early at SS and 15 to 34 ps
+early at FF (``views_w256/skew_schedule.csv``). The port budgets are
+``sfg``'s.
