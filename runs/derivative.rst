@@ -97,7 +97,7 @@ Routed layout
    :width: 480
    :alt: Routed layout of sfg_w256
 
-The picture is the final layout of flow run 46, release 3.4's, which keeps
+The picture is the final layout of flow run 48, release 3.4's, which keeps
 run 44's floorplan (section Layout of release 3.4). On run 44 the detailed
 route ended with 0 violations and the final report gives no
 setup or hold violation at either corner. The sign-off's ``slack`` check on
@@ -171,8 +171,8 @@ The reach is set by the layout, not by a change that is expected: groups
 keep 3 um off the macros and out of the channels, so the registers at the
 far ends of the channels cannot come much nearer.
 
-Layout of release 3.4 (flow run 46)
------------------------------------
+Layout of release 3.4 (flow runs 46 to 48)
+------------------------------------------
 
 Release 3.4 changes the readout and the register file of both levels, so
 the derivative is laid out again from its RTL with run 44's floorplan,
@@ -205,10 +205,28 @@ derivative allows two edges one track over the reserve in every report of
 the stage (``GRT_RESERVE_EDGES``, ``flow/flow.mk``), never more than one
 track; sfg allows none. With one edge allowed the same global route stops.
 
-Run 46 then routed with 0 violations, and its post-route stage, at the
-sign-off's extraction rules, met setup at SS by 49.3 ps, hold at FF by
-13.6 ps and shift by 2.82 ns, broke no slew limit after resizing four cells,
-and left clk_core with 294.3 ps of insertion and 28.4 ps of skew (44,109
-cells, 7,153.8 um2). At placement every register lies within 53.1 um of a
-spare flop of its clock. The sign-off figures of run 46 are in
-``runs/release_3.4.rst``.
+Run 46 routed with 0 violations and its record sign-off passed, but the
+floorplan check's spare reach failed: ``u_ls1.address[4]`` lay 57.5 um from
+the nearest ``clk_core`` spare flop, against the 55 um for which the groups
+are placed. Run 47 placed the groups for 50 um and left the same register
+57.6 um away. At global placement, when the groups are placed, that
+register sat over line store 1's west macro at (173.9, 206.7), 45.5 um from
+its group, and legalization took it 18 um east into the channel. The group
+placement now counts each of the 35 registers that lie over a macro at that
+stage at the macro's nearest edge, and aims 5 um inside the reach
+(``SFG_SPARE_REACH_MARGIN``).
+
+============================== =========== =========== =========== =========
+Figure                         Run 46      Run 47      Run 48      Limit
+============================== =========== =========== =========== =========
+Spare reach, clk_core          57.5 um     57.6 um     54.5 um     55 um
+Edges over the reserve         2           2           1           2
+Router violations              0           0           0           0
+Setup at SS (post-route stage) +49.3 ps    +44.3 ps    +68.6 ps
+Hold at FF (post-route stage)  +13.6 ps    +13.5 ps    +13.8 ps
+clk_core insertion (final)     294.3 ps    301.2 ps    288.0 ps    350 ps
+Cell area                      7,153.8 um2 7,185.9 um2 7,163.5 um2
+============================== =========== =========== =========== =========
+
+Run 48 is release 3.4's layout of the derivative; its picture is above and
+its sign-off figures are in ``runs/release_3.4.rst``.

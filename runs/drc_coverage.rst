@@ -294,3 +294,13 @@ draw among the 47 read would add at most 11 of them.
 .. image:: drc_windows_r44.png
    :width: 224
    :alt: Windows judged (grey) and never judged (red) on sfg_w256
+
+Release 3.4: both levels laid out again (flow runs 45 and 48)
+-------------------------------------------------------------
+
+Release 3.4's layouts are new, so the judgements of earlier draws do not
+carry over. Each level's record and release sign-offs ran the deck's default
+draw of 124 windows, with no judged marker, and the GDS held every wire, via
+and pin of the database. No other seed was run, so 492 of each level's 616
+windows, among them most of the line-store channels and macro edges that
+the seeds of releases 3.0 to 3.3 were chosen for, were judged by no draw.

@@ -382,3 +382,30 @@ into the timing generator (``gain``) and ``rst_apb_late`` inverted (control)
 in seed 2, as on ``sfg``. The default draw also drew one mutant that the
 check proved equivalent (the mirror side's ``release_head`` held at 0 in
 ``pp_reset | release_head``), which counts for neither side.
+
+Release 3.4: both levels laid out again
+---------------------------------------
+
+Release 3.4 changes the readout's fetch and mirror sides and the register
+file's ``COUNTS`` read, which both levels share, and adds four phases to the
+main testbench's ``+test=readout`` run. The default draws are from each
+level's record sign-off (flow runs 45 and 48).
+No other seed was run on release 3.4's RTL.
+
+==================== ================ ================= ================= ================= =================
+Level                Run              All, main         All, with the     Control, main     Control, with
+                                      testbench alone   extra benches     testbench alone   the extra benches
+==================== ================ ================= ================= ================= =================
+``sfg``              record           27 of 30 (90.0%)  28 of 30 (93.3%)  19 of 20 (95%)    20 of 20 (100%)
+``sfg_w256``         record           27 of 30 (90.0%)  28 of 30 (93.3%)  19 of 20 (95%)    20 of 20 (100%)
+==================== ================ ================= ================= ================= =================
+
+Both meet the bars of 26 of 30 and 14 of 20 with the main testbench alone.
+The survivors are those of release 3.3's default draws, with the answers
+above: the first stage of ``u_handover_sync1`` inverted and the write clock
+of ``u_pp0`` inverted. The main testbench alone also leaves the packer's
+``~group_open`` held at 1 and ``u_apb.rst_apb_late`` held at 1 (control),
+which the extra benches' ``+test=rate`` and ``+test=apb_reset_commit``
+catch (``sfg``'s release run). Each draw also drew the mirror side's
+``release_head`` held at 0 in ``pp_reset | release_head``, which the check
+proved equivalent and which counts for neither side.

@@ -46,3 +46,5 @@ run,commit,target,stage,setup_wns_ps,setup_tns_ps,hold_wns_slow_ps,hold_wns_fast
 44,867ebc3,make LEVEL=sfg_w256 finish,final,0,0,0,0,278.2,29.3,0,0,7149.1,3.00,2.0,derivative.rst
 45,15d98bb,make finish,final,0,0,0,0,294.8,29.9,0,0,6904.4,2.67,2.7,release_3.4.rst
 46,47d6d36,make LEVEL=sfg_w256 finish,final,0,0,0,0,294.3,28.4,2,0,7153.8,2.34,2.8,derivative.rst
+47,47d6d36+changes,make LEVEL=sfg_w256 finish,final,0,0,0,0,301.2,32.5,2,0,7185.9,2.80,2.6,derivative.rst
+48,05460c5,make LEVEL=sfg_w256 finish,final,0,0,0,0,288.0,25.5,1,0,7163.5,2.21,3.3,derivative.rst
