@@ -406,6 +406,6 @@ above: the first stage of ``u_handover_sync1`` inverted and the write clock
 of ``u_pp0`` inverted. The main testbench alone also leaves the packer's
 ``~group_open`` held at 1 and ``u_apb.rst_apb_late`` held at 1 (control),
 which the extra benches' ``+test=rate`` and ``+test=apb_reset_commit``
-catch (``sfg``'s release run). Each draw also drew the mirror side's
+catch (both levels' release runs). Each draw also drew the mirror side's
 ``release_head`` held at 0 in ``pp_reset | release_head``, which the check
 proved equivalent and which counts for neither side.
