@@ -421,7 +421,8 @@ Mirror side
 ~~~~~~~~~~~
 
 Halves reach the mirror side in the order of their subframes' tokens, and every
-accepted subframe is handed over as its first half or as an empty half.
+accepted subframe that the fetch side does not abandon is handed over as its
+first half or as an empty half.
 So a first half with another index than the token's belongs to a subframe whose
 token has passed.
 At each token the mirror side checks the oldest half that it holds.
