@@ -126,3 +126,6 @@ endef
 
 # Run a layout script, in OpenROAD's commands, in a session of its own
 LAYOUT_SCRIPT = $(PNR_TOOL) -exit
+
+# Timer settings that the timing views' writer sources in the session above
+VIEW_TIMER_SETTINGS := tools/view_timer.tcl
