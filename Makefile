@@ -289,8 +289,11 @@ check-cases: $(SIM_CELLS)
 	  python3 tests/views/break_views.py change-arc --port fbo_ready --check hold --change $$change \
 	    $(HANDOFF_DIR)/$(VIEW_NAME)_slow.lib $(CHECK_DIR)/broken/hold_changed.lib || exit 1; \
 	  python3 scripts/check_liberty.py --lib $(CHECK_DIR)/broken/hold_changed.lib --reference $(CHECK_DIR)/liberty/ports_slow.tsv \
-	    | grep 'FAIL fbo clk_core hold_ps fbo_ready' || failed="$$failed liberty-joined$$change"; \
+	    | grep 'FAIL fbo clk_core hold_ps fbo_ready' || failed="$$failed liberty-hold$$change"; \
 	done; \
+	grep -v '	hold_ps	.*	fbo_ready$$' $(CHECK_DIR)/liberty/ports_slow.tsv > $(CHECK_DIR)/broken/hold_dropped.tsv; \
+	python3 scripts/check_liberty.py --lib $(HANDOFF_DIR)/$(VIEW_NAME)_slow.lib --reference $(CHECK_DIR)/broken/hold_dropped.tsv \
+	  | grep 'FAIL fbo clk_core hold_ps fbo_ready: the view has a hold arc' || failed="$$failed liberty-untimed"; \
 	if [ -n "$$failed" ]; then echo "checks that passed a bad input:$$failed"; exit 1; fi; \
 	echo "every check failed on its bad input"
 
@@ -456,7 +459,7 @@ VIEW_CONSTRAINTS_DIR = $(VIEW_SDC_DIR)/constraints
 view_sdc_copy = $$file
 endif
 VIEW_SCRIPTS := scripts/read_layout.tcl scripts/write_parasitics.tcl scripts/write_timing_view.tcl \
-  scripts/write_mode_sdc.tcl scripts/write_abstract.py
+  scripts/write_mode_sdc.tcl scripts/write_abstract.py $(VIEW_TIMER_SETTINGS)
 
 # The views that are committed in views/ (views_w256/ for the derivative), each held by the sign-off to the one built here
 VIEWS := $(VIEW_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_NAME)_$(corner).lib) \
@@ -491,7 +494,7 @@ $(HANDOFF_DIR)/$(VIEW_NAME)_%.spef: $(HANDOFF_DIR)/$(VIEW_NAME).spef
 $(HANDOFF_DIR)/$(VIEW_NAME)_%.lib: $(HANDOFF_DIR)/$(VIEW_NAME).spef $(VIEW_SDC)
 	VIEW_CORNER=$* VIEW_DEF=$(RELEASE_DEF) VIEW_SPEF=$(HANDOFF_DIR)/$(VIEW_NAME).spef VIEW_DIR=$(HANDOFF_DIR) \
 	  VIEW_SDC=$(VIEW_SDC) CONSTRAINTS_DIR=$(abspath $(VIEW_CONSTRAINTS_DIR)) VIEW_NAME=$(VIEW_NAME) \
-	  VIEW_THREADS=$(VIEW_THREADS) FLOW_HOME=$(FLOW_HOME) SFG_MACROS='$(MACROS)' \
+	  VIEW_THREADS=$(VIEW_THREADS) VIEW_TIMER_SETTINGS=$(abspath $(VIEW_TIMER_SETTINGS)) FLOW_HOME=$(FLOW_HOME) SFG_MACROS='$(MACROS)' \
 	  $(LAYOUT_SCRIPT) scripts/write_timing_view.tcl > $(HANDOFF_DIR)/view_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/view_$*.log; exit 1; }
 	@grep '^write_timing_view:' $(HANDOFF_DIR)/view_$*.log

@@ -222,6 +222,10 @@ Abstract copy with M3 obstructed over the        An obstruction in the keep-out 
 keep-out
 Slow timing view copy with the setup of          The ``fbi_`` setup 30 ps over the layout's
 ``fbi_valid`` raised by 30 ps
+Slow timing view copies with the hold of         The hold of ``fbo_ready`` 30 ps over and under
+``fbo_ready`` raised and lowered by 30 ps        the layout's
+Slow layout table without the hold of            A hold arc in the view that the layout does
+``fbo_ready``                                    not time
 ================================================ =================================================
 
 The broken layout, netlists and views are written under
@@ -417,77 +421,47 @@ Timing view check
 ``scripts/check_liberty_ports.tcl`` runs in OpenROAD once for each corner, on
 the hand-off SPEF and the constraints of the timing views. It clears the clock
 uncertainty and the output loads, and gives every port a delay of 0 on its own
-clock. It then writes the worst figure of each port group: setup and hold of
-the inputs with the derates, clock-to-output without them, and the load of
-each clock pin. The groups are the ``fbi_``, ``fbo_``, ``fbr_``, ``mir_``,
-``act_`` and ``apb_`` interfaces and the scan chains of each clock.
+clock. It then writes the setup of each port group's worst input and the hold
+of each input port, both with the derates, the worst clock-to-output of each
+group without them, and the load of each clock pin. The groups are the
+``fbi_``, ``fbo_``, ``fbr_``, ``mir_``, ``act_`` and ``apb_`` interfaces and
+the scan chains of each clock: 359 figures a corner on either level.
 
 ``scripts/check_liberty.py`` takes the same figures from the timing view,
-with the tables read at zero transition and each output at its own load, and
+with the tables read at zero transition and each output at its own load. It
 fails when one differs from the layout's by more than 8 ps and 1% of its size,
-or a clock pin's load by more than 0.05 fF and 2%. The view's writer and
-OpenSTA differ by up to 6 ps on the reference layout (flow run 16), on the
-setup of the stream enables, whose fan-out is the largest. A driver counted
+when a clock pin's load differs by more than 0.05 fF and 2%, and when the view
+has a hold arc at a port whose hold the layout does not give. A driver counted
 into every arc (about 25 ps) or another corner's clock-to-output lies well
-outside. The reset ports are left out, because their bound is a
+outside the tolerance. The reset ports are left out, because their bound is a
 ``set_max_delay`` from the port that the view writes as a setup arc.
 
-Where two inputs of a gate share a net, they switch together, and the view's
-writer shortens every early arc of that gate for it, whichever input the
-path takes, while OpenSTA times each input alone. An input port with such a
-gate on one of its 50 earliest paths is therefore held on its own: its view
-hold must lie between OpenSTA's figure, less the usual tolerance, and the
-latest hold over those paths plus the whole delay of the joined gates' arcs
-on them, plus the tolerance. The view can only ask for more hold than the
-layout there, never less, which is the safe side for the chip. The group's
-hold figure is taken over the other ports. Releases 1.0 and 1.1 had about
-6,900 such gates (45 or 46 ports a corner), release 2.0 had 290 and none on
-an early path, so the allowance was dropped for release 2.0 and brought back
-for release 3.0.
+The views are written so that they time the layout as OpenSTA does. Two
+settings of the view's writer serve that (``scripts/write_timing_view.tcl``,
+``tools/README.rst``). Its timer takes inputs of a gate that carry one signal,
+on one net or through buffers or shared gates, as switching together and
+shortens that gate's early arcs, while OpenSTA times each input alone: the
+views are written with that turned off. It follows no arc that starts at an
+output pin, such as the carry output that drives the sum inside the kit's
+full adders (``FAx1``), while OpenSTA times the sum through it: each direct
+arc of such a cell is given the delay through the output pin before the view
+is written.
 
-On flow run 27 the check failed at one figure: the setup of ``fbi_valid`` in
-the slow view was 130.57 ps, against 140.23 ps in OpenSTA. Its worst path
-runs through the kit's full adders (``FAx1``), whose carry output ``CON``
-also drives the sum ``SN`` inside the cell. The view's writer follows no arc
-that starts at an output pin, so it took the direct ``CI`` to ``SN`` arc
-(27.87 ps on one of them) where OpenSTA takes ``CI`` through ``CON`` to ``SN``
-(20.92 + 16.12 ps), and the view came out 9.7 ps short. An early derate on
-those cells, the late derate on both edges, and a view written from two
-sessions, one per derate, were tried and changed nothing or made it worse,
-because the derates were already right. ``scripts/write_timing_view.tcl``
-now gives each direct arc of such a cell the delay through the output pin
-where that is longer, or shorter for the early delay, before the view is
-written. On release 2.0's layout all three views then pass, the slow view at
-140.20 ps against 140.23 ps.
+You can expect these figures from flow runs 45 (``sfg``) and 48
+(``sfg_w256``), largest difference between view and layout:
 
-On flow run 35 (release 3.0) the check failed at first at one other
-figure: the slow view asked 127.56 ps of hold at ``fbo_ready`` where OpenSTA
-gives 115.97 ps (allowed 9.16 ps). The worst path runs from the port through
-three hold buffers and an ``OR2x6`` into input ``C2`` of an ``OAI322xp33``
-whose ``A1`` and ``B1`` share a net, and on to ``u_packer.out_beat``. The
-view's writer timed that ``C2`` arc 10 to 11 ps faster than OpenSTA for the
-joined inputs, although ``C2`` is not one of them, and took up to 64% of an
-arc on the gate's other inputs. The earlier allowance counted only arcs that
-start at a joined input, so it would not have covered this path either. It
-now counts every arc of a gate with joined inputs. The figure needed 50% of
-the 27.96 ps of such arcs, and a copy of the view with that hold 30 ps higher
-or lower still fails (``make check-cases``).
+=========  ==========================  ==================================  ===========================
+Corner     Hold, ``sfg``               Other figures, ``sfg``              Largest, ``sfg_w256``
+=========  ==========================  ==================================  ===========================
+slow       0.34 ps (``fbr_data[55]``)  7.84 ps (``apb`` clock-to-output)   5.24 ps (``mir``
+                                                                           clock-to-output)
+typical    0.23 ps (``fbr_data[85]``)  5.08 ps (``apb`` clock-to-output)   3.69 ps (``mir``
+                                                                           clock-to-output)
+fast       0.18 ps (``fbr_data[64]``)  3.69 ps (``apb`` clock-to-output)   2.21 ps (``mir``
+                                                                           clock-to-output)
+=========  ==========================  ==================================  ===========================
 
-On flow run 45 (release 3.4 of ``sfg``) the check fails at one figure of
-the slow view: it asks 9.5 ps more hold at ``act_valid`` than OpenSTA
-gives (-45.84 against -55.36 ps, allowed 8.55 ps), 0.97 ps past the
-tolerance and on the safe side for the chip. The worst path runs from the
-port through its input buffer, a hold buffer and input ``A2`` of an
-``AOI221xp5`` into ``u_timing.sample_toggle``, with no gate of joined inputs
-on it; with 2,000 early paths in place of 50 the port's figures stay the
-same. The cause is not found, and the failure stands (README, open items).
-
-You can expect these figures from flow run 22:
-
-=========  ===========  ==============================  ===================
-Corner     Tied ports   Largest excess of view hold     Figures checked
-=========  ===========  ==============================  ===================
-slow       45           15.8 ps (``fbr_data[113]``)     85
-typical    45           11.8 ps (``fbr_data[41]``)      85
-fast       46           9.6 ps (``fbr_data[41]``)       86
-=========  ===========  ==============================  ===================
+``make check-cases`` gives the check a slow view with the setup of
+``fbi_valid`` 30 ps higher, copies with the hold of ``fbo_ready`` 30 ps higher
+and lower, and a layout table without the hold of ``fbo_ready``; it must fail
+each.

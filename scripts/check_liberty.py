@@ -17,18 +17,8 @@ TOLERANCE_SHARE = 0.01
 TOLERANCE_CAP_FF = 0.05
 TOLERANCE_CAP_SHARE = 0.02
 
-# Where two inputs of a gate share a net, they switch together, and the
-# view's writer speeds up every early arc of that gate for it, from whichever
-# input, while OpenSTA does not. A port with such a gate on an early path may
-# then have up to the whole delay of those arcs more hold in the view than in
-# OpenSTA, never less. The writer took up to 64% of one arc on flow run 35,
-# and 50% of the arcs on the path of fbo_ready in the slow view.
-TIED_SHARE = 1.0
-
 REFERENCE_COLUMNS = ["group", "clock", "figure", "value", "port"]
-FIGURES = ["setup_ps", "hold_ps", "clock_to_out_max_ps", "clock_to_out_min_ps", "pin_cap_ff",
-           "hold_port_ps", "hold_tied_ps", "tied_gate_ps"]
-TIED_FIGURES = FIGURES[5:]
+FIGURES = ["setup_ps", "hold_ps", "clock_to_out_max_ps", "clock_to_out_min_ps", "pin_cap_ff"]
 
 
 class Results:
@@ -243,19 +233,9 @@ def main():
     print("check_liberty: %s against %s (%s)" % (args.lib, args.reference, note))
     print("check_liberty: a figure passes within %.1f ps and %.0f%% of its size" % (TOLERANCE_PS, 100 * TOLERANCE_SHARE))
 
-    # Collect the ports with tied inputs on an early path
-    tied = {}
-    for group, clock, figure, reference, port in rows:
-        if figure in TIED_FIGURES:
-            tied.setdefault((group, clock, port), {})[figure] = reference
-    for key, figures in tied.items():
-        if sorted(figures) != sorted(TIED_FIGURES):
-            results.check("%s %s hold_port_ps" % key[:2], False, "%s lacks one of %s" % (key[2], " ".join(TIED_FIGURES)))
-
     figures_checked = 0
+    timed_holds = set()
     for group, clock, figure, reference, port in rows:
-        if figure in TIED_FIGURES:
-            continue
         figures_checked += 1
         name = "%s %s %s" % (group, clock, figure)
         if figure == "pin_cap_ff":
@@ -270,7 +250,13 @@ def main():
             continue
         ports = group_ports(pins, group, clock)
         if figure == "hold_ps":
-            ports = [name_ for name_ in ports if (group, clock, name_) not in tied]
+            # The layout's hold comes port by port
+            name = "%s %s %s %s" % (group, clock, figure, port)
+            if port not in ports:
+                results.check(name, False, "the view has no port %s in group %s" % (port, group))
+                continue
+            ports = [port]
+            timed_holds.add((group, clock, port))
         worst = view_figure(pins, ports, clock, figure)
         if worst is None:
             results.check(name, False, "the view has no such arc, the layout %.2f ps at %s" % (reference, port))
@@ -280,23 +266,16 @@ def main():
         results.check(name, abs(value - reference) <= allowed,
                       "view %.2f ps at %s, layout %.2f ps at %s, allowed %.2f" % (value, view_port, reference, port, allowed))
 
-    # Hold each tied port between OpenSTA's figure and that figure with the speed-up
-    for (group, clock, port), figures in sorted(tied.items()):
-        if sorted(figures) != sorted(TIED_FIGURES):
-            continue
-        figures_checked += 1
-        name = "%s %s hold_ps %s" % (group, clock, port)
-        worst = view_figure(pins, [port], clock, "hold_ps") if port in pins else None
-        if worst is None:
-            results.check(name, False, "the view has no hold arc at %s" % port)
-            continue
-        value = worst[0]
-        low = figures["hold_port_ps"]
-        high = max(low, figures["hold_tied_ps"] + TIED_SHARE * figures["tied_gate_ps"])
-        allowed = TOLERANCE_PS + TOLERANCE_SHARE * abs(low)
-        results.check(name, low - allowed <= value <= high + allowed,
-                      "view %.2f ps, layout %.2f ps, %.2f ps with joined inputs switching together (%.2f ps of such arcs), allowed %.2f"
-                      % (value, low, high, figures["tied_gate_ps"], allowed))
+    # Every port that has a hold arc in the view has a hold in the layout
+    groups = sorted(set((group, clock) for group, clock, _, _, _ in rows if not group.startswith("clk_")))
+    for group, clock in groups:
+        for port in group_ports(pins, group, clock):
+            if (group, clock, port) in timed_holds:
+                continue
+            if view_figure(pins, [port], clock, "hold_ps") is not None:
+                figures_checked += 1
+                results.check("%s %s hold_ps %s" % (group, clock, port), False,
+                              "the view has a hold arc that the layout does not time")
 
     print("check_liberty: %s, %d of %d figures failed" % ("FAIL" if results.failed else "PASS", results.failed, figures_checked))
     sys.exit(1 if results.failed else 0)

@@ -61,54 +61,8 @@ proc record {stream group clock figure value port} {
   puts $stream [format "%s\t%s\t%s\t%.2f\t%s" $group $clock $figure $value $port]
 }
 
-# Tell whether a cell has two inputs on one net, cached by cell
-proc joined_cell {cell} {
-  global joined_cache
-  set name [get_full_name $cell]
-  if {![info exists joined_cache($name)]} {
-    set joined 0
-    set nets {}
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} {
-        continue
-      }
-      set net_name [get_full_name $net]
-      if {[lsearch -exact $nets $net_name] >= 0} {
-        set joined 1
-        break
-      }
-      lappend nets $net_name
-    }
-    set joined_cache($name) $joined
-  }
-  return $joined_cache($name)
-}
-
-# Return the delay of the arcs of a path through cells with joined inputs, whichever input the path takes
-proc tied_delay {path} {
-  set points [get_property $path points]
-  set delay 0.0
-  for {set index 0} {$index < [llength $points] - 1} {incr index} {
-    set pin [get_property [lindex $points $index] pin]
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    if {![joined_cell [get_cells -of_objects $pin]]} {
-      continue
-    }
-    set next [lindex $points [expr {$index + 1}]]
-    set delay [expr {$delay + [get_property $next arrival] - [get_property [lindex $points $index] arrival]}]
-  }
-  return $delay
-}
-
-# Time input checks with the derates of the constraints, as the setup and hold arcs are written.
-# Where a gate has two inputs on one net, the view's writer speeds up every early arc of
-# that gate for inputs that switch together, while OpenSTA times each input alone. Ports with
-# such a gate on an early path are written one by one, with the latest hold and the longest
-# delay of those gates' arcs over such paths.
-set early_paths 50
+# Time input checks with the derates of the constraints, as the setup and hold
+# arcs are written: setup as the worst of each group, hold port by port
 dict for {name group} $groups {
   lassign $group clock ports
   set period [get_property [get_clocks $clock] period]
@@ -121,48 +75,11 @@ dict for {name group} $groups {
     record $stream $name $clock setup_ps [expr {$period - [get_property $path slack]}] \
       [get_full_name [get_property $path startpoint]]
   }
-
-  # Sort the inputs by whether an early path passes a gate with joined inputs
-  set plain {}
   foreach port $inputs {
-    set worst ""
-    set tied_hold ""
-    foreach path [find_timing_paths -from $port -to [get_clocks $clock] -path_delay min \
-                    -group_path_count $early_paths -endpoint_path_count 1] {
-      set slack [get_property $path slack]
-      if {![string is double -strict $slack] || abs($slack) > 1e20} {
-        continue
-      }
-      set hold [expr {-$slack}]
-      if {$worst eq "" || $hold > $worst} {
-        set worst $hold
-      }
-      set delay [tied_delay $path]
-      if {$delay > 0} {
-        if {$tied_hold eq ""} {
-          set tied_hold $hold
-          set tied_gates $delay
-        }
-        set tied_hold [expr {max($tied_hold, $hold)}]
-        set tied_gates [expr {max($tied_gates, $delay)}]
-      }
+    set path [worst_path -from $port -to [get_clocks $clock] -path_delay min]
+    if {$path ne ""} {
+      record $stream $name $clock hold_ps [expr {-[get_property $path slack]}] [get_full_name $port]
     }
-    if {$tied_hold eq ""} {
-      lappend plain $port
-      continue
-    }
-    set port_name [get_full_name $port]
-    record $stream $name $clock hold_port_ps $worst $port_name
-    record $stream $name $clock hold_tied_ps $tied_hold $port_name
-    record $stream $name $clock tied_gate_ps $tied_gates $port_name
-  }
-  if {![llength $plain]} {
-    continue
-  }
-  set path [worst_path -from $plain -to [get_clocks $clock] -path_delay min]
-  if {$path ne ""} {
-    record $stream $name $clock hold_ps [expr {-[get_property $path slack]}] \
-      [get_full_name [get_property $path startpoint]]
   }
 }
 

@@ -8,6 +8,13 @@ puts "write_timing_view: $corner corner, $layout_def"
 source [file join [file dirname [info script]] read_layout.tcl]
 set_thread_count $::env(VIEW_THREADS)
 
+# The router's timer settings for the view: each input of a gate timed alone, as
+# OpenSTA times the layout (see the settings file for why)
+if {![info exists ::env(VIEW_TIMER_SETTINGS)] || ![file readable $::env(VIEW_TIMER_SETTINGS)]} {
+  error "write_timing_view: no timer settings file in VIEW_TIMER_SETTINGS"
+}
+source $::env(VIEW_TIMER_SETTINGS)
+
 read_spef $::env(VIEW_SPEF)
 
 # Read the functional constraints without the port drivers, which the integrating level supplies itself.
