@@ -43,10 +43,11 @@ Make target              Script                              Rule
                                                              the final DEF, nothing in the keep-out below
                                                              M6, and obstructions over the rest of the
                                                              outline on every layer that the block uses.
-``check-liberty``        ``scripts/check_liberty.py``,       Setup, hold and clock-to-output of each port
-                         ``scripts/check_liberty_ports.tcl`` group, and the clock pin loads, of each
-                                                             timing view within 8 ps and 1% of the
-                                                             layout's at the same corner.
+``check-liberty``        ``scripts/check_liberty.py``,       Setup and hold of each input port,
+                         ``scripts/check_liberty_ports.tcl`` clock-to-output of each port group, and the
+                                                             clock pin loads, of each timing view within
+                                                             8 ps and 1% of the layout's at the same
+                                                             corner.
 ``check-scan``           ``scripts/scan_chains.py``,         Every one of the 16 chains shifts a random
                          ``tests/netlist/scan_shift_tb.sv``  pattern from ``scan_in`` to ``scan_out`` in the
                                                              final netlist.
@@ -421,17 +422,17 @@ Timing view check
 ``scripts/check_liberty_ports.tcl`` runs in OpenROAD once for each corner, on
 the hand-off SPEF and the constraints of the timing views. It clears the clock
 uncertainty and the output loads, and gives every port a delay of 0 on its own
-clock. It then writes the setup of each port group's worst input and the hold
-of each input port, both with the derates, the worst clock-to-output of each
-group without them, and the load of each clock pin. The groups are the
-``fbi_``, ``fbo_``, ``fbr_``, ``mir_``, ``act_`` and ``apb_`` interfaces and
-the scan chains of each clock: 359 figures a corner on either level.
+clock. It then writes the setup and hold of each input port with the
+derates, the worst clock-to-output of each port group without them, and the
+load of each clock pin. The groups are the ``fbi_``, ``fbo_``, ``fbr_``,
+``mir_``, ``act_`` and ``apb_`` interfaces and the scan chains of each clock:
+678 figures a corner on either level.
 
 ``scripts/check_liberty.py`` takes the same figures from the timing view,
 with the tables read at zero transition and each output at its own load. It
 fails when one differs from the layout's by more than 8 ps and 1% of its size,
 when a clock pin's load differs by more than 0.05 fF and 2%, and when the view
-has a hold arc at a port whose hold the layout does not give. A driver counted
+has a setup or hold arc at a port where the layout gives none. A driver counted
 into every arc (about 25 ps) or another corner's clock-to-output lies well
 outside the tolerance. The reset ports are left out, because their bound is a
 ``set_max_delay`` from the port that the view writes as a setup arc.
@@ -439,27 +440,25 @@ outside the tolerance. The reset ports are left out, because their bound is a
 The views are written so that they time the layout as OpenSTA does. Two
 settings of the view's writer serve that (``scripts/write_timing_view.tcl``,
 ``tools/README.rst``). Its timer takes inputs of a gate that carry one signal,
-on one net or through buffers or shared gates, as switching together and
-shortens that gate's early arcs, while OpenSTA times each input alone: the
-views are written with that turned off. It follows no arc that starts at an
+on one net or through buffers or shared gates, as switching together, which
+shortens that gate's early arcs and moves some late ones, while OpenSTA times
+each input alone: the views are written with that turned off. It follows no arc that starts at an
 output pin, such as the carry output that drives the sum inside the kit's
 full adders (``FAx1``), while OpenSTA times the sum through it: each direct
 arc of such a cell is given the delay through the output pin before the view
 is written.
 
 You can expect these figures from flow runs 45 (``sfg``) and 48
-(``sfg_w256``), largest difference between view and layout:
+(``sfg_w256``), the largest difference between view and layout:
 
-=========  ==========================  ==================================  ===========================
-Corner     Hold, ``sfg``               Other figures, ``sfg``              Largest, ``sfg_w256``
-=========  ==========================  ==================================  ===========================
-slow       0.34 ps (``fbr_data[55]``)  7.84 ps (``apb`` clock-to-output)   5.24 ps (``mir``
-                                                                           clock-to-output)
-typical    0.23 ps (``fbr_data[85]``)  5.08 ps (``apb`` clock-to-output)   3.69 ps (``mir``
-                                                                           clock-to-output)
-fast       0.18 ps (``fbr_data[64]``)  3.69 ps (``apb`` clock-to-output)   2.21 ps (``mir``
-                                                                           clock-to-output)
-=========  ==========================  ==================================  ===========================
+=========  =============================  ====================================
+Corner     Setup and hold, ``sfg``         Clock-to-output, ``sfg``
+                (``sfg_w256``)                 (``sfg_w256``)
+=========  =============================  ====================================
+slow       0.41 ps (0.40)                 7.84 ps at ``apb_`` (5.24 at ``mir_``)
+typical    0.40 ps (0.52)                 5.08 ps at ``apb_`` (3.69 at ``mir_``)
+fast       0.41 ps (0.55)                 3.69 ps at ``apb_`` (2.21 at ``mir_``)
+=========  =============================  ====================================
 
 ``make check-cases`` gives the check a slow view with the setup of
 ``fbi_valid`` 30 ps higher, copies with the hold of ``fbo_ready`` 30 ps higher

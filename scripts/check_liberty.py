@@ -234,7 +234,7 @@ def main():
     print("check_liberty: a figure passes within %.1f ps and %.0f%% of its size" % (TOLERANCE_PS, 100 * TOLERANCE_SHARE))
 
     figures_checked = 0
-    timed_holds = set()
+    timed_inputs = set()
     for group, clock, figure, reference, port in rows:
         figures_checked += 1
         name = "%s %s %s" % (group, clock, figure)
@@ -249,14 +249,14 @@ def main():
                           "view %.3f fF, layout %.3f fF, allowed %.3f" % (value, reference, allowed))
             continue
         ports = group_ports(pins, group, clock)
-        if figure == "hold_ps":
-            # The layout's hold comes port by port
+        if figure in ("setup_ps", "hold_ps"):
+            # The layout's setup and hold come port by port
             name = "%s %s %s %s" % (group, clock, figure, port)
             if port not in ports:
                 results.check(name, False, "the view has no port %s in group %s" % (port, group))
                 continue
             ports = [port]
-            timed_holds.add((group, clock, port))
+            timed_inputs.add((group, clock, figure, port))
         worst = view_figure(pins, ports, clock, figure)
         if worst is None:
             results.check(name, False, "the view has no such arc, the layout %.2f ps at %s" % (reference, port))
@@ -266,16 +266,17 @@ def main():
         results.check(name, abs(value - reference) <= allowed,
                       "view %.2f ps at %s, layout %.2f ps at %s, allowed %.2f" % (value, view_port, reference, port, allowed))
 
-    # Every port that has a hold arc in the view has a hold in the layout
+    # Every port that has a setup or hold arc in the view has that check in the layout
     groups = sorted(set((group, clock) for group, clock, _, _, _ in rows if not group.startswith("clk_")))
     for group, clock in groups:
         for port in group_ports(pins, group, clock):
-            if (group, clock, port) in timed_holds:
-                continue
-            if view_figure(pins, [port], clock, "hold_ps") is not None:
-                figures_checked += 1
-                results.check("%s %s hold_ps %s" % (group, clock, port), False,
-                              "the view has a hold arc that the layout does not time")
+            for figure in ("setup_ps", "hold_ps"):
+                if (group, clock, figure, port) in timed_inputs:
+                    continue
+                if view_figure(pins, [port], clock, figure) is not None:
+                    figures_checked += 1
+                    results.check("%s %s %s %s" % (group, clock, figure, port), False,
+                                  "the view has a %s arc that the layout does not time" % figure.replace("_ps", ""))
 
     print("check_liberty: %s, %d of %d figures failed" % ("FAIL" if results.failed else "PASS", results.failed, figures_checked))
     sys.exit(1 if results.failed else 0)

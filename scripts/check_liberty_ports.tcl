@@ -61,21 +61,17 @@ proc record {stream group clock figure value port} {
   puts $stream [format "%s\t%s\t%s\t%.2f\t%s" $group $clock $figure $value $port]
 }
 
-# Time input checks with the derates of the constraints, as the setup and hold
-# arcs are written: setup as the worst of each group, hold port by port
+# Time input checks port by port with the derates of the constraints, as the
+# setup and hold arcs are written
 dict for {name group} $groups {
   lassign $group clock ports
   set period [get_property [get_clocks $clock] period]
   set inputs [get_ports -quiet -filter "direction == input" $ports]
-  if {![llength $inputs]} {
-    continue
-  }
-  set path [worst_path -from $inputs -to [get_clocks $clock] -path_delay max]
-  if {$path ne ""} {
-    record $stream $name $clock setup_ps [expr {$period - [get_property $path slack]}] \
-      [get_full_name [get_property $path startpoint]]
-  }
   foreach port $inputs {
+    set path [worst_path -from $port -to [get_clocks $clock] -path_delay max]
+    if {$path ne ""} {
+      record $stream $name $clock setup_ps [expr {$period - [get_property $path slack]}] [get_full_name $port]
+    }
     set path [worst_path -from $port -to [get_clocks $clock] -path_delay min]
     if {$path ne ""} {
       record $stream $name $clock hold_ps [expr {-[get_property $path slack]}] [get_full_name $port]
