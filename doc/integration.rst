@@ -108,20 +108,11 @@ View                        Committed     Contents
 ``make check-abstract`` compares the LEF with the final DEF, and ``make
 check-liberty`` compares each Liberty file's port timing with the timer's
 timing of the routed layout at that corner (*Saddleback-SFG project checks*).
-On release 3.4 every figure passes but one, and each failing or
-stretched figure is on the safe side. The views ask for more hold than
-OpenSTA at ports whose early paths pass a gate with two inputs on one net,
-because the view's writer speeds up every early arc of such a gate for
-inputs that switch together. The largest case is ``fbo_ready`` in the slow
-view, 172.4 ps against OpenSTA's 163.8 ps. The slow view also asks 9.5 ps
-more hold at ``act_valid`` than OpenSTA gives (-45.8 against -55.4 ps), 1 ps
-past the check's tolerance, on a path with no such gate; the cause is not
-found. The view's writer
-follows no arc that starts at an output pin, such as the carry output that
-feeds the sum inside the kit's full adders, so the views script sets each
-such direct arc to the delay through the carry output before the view is
-written; release 2.0's slow view was 9.7 ps short at ``fbi_valid`` for that
-reason.
+The views time the layout as OpenSTA does: each input of a gate alone,
+never two inputs that carry one signal as switching together, and a full
+adder's sum through its carry output. On release 3.5 (flow runs 45 and 48) every figure of both
+levels' views passes, each hold within 0.4 ps of OpenSTA's timing of the
+layout.
 
 The ASAP7 platform gives no antenna rule and no antenna data: its LEFs and
 Liberty files hold no antenna figure, and its DRC deck and design rule manual
