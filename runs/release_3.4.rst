@@ -36,14 +36,15 @@ Release 3.4 is commit 6a03047. Its sign-off configurations are
 of ``runs/signoff.csv``, and its views are in ``views/`` and
 ``views_w256/``.
 
-**Both levels are signed off.** ``signoff run signoff/sfg.toml --release``
+**Release 3.4 is not signed off.** ``signoff run signoff/sfg.toml --release``
 gives SIGNOFF PASS with nothing open on flow run 45, and ``signoff run
 signoff/sfg_w256.toml --release`` gives SIGNOFF PASS with nothing open on
-flow run 48. The record runs give SIGNOFF PASS for both. Every project check passes on the
-derivative. On ``sfg`` one figure of ``check-liberty`` fails (the slow
-view's hold at ``act_valid``, 0.97 ps past the tolerance, on the safe side),
-so ``make signoff`` ends in an error after both sign-offs pass; it stays
-failing and listed.
+flow run 48, and the record runs give SIGNOFF PASS for both. But one figure
+of ``check-liberty`` fails on ``sfg`` (the slow view's hold at
+``act_valid``, 0.97 ps past the tolerance), so ``make signoff`` ends in an
+error, and no ``make signoff`` ran from a clean checkout of 6a03047.
+Release 3.5 keeps these layouts, mends the views and is signed off from a
+clean checkout (``runs/release_3.5.rst``).
 
 Layouts
 -------
@@ -188,7 +189,8 @@ rise by under 40 um2.
 What is open
 ------------
 
-* ``check-liberty`` on ``sfg``: one figure of the slow view fails, as above.
+* ``check-liberty`` on ``sfg``: one figure of the slow view fails, as above
+  (mended in release 3.5).
 * DRC: only the default draw of each level was judged on release 3.4's
   layouts (``runs/drc_coverage.rst``).
 * Mutants: no seed but the default was drawn on release 3.4's RTL.
